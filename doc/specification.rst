@@ -1,0 +1,489 @@
+Pungwe-NNE specification
+========================
+
+Pungwe-NNE scores 64 pose hypotheses of a lidar scan against a k-d tree map.
+Each sensor point is turned into 64 map-frame queries, one per hypothesis.
+Each query is searched in the k-d tree of its map quadrant for the nearest map
+point, and the squared point-to-plane distance to that point, truncated, is
+added to the hypothesis's likelihood. When a segment of points ends, the block
+streams one 32-bit score per hypothesis.
+
+The block runs at 850 MHz (1.176 ns) in ASAP7. It is built as two kinds of
+hardened partition under a top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - Cells (estimate)
+   * - ``search_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - query queue, context state and rotation, split-node unit, stack unit,
+       leaf unit, distance lanes, minimum tree, plane scorer, result sender,
+       fill writer
+     - 23,000 each
+   * - ``pose_transform``
+     - ``u_transform``
+     - point buffer, pose table, transform datapath, query sender, fill writer
+     - 20,000
+   * - ``pungwe_nne``
+     - top
+     - AHB-Lite slave and registers, fill port and crossing FIFO, fill
+       distributor, query router, result merge, likelihood table, segment
+       tracker, score output, reset synchronizers
+     - 10,000
+
+The ports and registers, and the outcome wherever two requests meet, are in
+the interface description (*Pungwe-NNE interface*). This page describes what
+happens inside.
+
+Data formats
+------------
+
+All coordinates are two's complement. The reference model
+(``model/pungwe_model.py``) computes the same integers as the RTL, so scores
+compare exactly.
+
+Sensor point
+~~~~~~~~~~~~
+
+A sensor point arrives as one 64-bit word on ``point_data``. Its LSB is 1/256 m,
+so the sensor range is about 512 m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - x, signed
+   * - 35:18
+     - y, signed
+   * - 53:36
+     - z, signed
+   * - 54
+     - last point of the segment
+   * - 63:55
+     - reserved, ignored
+
+Pose
+~~~~
+
+A pose is one 256-bit word of the pose table. The rotation entries are signed
+Q2.16 (one LSB is 2\ :sup:`-16`) and the translation is in 1/256 m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 18k+17 : 18k
+     - rotation entry r\ :sub:`ij` with k = 3i + j (row i, column j), signed 18 bits
+   * - 185:162
+     - t\ :sub:`x`, signed 24 bits
+   * - 209:186
+     - t\ :sub:`y`, signed 24 bits
+   * - 233:210
+     - t\ :sub:`z`, signed 24 bits
+   * - 255:234
+     - reserved, written as zero
+
+Map coordinate and transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A map coordinate is signed 16 bits with an LSB of 1/64 m. The map origin is the
+corner common to the four quadrants.
+
+For each axis i the transform computes, in full precision,
+
+.. code-block:: none
+
+   S_i = r_i0 * p_x + r_i1 * p_y + r_i2 * p_z + t_i * 65536
+   v_i = (S_i + 131072) >> 18          (arithmetic shift, so rounding is half up)
+
+and then saturates ``v_i`` to the range -32768 to 32767. A query whose
+``v_i`` had to be saturated on any axis is flagged as outside the map. ``S_i``
+needs 41 bits.
+
+Query
+~~~~~
+
+A query is 57 bits on the query links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - x, map coordinate
+   * - 31:16
+     - y, map coordinate
+   * - 47:32
+     - z, map coordinate
+   * - 53:48
+     - hypothesis
+   * - 54
+     - segment parity
+   * - 55
+     - last query of the segment
+   * - 56
+     - outside the map
+
+The query goes to the tile of its quadrant, ``tile = 2 * y[15] + x[15]``: tile 0
+holds x >= 0 and y >= 0, tile 1 x < 0 and y >= 0, tile 2 x >= 0 and y < 0, and
+tile 3 x < 0 and y < 0. A query flagged outside the map goes to no tile.
+
+Split node
+~~~~~~~~~~
+
+Each tile's tree has 255 split nodes, numbered 1 (the root) to 255, and 256
+leaf buckets, numbered as nodes 256 to 511 (bucket ``b`` is node ``256 + b``).
+The children of node ``n`` are ``2n`` and ``2n + 1``, so every path from the
+root to a bucket has exactly eight split nodes. Node ``n`` is stored in bits
+``32 * (n mod 2) + 31 : 32 * (n mod 2)`` of word ``n / 2`` of the split-node
+RAM. Word 0 holds the root in its upper half, and its lower half is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - split value, signed map coordinate
+   * - 17:16
+     - axis: 0 is x, 1 is y, 2 and 3 are z
+   * - 31:18
+     - reserved, written as zero
+
+Leaf point
+~~~~~~~~~~
+
+A bucket holds four points. Points 0 and 1 of bucket ``b`` are in word ``b``
+of leaf RAM A (point 0 in bits 63:0), and points 2 and 3 are in word ``b`` of
+leaf RAM B (point 2 in bits 63:0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - x, map coordinate
+   * - 31:16
+     - y, map coordinate
+   * - 47:32
+     - z, map coordinate
+   * - 52:48
+     - normal n\ :sub:`x`, signed 5 bits
+   * - 57:53
+     - normal n\ :sub:`y`, signed 5 bits
+   * - 62:58
+     - normal n\ :sub:`z`, signed 5 bits
+   * - 63
+     - empty slot when set (the map image writes code 0x8000)
+
+The normal is the surface's unit normal scaled by 15 and rounded, so a
+component lies in -15 to 15.
+
+Stack entry
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - node, 2 to 511
+   * - 24:9
+     - plane distance ``a``, the magnitude of the split difference, unsigned
+   * - 27:25
+     - zero
+
+Result
+~~~~~~
+
+A result is 31 bits on the result links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - hypothesis
+   * - 6
+     - segment parity
+   * - 30:7
+     - squared point-to-plane distance, saturated to 2\ :sup:`24` - 1
+
+Search
+------
+
+Distances
+~~~~~~~~~
+
+For a query q and a leaf point p, with ``d = q - p`` on each axis (17 bits
+signed):
+
+.. code-block:: none
+
+   dist = dx*dx + dy*dy + dz*dz            (34 bits unsigned)
+   e    = nx*dx + ny*dy + nz*dz            (24 bits signed)
+
+``dist`` chooses the nearest point and ``e`` is its point-to-plane distance.
+The result's distance is ``min(e*e, 2**24 - 1)``. A query that never accepts
+a point (every slot it visited was empty) returns 2\ :sup:`24` - 1.
+
+A context's best squared distance ``best`` starts at 2\ :sup:`34` - 1, which
+is larger than any ``dist``. The search starts with this largest radius and
+only the score is truncated, because a point beyond the truncation radius can
+still lie close to the query's plane.
+
+Operations
+~~~~~~~~~~
+
+A context holds one query and issues one operation in each of its slots.
+
+**Descend** at split node ``n``. The split node is read, then
+
+.. code-block:: none
+
+   diff = q[axis] - split                  (17 bits signed)
+   near = 2n + 1 if diff >= 0 else 2n
+   far  = 2n     if diff >= 0 else 2n + 1
+   a    = |diff|                           (at most 65535)
+
+If ``a*a < best`` the far child is pushed with ``a``. The context then goes to
+``near``: a descend if ``near`` is below 256, else a leaf visit of bucket
+``near - 256``.
+
+**Leaf** at bucket ``b``. Both leaf RAMs are read and each lane computes
+``dist`` and ``e`` for one point. The minimum tree takes the smallest ``dist``
+among the points that are not empty, the lowest point number winning a tie.
+If that ``dist`` is below ``best``, it becomes ``best`` and its ``e`` is kept.
+The leaf count goes up by one, and the next operation is decided:
+
+1. After the fourth leaf (the first and three extra), the search ends.
+2. If the cached entry is valid and ``a*a < best``, the context takes it.
+3. Otherwise the cached entry, if any, is dropped. If the stack RAMs hold
+   entries and ``min_sq < best``, the next operation is a pop.
+4. Otherwise the search ends.
+
+**Pop**. The two entries below the cache are read, ``E1`` at depth
+``depth - 1`` and ``E2`` at ``depth - 2`` (when ``depth`` is at least 2).
+If ``E1`` has ``a*a < best`` the context takes it and ``depth`` falls by one.
+Otherwise, if ``E2`` has ``a*a < best``, the context takes it and ``depth``
+falls by two. Otherwise both are dropped, ``depth`` falls by two (to no less
+than zero), and the next operation is another pop if ``depth > 0`` and
+``min_sq < best``, else the search ends.
+
+Taking an entry means going to its node: a descend below 256, else a leaf
+visit. A search that ends sends its result and frees the context.
+
+Stack
+~~~~~
+
+The entry pushed last stays in a cache register, so a leaf visit decides on it
+without a read. A push first writes the valid cache entry to the stack RAMs at
+``depth`` and raises ``depth`` by one, then puts the new entry in the cache.
+Depth ``k`` of context ``c`` is word ``8c + k/2`` of stack RAM ``k mod 2``, so
+a pop reads one entry from each stack RAM.
+
+``min_sq`` is a lower bound on ``a*a`` over the entries on the stack. A push
+lowers it to the pushed ``a*a`` where that is smaller, pops never raise it,
+and it returns to 2\ :sup:`32` - 1 whenever the stack and the cache are both
+empty. It lets the search end in one compare once ``best`` has fallen to it.
+
+The entries on the stack always belong to distinct tree levels, ordered from
+the root up, so at most eight are held (the cache and seven in RAM) against a
+capacity of sixteen.
+
+Slot costs
+~~~~~~~~~~
+
+A query that never backtracks costs nine slots: eight descends and one leaf.
+Each extra leaf costs the pops that reach an entry inside the radius, the
+descends below that entry, and the leaf.
+
+.. note::
+
+   The model's slot count on the throughput workload is entered below by the
+   model's generator, before the tile's RTL was written (see *Throughput*).
+
+Tile
+----
+
+Rotation
+~~~~~~~~
+
+Eight contexts share the tile in a fixed rotation. Context ``c`` owns every
+cycle ``t`` with ``t mod 8 = c``, and in that slot it issues exactly one
+operation. A free context whose slot comes up takes the oldest query from the
+query queue and issues the root's descend in the same slot.
+
+Each memory is touched at one fixed offset from the start of the owner's slot,
+so the rotation alone keeps two contexts off one port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Offset
+     - Access
+   * - split-node RAM
+     - 0
+     - read by a descend
+   * - leaf RAMs A and B
+     - 0
+     - read by a leaf visit
+   * - stack RAMs 0 and 1
+     - 3
+     - write by a descend that pushes with a valid cache, read by a pop
+
+Every state change of an operation is made by offset 7, before the context's
+next slot. A leaf visit, from the bucket read to the best-distance update and
+the decision on the next stack entry, therefore completes in 8 cycles.
+
+With ``LANES`` = 2 a leaf visit takes two slots: the first reads leaf RAM A
+(points 0 and 1) and updates ``best``, the second reads leaf RAM B (points 2
+and 3), updates ``best`` and decides. Points are compared in the same order, so
+the results equal those of four lanes.
+
+Fill against search
+~~~~~~~~~~~~~~~~~~~
+
+A fill write has priority over a search access to the same macro in the same
+cycle. An operation that loses any of its accesses has no effect at all (no
+push, no update of ``best``, no change of node or depth) and is repeated whole
+in the context's next slot. Results are therefore those of the map as written
+at the time of each access.
+
+Queue, contexts and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The query queue holds ``QUEUE_DEPTH`` queries. Its credit goes back to the top
+when a context takes a query. A finished context keeps its result until the
+result sender takes it, and only then takes a new query. The result sender
+takes one result a cycle, from the finished contexts in rotation order, while
+it holds a credit of the top's result buffer.
+
+Top
+---
+
+Router and results
+~~~~~~~~~~~~~~~~~~
+
+The router takes queries from the transform in order. A query flagged outside
+the map is scored at once as truncated, without a search. Any other query goes
+to the tile of its quadrant when that tile's credit counter is not zero, and
+otherwise waits, holding the queries behind it.
+
+The result merge takes one result a cycle into the likelihood table, from the
+router's outside-map scores and the four tiles' result buffers in rotation.
+
+Likelihood table
+~~~~~~~~~~~~~~~~
+
+Word ``h`` of the 64x64 table holds hypothesis ``h``: bank 0 in bits 31:0 and
+bank 1 in bits 63:32. A segment uses the bank of its parity. A result adds
+``min(distance, TRUNC)`` into its word's half by read-modify-write, with the
+sum saturated at 2\ :sup:`32` - 1. Each write uses the table's write mask to
+change only its own half, so results of the two banks never disturb each
+other. A result that follows another for the same hypothesis and bank before
+that write lands takes its old sum from the adder, not from the macro.
+
+A written bit per hypothesis and bank (128 flops) makes a segment's first
+result write its value instead of adding it. The bits are cleared by the core
+reset and as each score leaves.
+
+Segments
+~~~~~~~~
+
+The transform tags each query with the segment's parity, which starts at 0
+after reset and flips after each segment's last point. The last point of a
+segment closes a partial group, and its last query (hypothesis 63 of the
+group's last point) carries the last-of-segment bit.
+
+The segment tracker counts, for each parity, the queries that are routed and
+not yet scored. It closes a segment when its last query has been routed and
+that count is zero. The 64 scores then leave in hypothesis order, read from
+the table in cycles when no result needs the read port. A bank is busy from
+its segment's first routed query until its last score has left. While a bank
+is busy with a closed segment, the router holds the next query of that
+parity, which is the first query of a new segment, and the credit links hold
+the transform behind it.
+
+Transform
+---------
+
+The point buffer collects groups of four points, or fewer when the last point
+of a segment closes the group. For each group it works hypothesis-major: one
+pose read, then one query for each point of the group, for hypotheses 0 to 63.
+The datapath takes one query a cycle. A second group can be collected while
+the first is sent.
+
+Fill
+----
+
+A fill beat is 64 bits. The fill writers assemble whole words, because the
+macros have no write mask, and write a word when its last beat arrives: beat 1
+for a leaf word, beat 3 for a pose word, and beat 0 for every other word. A
+beat below the last is held in the writer until the word's last beat. The
+held beats are cleared by the core reset, so the master must send every beat
+of a word after a reset. The address map is in the interface description.
+
+Throughput
+----------
+
+A tile completes one operation a cycle, and the block has 32 contexts, so one
+query every four cycles needs an average of 16 slots per query or fewer,
+counted on the busiest tile. The workload is one 128-point segment from a
+sensor near the map origin, delivered in strided azimuth order (successive
+points are a quarter turn apart, so each group of four covers all four
+quadrants), against 64 hypotheses close to the true pose. 8,192 queries at
+one per four cycles take 32,768 cycles, and the goal is a segment in under
+35,000 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk`` (core)
+     - ``clk``
+     - 1.176 ns
+     - 10 ns
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 2.352 ns, asynchronous to ``clk``
+     - 10 ns
+
+In ``func`` both ``scan_enable`` and ``test_mode`` are 0. In ``shift`` both
+are 1. Only the top has ``fabric_clk``, which clocks the AHB slave and the
+write side of the fill FIFO.
+
+``rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain. Each
+is taken through a plain two-flop synchronizer in its own domain, assertion
+and release alike, and drives synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset and an asynchronous assertion would reach some flops
+before a clock edge and others after it. In ``test_mode`` the synchronizer is
+bypassed, so that the reset pin controls the flops directly. Each reset is also
+synchronized into the other clock. The partitions register the core reset once
+more at their port.
+
+Design for test
+---------------
+
+Every flop except the synchronizers' first stages is on a scan chain, with
+separate chains for ``clk`` and ``fabric_clk``. Each tile has a clock gate for
+each context's state and one for each lane's pipeline, an ICG behind the
+``clock_gate`` wrapper whose test enable is ``scan_enable``.
