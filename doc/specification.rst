@@ -198,10 +198,20 @@ Stack entry
      - Field
    * - 8:0
      - node, 2 to 511
-   * - 24:9
-     - plane distance ``a``, the magnitude of the split difference, unsigned
-   * - 27:25
-     - zero
+   * - 19:9
+     - plane distance ``a``, the magnitude of the split difference saturated
+       to 2047 (32 m)
+   * - 27:20
+     - ``below``, the smallest ``a`` of the entries beneath this one, as a
+       distance code
+
+A distance code is eight bits that round a distance of 0 to 2047 down. A
+distance under 32 is its own code. A larger distance ``v`` whose highest set
+bit is bit ``k`` has exponent ``e = k - 4`` and mantissa ``m = v >> e`` (16 to
+31), and its code is ``32e + m``. The code decodes to ``m << e``. Codes keep
+the order of the distances they stand for, so they compare as integers, and a
+decoded distance is never larger than the original, which keeps the search's
+pruning safe.
 
 Result
 ~~~~~~
@@ -255,7 +265,7 @@ A context holds one query and issues one operation in each of its slots.
    diff = q[axis] - split                  (17 bits signed)
    near = 2n + 1 if diff >= 0 else 2n
    far  = 2n     if diff >= 0 else 2n + 1
-   a    = |diff|                           (at most 65535)
+   a    = min(|diff|, 2047)
 
 If ``a*a < best`` the far child is pushed with ``a``. The context then goes to
 ``near``: a descend if ``near`` is below 256, else a leaf visit of bucket
@@ -270,7 +280,7 @@ The leaf count goes up by one, and the next operation is decided:
 1. After the fourth leaf (the first and three extra), the search ends.
 2. If the cached entry is valid and ``a*a < best``, the context takes it.
 3. Otherwise the cached entry, if any, is dropped. If the stack RAMs hold
-   entries and ``min_sq < best``, the next operation is a pop.
+   entries and ``min_a*min_a < best``, the next operation is a pop.
 4. Otherwise the search ends.
 
 **Pop**. The two entries below the cache are read, ``E1`` at depth
@@ -279,7 +289,7 @@ If ``E1`` has ``a*a < best`` the context takes it and ``depth`` falls by one.
 Otherwise, if ``E2`` has ``a*a < best``, the context takes it and ``depth``
 falls by two. Otherwise both are dropped, ``depth`` falls by two (to no less
 than zero), and the next operation is another pop if ``depth > 0`` and
-``min_sq < best``, else the search ends.
+``min_a*min_a < best``, else the search ends.
 
 Taking an entry means going to its node: a descend below 256, else a leaf
 visit. A search that ends sends its result and frees the context.
@@ -289,14 +299,20 @@ Stack
 
 The entry pushed last stays in a cache register, so a leaf visit decides on it
 without a read. A push first writes the valid cache entry to the stack RAMs at
-``depth`` and raises ``depth`` by one, then puts the new entry in the cache.
+``depth``, with ``below`` set to the code of ``min_a``, lowers ``min_a`` to the
+cache's ``a`` where that is smaller (or sets it to that ``a`` when the RAMs
+were empty), raises ``depth`` by one, and then puts the new entry in the cache.
 Depth ``k`` of context ``c`` is word ``8c + k/2`` of stack RAM ``k mod 2``, so
 a pop reads one entry from each stack RAM.
 
-``min_sq`` is a lower bound on ``a*a`` over the entries on the stack. A push
-lowers it to the pushed ``a*a`` where that is smaller, pops never raise it,
-and it returns to 2\ :sup:`32` - 1 whenever the stack and the cache are both
-empty. It lets the search end in one compare once ``best`` has fallen to it.
+``min_a`` is a register per context that holds a lower bound on ``a`` over the
+entries in the stack RAMs (the cache is not counted). A pop that takes ``E1``
+sets ``min_a`` to the decoded ``below`` of ``E1``. A pop that takes ``E2``, or
+that drops both entries with entries left beneath them, sets it to the decoded
+``below`` of ``E2``. When the stack RAMs are empty, ``min_a`` is 2047 and is
+not used. The test ``min_a*a < best`` in the leaf and pop rules reads
+``min_a*min_a < best``, and lets the search end in one compare once ``best``
+has fallen to the stack's smallest plane distance.
 
 The entries on the stack always belong to distinct tree levels, ordered from
 the root up, so at most eight are held (the cache and seven in RAM) against a
@@ -366,10 +382,14 @@ Queue, contexts and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The query queue holds ``QUEUE_DEPTH`` queries. Its credit goes back to the top
-when a context takes a query. A finished context keeps its result until the
-result sender takes it, and only then takes a new query. The result sender
-takes one result a cycle, from the finished contexts in rotation order, while
-it holds a credit of the top's result buffer.
+when a context takes a query. A context whose search ends puts its result in
+its own result register and is free in its next slot, so it loses no slot
+between queries. The result sender takes one result a cycle from the result
+registers, in rotation order, while it holds a credit of the top's result
+buffer. A search takes at least nine slots, so the register is normally
+empty long before the context's next search ends. If it is still full then,
+because the top has held back its credits, the context waits in its slots
+until the register empties.
 
 Top
 ---
