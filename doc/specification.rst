@@ -309,10 +309,10 @@ a pop reads one entry from each stack RAM.
 entries in the stack RAMs (the cache is not counted). A pop that takes ``E1``
 sets ``min_a`` to the decoded ``below`` of ``E1``. A pop that takes ``E2``, or
 that drops both entries with entries left beneath them, sets it to the decoded
-``below`` of ``E2``. When the stack RAMs are empty, ``min_a`` is 2047 and is
-not used. The test ``min_a*a < best`` in the leaf and pop rules reads
-``min_a*min_a < best``, and lets the search end in one compare once ``best``
-has fallen to the stack's smallest plane distance.
+``below`` of ``E2``. A pop that empties the stack RAMs sets ``min_a`` to 2047,
+which is not used until the next push. The test ``min_a*min_a < best`` in the
+leaf and pop rules lets the search end in one compare once ``best`` has fallen
+to the stack's smallest plane distance.
 
 The entries on the stack always belong to distinct tree levels, ordered from
 the root up, so at most eight are held (the cache and seven in RAM) against a
@@ -325,10 +325,12 @@ A query that never backtracks costs nine slots: eight descends and one leaf.
 Each extra leaf costs the pops that reach an entry inside the radius, the
 descends below that entry, and the leaf.
 
-.. note::
-
-   The model's slot count on the throughput workload is entered below by the
-   model's generator, before the tile's RTL was written (see *Throughput*).
+The reference model counts slots with exactly these rules
+(``python3 model/throughput.py``). On the throughput workload a query costs
+15.06 slots on average, and the busiest tile (tile 3, 2,069 queries) averages
+15.73, within the budget of 16 at four lanes. A first count, with a single
+lower-bound register in place of ``below``, gave 16.41 and led to the present
+stack entry. With two lanes the workload costs 17.94 slots a query.
 
 Tile
 ----
@@ -467,6 +469,15 @@ points are a quarter turn apart, so each group of four covers all four
 quadrants), against 64 hypotheses close to the true pose. 8,192 queries at
 one per four cycles take 32,768 cycles, and the goal is a segment in under
 35,000 cycles.
+
+The router sends in order, so a tile that falls behind holds the queries of
+the other tiles behind its own. Each group's four points go to four tiles,
+and each tile gets the 64 hypotheses of one point, which cost about the same.
+The query queue must therefore let the faster tiles run well ahead. The
+model's cycle-by-cycle estimate of the workload segment is 35,774 cycles with
+a queue of 8 queries, 34,470 with 16 and 33,487 with 32, so ``QUEUE_DEPTH`` is
+32, which leaves 4% of margin. The busiest tile's own 32,545 slots set the
+floor. The one-quadrant worst case takes an estimated 122,526 cycles.
 
 Clocks, resets and modes
 ------------------------

@@ -8,7 +8,7 @@ package pungwe_pkg;
   localparam int FILL_DATA_WIDTH = 64;
 
   // link buffers, in credits
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 32;
   localparam int ROUTER_DEPTH = 4;
   localparam int RESULT_DEPTH = 2;
 

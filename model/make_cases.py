@@ -1,0 +1,548 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import math
+import shutil
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import pungwe_model as model
+import synthetic_map as synthetic
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+TILE_QUERIES = 128
+
+
+def log(message):
+    print(f"make_cases: {message}", flush=True)
+
+
+def write_hex(path, words, digits):
+    limit = 1 << (4 * digits)
+    lines = []
+    for word in words:
+        if word < 0 or word >= limit:
+            raise ValueError(f"{path.name}: {word:#x} does not fit {digits} digits")
+        lines.append(f"{word:0{digits}x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def fill_words(beats):
+    return [(address << 64) | data for address, data in beats]
+
+
+# top-level cases
+
+class TopCase:
+    def __init__(self, name, purpose, poses, point_words, images, trunc=model.TRUNC_RESET,
+                 extra_fill=()):
+        self.name = name
+        self.purpose = purpose
+        self.points = point_words
+        self.trunc = trunc
+        self.run = model.run_top(poses, point_words, images, trunc)
+        self.fill = model.top_fill_beats(images, poses) + list(extra_fill)
+        self.notes = []
+
+    @property
+    def scores(self):
+        return [score for _, sums in self.run.segments for score in sums]
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True)
+        meta = [len(self.fill), len(self.points), len(self.scores), self.trunc,
+                len(self.run.segments)]
+        write_hex(folder / "meta.hex", meta, 8)
+        write_hex(folder / "fill.hex", fill_words(self.fill), 20)
+        write_hex(folder / "points.hex", self.points, 16)
+        write_hex(folder / "scores.hex", self.scores, 8)
+        log(f"{self.name}: {len(self.points)} points, {len(self.run.segments)} segments, "
+            f"{len(self.fill)} fill beats")
+
+
+def memory_test_fill(seed):
+    """Stack RAM and likelihood table words that no result may depend on."""
+    generator = np.random.default_rng(seed)
+    beats = []
+    for tile in range(model.TILES):
+        for region in (model.REGION_STACK_0, model.REGION_STACK_1):
+            for word in range(64):
+                data = int(generator.integers(0, 1 << 28))
+                beats.append(((tile << 12) | (region << 9) | word, data))
+    for word in range(64):
+        data = int(generator.integers(0, 1 << 63)) | (int(generator.integers(0, 2)) << 63)
+        beats.append(((model.FILL_TOP << 12) | word, data))
+    return beats
+
+
+# tile-level cases
+
+class TileCase:
+    def __init__(self, name, purpose, image, coords):
+        self.name = name
+        self.purpose = purpose
+        self.image = image
+        if len(coords) > TILE_QUERIES:
+            raise ValueError(f"{name}: {len(coords)} queries")
+        self.queries = [model.Query(*c, i % model.HYPOTHESES, i // model.HYPOTHESES, False, False)
+                        for i, c in enumerate(coords)]
+        self.results = [model.search(image, c) for c in coords]
+        self.notes = []
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True)
+        fill = [(address << 64) | data for address, data in self.image.fill_beats()]
+        write_hex(folder / "fill.hex", fill, 20)
+        write_hex(folder / "queries.hex", [model.pack_query(q) for q in self.queries], 16)
+        results = [model.pack_result(q.hypothesis, q.parity, r.score)
+                   for q, r in zip(self.queries, self.results)]
+        write_hex(folder / "results.hex", results, 8)
+        write_hex(folder / "slots.hex", [r.slots for r in self.results], 8)
+        slots = [r.slots for r in self.results]
+        log(f"{self.name}: {len(self.queries)} queries, {sum(slots) / len(slots):.2f} slots "
+            "per query")
+
+
+# transform-level cases
+
+class TransformCase:
+    def __init__(self, name, purpose, poses, point_words):
+        self.name = name
+        self.purpose = purpose
+        self.poses = poses
+        self.points = point_words
+        self.queries = model.make_queries(poses, point_words)
+        self.notes = []
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True)
+        fill = [(address << 64) | data for address, data in model.pose_fill_beats(self.poses)]
+        write_hex(folder / "fill.hex", fill, 20)
+        write_hex(folder / "points.hex", self.points, 16)
+        write_hex(folder / "queries.hex", [model.pack_query(q) for q in self.queries], 16)
+        outside = sum(q.outside for q in self.queries)
+        log(f"{self.name}: {len(self.points)} points, {len(self.queries)} queries, "
+            f"{outside} outside the map")
+
+
+# case builders
+
+def backtrack_points(scene, images, poses, count=8):
+    """Scan points ranked by hypotheses whose winner lies below a split node taken from the stack."""
+    candidates = synthetic.strided_scan(scene, 128, seed=21)
+    ranked = []
+    for index, point in enumerate(candidates):
+        word = model.point_from_metres(point)
+        hits = 0
+        for pose in poses:
+            coords, outside = model.transform(pose, model.unpack_point(word)[:3])
+            if outside:
+                continue
+            found = model.search(images[model.Query(*coords, 0, 0, False, False).tile], coords)
+            hits += found.winner_leaf > 0 and found.winner_via_split
+        ranked.append((-hits, index))
+    chosen = sorted(index for _, index in sorted(ranked)[:count])
+    return [candidates[i] for i in chosen]
+
+
+def backtrack_notes(case):
+    searched = [r for r in case.run.results if r is not None]
+    later = sum(r.winner_leaf > 0 for r in searched)
+    via_split = sum(r.winner_leaf > 0 and r.winner_via_split for r in searched)
+    return [f"In {later} of its {len(searched)} queries the first leaf is not the winner, and in "
+            f"{via_split} the winner lies below a split node taken from the stack."]
+
+
+def floor_notes(case):
+    found = case.run.results[0]
+    query = case.run.queries[0]
+    distance_m = math.sqrt(found.best) * model.MAP_LSB_M
+    return [f"For hypothesis 0 the spot's query is at ({query.x}, {query.y}, {query.z}), its "
+            f"nearest map point is {distance_m:.3f} m away and its point-to-plane score is "
+            f"{found.score}, against a TRUNC of {case.trunc}."]
+
+
+def transform_points():
+    """Rounding ties, map edges and partial groups for the transform's own test."""
+    raw = [
+        (0, 0, 0), (2, -2, 6), (-6, 1, -1), (5, -5, 3),
+        (131069, -131069, 100), (131070, -131071, -100), (-131072, 131071, 0), (131071, 0, -131072),
+        (25600, -12800, 460), (-2560, 7680, -256), (1000, 2000, 3000), (-70000, 65000, 120000),
+        (12345, -54321, 999), (-1, -1, -1),
+    ]
+    lengths = [1, 3, 4, 6]
+    ends = set(np.cumsum(lengths) - 1)
+    return [model.pack_point(*p, last=i in ends) for i, p in enumerate(raw)]
+
+
+def transform_poses():
+    base = synthetic.hypotheses()
+    identity = [[model.ROTATION_ONE if i == j else 0 for j in range(3)] for i in range(3)]
+    turn = [[0, -model.ROTATION_ONE, 0], [model.ROTATION_ONE, 0, 0], [0, 0, model.ROTATION_ONE]]
+    largest = (1 << 17) - 1
+    smallest = -(1 << 17)
+    special = [
+        model.Pose(identity, [0, 0, 0]),
+        model.Pose(identity, [384, -576, 192]),
+        model.Pose(turn, [0, 0, 0]),
+        model.Pose(identity, [-8, 8, -1]),
+        model.Pose([[smallest] * 3 for _ in range(3)], [-(1 << 23)] * 3),
+        model.Pose([[largest] * 3 for _ in range(3)], [(1 << 23) - 1] * 3),
+        model.Pose([[smallest, largest, 0], [0, smallest, largest], [largest, 0, smallest]],
+                   [1, -1, 0]),
+    ]
+    return special + base[len(special):]
+
+
+def sparse_tile(seed=31):
+    """A tile with 40 points, z splits coded 3 and buckets left empty."""
+    generator = np.random.default_rng(seed)
+    coords = [tuple(int(v) for v in generator.integers(-3000, 3000, 3)) for _ in range(38)]
+    normals = [tuple(int(v) for v in generator.integers(-15, 16, 3)) for _ in range(38)]
+    coords += [(-32768, -32768, -32768), (32767, -32768, 32767)]
+    normals += [(15, 15, 15), (-15, 0, 15)]
+    image = model.build_tile_image(coords, normals, z_axis_code=3)
+
+    # pick queries that accept nothing, near ones and far corners
+    candidates = [tuple(int(v) for v in generator.integers(-4000, 4000, 3)) for _ in range(2000)]
+    empty = [c for c in candidates if not model.search(image, c).accepted][:16]
+    near = [tuple(model.saturate(v + step, -32768, 32767) for v, step in zip(c, (7, -3, 1)))
+            for c in coords]
+    corners = [(sx, sy, sz) for sx in (-32768, 32767) for sy in (-32768, 32767)
+               for sz in (-32768, 32767)]
+    rest = candidates[:TILE_QUERIES - len(empty) - len(near) - len(corners)]
+    return image, empty + near + corners + rest, len(empty)
+
+
+def stack_code_queries(image, seed=81):
+    """Queries whose pops depend on the rounding of below, then queries beyond 32 m."""
+    generator = np.random.default_rng(seed)
+    rounded = []
+    for _ in range(40000):
+        coords = (int(generator.integers(-200, 800)), int(generator.integers(-200, 650)),
+                  int(generator.integers(-100, 300)))
+        if model.search(image, coords).slots != model.search(image, coords, exact_min=True).slots:
+            rounded.append(coords)
+        if len(rounded) == TILE_QUERIES // 2:
+            break
+
+    # place queries beyond the map's edge on each side in x and y
+    far = []
+    for axis in (0, 1):
+        for sign in (1, -1):
+            for _ in range(TILE_QUERIES // 8):
+                coords = [int(generator.integers(0, 700)), int(generator.integers(0, 550)),
+                          int(generator.integers(0, 200))]
+                coords[axis] = sign * int(generator.integers(3000, 32768))
+                far.append(tuple(coords))
+    return rounded + far[:TILE_QUERIES - len(rounded)], len(rounded)
+
+
+def tile_queries(run, tile, count, select=None):
+    picked = []
+    for query, found in zip(run.queries, run.results):
+        if found is None or query.tile != tile:
+            continue
+        if select is None or select(found):
+            picked.append(query.coords)
+        if len(picked) == count:
+            break
+    return picked
+
+
+# README
+
+FORMATS = """\
+File formats
+------------
+
+Every file holds one hexadecimal word per line for ``$readmemh``, with no
+address marker or comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Contents
+     - First read by
+   * - ``meta.hex``
+     - 32 bits
+     - [0] fill beats, [1] points, [2] expected scores, [3] TRUNC to program,
+       [4] segments
+     - top-level testbench
+   * - ``fill.hex`` (top level)
+     - 80 bits
+     - ``{fill_addr[15:0], fill_data[63:0]}`` in sending order, the beats of a
+       word lowest first
+     - top-level testbench
+   * - ``points.hex``
+     - 64 bits
+     - sensor point words in sending order, bit 54 on each segment's last point
+     - top-level and transform testbenches
+   * - ``scores.hex``
+     - 32 bits
+     - expected scores in leaving order, segment by segment, hypothesis 0 to 63
+     - top-level testbench
+   * - ``fill.hex`` (tile and transform)
+     - 80 bits
+     - ``{4'b0, fill_addr[11:0], fill_data[63:0]}`` for one partition
+     - tile and transform testbenches
+   * - ``queries.hex``
+     - 64 bits
+     - 57-bit queries, sent to the tile or expected from the transform in order
+     - tile and transform testbenches
+   * - ``results.hex``
+     - 32 bits
+     - ``{1'b0, score[23:0], parity, hypothesis[5:0]}`` expected per query, in
+       query order
+     - tile testbench
+   * - ``slots.hex``
+     - 32 bits
+     - the model's slot count per query at four lanes
+     - tile testbench
+
+A tile case gives every query its own hypothesis and parity (query ``i`` has
+hypothesis ``i mod 64`` and parity ``i / 64``), so the tile testbench can match
+results that leave out of order. Tile queries never carry the last-of-segment
+or outside-map bit.
+"""
+
+
+def table(rows, header):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+def write_readme(top_cases, tile_cases, transform_cases, counts):
+    text = ["Test cases", "==========", ""]
+    text.append("These files are generated by ``model/make_cases.py`` from the reference "
+                "model. Run ``python3 model/make_cases.py`` to rewrite the whole folder. The "
+                "seeds are fixed, so a run reproduces every file exactly. Do not edit the "
+                "files by hand.")
+    text.append("")
+    text.append("Map")
+    text.append("---")
+    text.append("")
+    text.append("Every top-level case uses one map image. It is a synthetic room of 22 x 18 m "
+                "around the map origin, with a floor, walls 3.5 m high, four boxes, four "
+                "pillars and a ramp, sampled on a 0.5 m voxel grid. Each tile holds the points "
+                f"of its quadrant extended by {synthetic.OVERLAP_M:.0f} m, subsampled to at "
+                f"most 1,024 ({', '.join(str(c) for c in counts)} for tiles 0 to 3). The floor "
+                f"around ({synthetic.FLOOR_SPOT_M[0]}, {synthetic.FLOOR_SPOT_M[1]}) m is "
+                f"cleared to {synthetic.FLOOR_GAP_M} m, with one floor point at exactly that "
+                "distance. The poses are 64 hypotheses within 1.5 degrees of yaw, 0.5 degrees "
+                "of tilt and 0.25 m of the true pose, which is hypothesis 0, with the sensor "
+                "1.8 m above the floor. A top-level ``fill.hex`` therefore differs between "
+                "cases only where a case has its own poses or memory-test writes.")
+    text.append("")
+
+    text.append("Top-level cases")
+    text.append("---------------")
+    text.append("")
+    rows = [(f"``{c.name}``", len(c.points), len(c.run.segments), f"0x{c.trunc:06x}", c.purpose)
+            for c in top_cases]
+    text += table(rows, ("Case", "Points", "Segments", "TRUNC", "What it tests"))
+    text.append("")
+    for case in top_cases:
+        for note in case.notes:
+            text.append(f"``{case.name}``: {note}")
+            text.append("")
+
+    text.append("Tile cases")
+    text.append("----------")
+    text.append("")
+    rows = [(f"``{c.name}``", len(c.queries),
+             f"{sum(r.slots for r in c.results) / len(c.results):.2f}", c.purpose)
+            for c in tile_cases]
+    text += table(rows, ("Case", "Queries", "Slots per query", "What it tests"))
+    text.append("")
+    for case in tile_cases:
+        for note in case.notes:
+            text.append(f"``{case.name}``: {note}")
+            text.append("")
+
+    text.append("Transform cases")
+    text.append("---------------")
+    text.append("")
+    rows = [(f"``{c.name}``", len(c.points), len(c.queries), c.purpose) for c in transform_cases]
+    text += table(rows, ("Case", "Points", "Queries", "What it tests"))
+    text.append("")
+    for case in transform_cases:
+        for note in case.notes:
+            text.append(f"``{case.name}``: {note}")
+            text.append("")
+
+    text.append(FORMATS)
+    (CASES / "README.rst").write_text("\n".join(text))
+
+
+def main():
+    log(f"rewriting {CASES}")
+    if CASES.exists():
+        shutil.rmtree(CASES)
+    CASES.mkdir(parents=True)
+
+    # build the shared map and poses
+    scene, images, counts = synthetic.standard_map()
+    poses = synthetic.hypotheses()
+    log(f"map built, tile points {counts}")
+    top_cases = []
+    tile_cases = []
+    transform_cases = []
+
+    # write the quick and throughput cases first
+    small_points = synthetic.point_words(synthetic.strided_scan(scene, 8, seed=41))
+    small = TopCase("small", "eight points for quick runs, with a programmed TRUNC and "
+                    "memory-test writes to every stack RAM and the likelihood table",
+                    poses, small_points, images, trunc=0x010000, extra_fill=memory_test_fill(42))
+    small.write()
+    top_cases.append(small)
+
+    workload = TopCase("workload", "the throughput workload, one 128-point segment in strided "
+                       "azimuth order (``FIGURE segment_cycles``)",
+                       poses, synthetic.point_words(synthetic.workload_points(scene)), images)
+    workload.write()
+    top_cases.append(workload)
+
+    tile_small = TileCase("tile_small", "16 workload queries of tile 0", images[0],
+                          tile_queries(workload.run, 0, 16))
+    tile_small.write()
+    tile_cases.append(tile_small)
+
+    tile_workload = TileCase("tile_workload", "the first 128 workload queries of tile 2, the "
+                             "busiest tile", images[2], tile_queries(workload.run, 2, TILE_QUERIES))
+    tile_workload.write()
+    tile_cases.append(tile_workload)
+
+    transform_basic = TransformCase(
+        "transform_basic", "identity, translation, quarter-turn and extreme poses against "
+        "rounding ties, map edges and segments of 1, 3, 4 and 6 points",
+        transform_poses(), transform_points())
+    transform_basic.write()
+    transform_cases.append(transform_basic)
+
+    transform_workload = TransformCase("transform_workload", "the workload's poses and points",
+                                       poses, workload.points)
+    transform_workload.write()
+    transform_cases.append(transform_workload)
+
+    # write the directed top-level cases
+    one_quadrant = TopCase("one_quadrant", "the worst case, 128 points in tile 0's quadrant "
+                           "(``FIGURE quadrant_segment_cycles``)", poses,
+                           synthetic.point_words(synthetic.workload_points(scene, True)), images)
+    one_quadrant.write()
+    top_cases.append(one_quadrant)
+
+    backtrack = TopCase("backtrack", "nearest points that lie below a split node reached only "
+                        "by backtracking", poses,
+                        synthetic.point_words(backtrack_points(scene, images, poses)), images)
+    backtrack.notes = backtrack_notes(backtrack)
+    backtrack.write()
+    top_cases.append(backtrack)
+
+    spot = synthetic.sensor_point_at((*synthetic.FLOOR_SPOT_M, 0.0))
+    floor_points = [spot] + synthetic.strided_scan(scene, 4, seed=51)[1:]
+    floor = TopCase("floor_plane", "a floor point whose nearest map point is 0.6 m away, "
+                    "scored near zero under a 0.5 m TRUNC", poses,
+                    synthetic.point_words(floor_points), images, trunc=0x038400)
+    floor.notes = floor_notes(floor)
+    floor.write()
+    top_cases.append(floor)
+
+    lengths = [1, 126, 129]
+    segment_points = synthetic.strided_scan(scene, sum(lengths), seed=61)
+    segments = TopCase("segment_lengths", "segments of 1, 126 and 129 points back to back",
+                       poses, synthetic.point_words(segment_points, lengths), images)
+    segments.write()
+    top_cases.append(segments)
+
+    single_points = synthetic.strided_scan(scene, 6, seed=71)
+    singles = TopCase("one_point_segments", "six one-point segments back to back", poses,
+                      synthetic.point_words(single_points, [1] * 6), images)
+    singles.write()
+    top_cases.append(singles)
+
+    far_points = [synthetic.sensor_point_at(p) for p in (
+        (500.0, 3.0, 1.0), (-500.0, -3.0, 1.0), (2.0, 500.0, 1.0), (-2.0, -500.0, 1.0),
+        (4.0, 3.0, 500.0), (4.0, 3.0, -500.0), (511.9, 3.0, 0.0), (3.0, 2.0, 0.0))]
+    outside = TopCase("outside_map", "points beyond the map edge on each axis, under poses "
+                      "shifted up to 150 m", synthetic.far_hypotheses(),
+                      synthetic.point_words(far_points), images)
+    flagged = sum(q.outside for q in outside.run.queries)
+    outside.notes = [f"{flagged} of its {len(outside.run.queries)} queries are flagged outside "
+                     "the map."]
+    outside.write()
+    top_cases.append(outside)
+
+    bank_points = [synthetic.sensor_point_at((4.0, 3.0, 0.0)), np.array([0.0, 0.0, 511.0])]
+    banks = TopCase("both_banks", "a one-point segment in tile 0, then a one-point segment "
+                    "outside the map, so both banks of each hypothesis fill close together",
+                    poses, synthetic.point_words(bank_points, [1, 1]), images)
+    first = banks.run.queries[:64]
+    second = banks.run.queries[64:]
+    if not all(q.tile == 0 and not q.outside for q in first) or not all(q.outside for q in second):
+        raise RuntimeError("both_banks: points do not fall where intended")
+    banks.write()
+    top_cases.append(banks)
+
+    # write the directed tile cases
+    def cut_short(query):
+        return model.search(images[0], query, leaf_limit=10**6).best != \
+            model.search(images[0], query).best
+
+    def backtracked(found):
+        return found.winner_leaf > 0 and found.winner_via_split
+
+    short = [c for c in tile_queries(workload.run, 0, 10**6) if cut_short(c)][:TILE_QUERIES // 2]
+    behind = [c for c in tile_queries(workload.run, 0, 10**6, backtracked) if c not in short]
+    tile_backtrack = TileCase("tile_backtrack", "tile 0 queries cut short by the four-leaf "
+                              "limit, then queries whose winner lies below a split node taken "
+                              "from the stack", images[0],
+                              short + behind[:TILE_QUERIES - len(short)])
+    tile_backtrack.notes = [f"The first {len(short)} queries would find a nearer point without "
+                            "the four-leaf limit."]
+    tile_backtrack.write()
+    tile_cases.append(tile_backtrack)
+
+    coords, rounded = stack_code_queries(images[0])
+    tile_stack = TileCase("tile_stack", "tile 0 queries whose pops depend on the rounded "
+                          "``below`` code, then queries more than 32 m beyond the map in x "
+                          "or y, whose plane distances saturate", images[0], coords)
+    tile_stack.notes = [f"The first {rounded} queries take a different number of slots when "
+                        "``min_a`` is replaced by the exact minimum."]
+    if rounded == 0:
+        raise RuntimeError("tile_stack: no query that depends on the rounded code")
+    tile_stack.write()
+    tile_cases.append(tile_stack)
+
+    image, coords, empty = sparse_tile()
+    tile_sparse = TileCase("tile_sparse", "a 40-point tree with empty buckets, z splits coded 3 "
+                           "and points and queries at the map corners", image, coords)
+    never = sum(not r.accepted for r in tile_sparse.results)
+    saturated = sum(r.accepted and r.score == model.SCORE_MAX for r in tile_sparse.results)
+    tile_sparse.notes = [f"{never} queries accept no point and {saturated} saturate the score "
+                         f"at {model.SCORE_MAX}."]
+    if empty == 0:
+        raise RuntimeError("tile_sparse: no query that accepts nothing")
+    tile_sparse.write()
+    tile_cases.append(tile_sparse)
+
+    write_readme(top_cases, tile_cases, transform_cases, counts)
+    size = sum(f.stat().st_size for f in CASES.rglob("*") if f.is_file())
+    log(f"wrote README.rst, {size / 1e6:.1f} MB in {CASES}")
+
+
+if __name__ == "__main__":
+    main()
