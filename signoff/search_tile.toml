@@ -31,3 +31,21 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the floorplan database"
+
+# Port budgets: every port is registered inside, and the partition keeps 0.2 of
+# the period between its pin and the register, so the outside gets the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
