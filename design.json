@@ -79,15 +79,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=quick +seed=1",
-      "+test=workload +seed=2",
-      "+test=one_quadrant +seed=3",
-      "+test=search +seed=4",
-      "+test=segments +seed=5",
-      "+test=fill_search +seed=6",
-      "+test=fill_reset +seed=7",
-      "+test=register_reset +seed=8",
-      "+test=traffic_reset +seed=9"
+      "+test=workload +seed=1",
+      "+test=one_quadrant +seed=2",
+      "+test=search +seed=3",
+      "+test=segments +seed=4",
+      "+test=fill_search +seed=5",
+      "+test=fill_reset +seed=6",
+      "+test=fill_reset +seed=10",
+      "+test=register_reset +seed=7",
+      "+test=register_reset +seed=11",
+      "+test=traffic_reset +seed=8",
+      "+test=traffic_reset +seed=9",
+      "+test=traffic_reset +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

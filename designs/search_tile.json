@@ -68,7 +68,7 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=2"
+      "+test=workload +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,8 +41,10 @@ module control_registers (
     .data_out(request_seen)
   );
 
-  // Serve a new request once, then hold the answer until it drops
-  assign access = request_seen && !acknowledge;
+  // Serve a new request once, then hold the answer until it drops.
+  // Serve nothing during a reset, because the slave may still be sampling
+  // read_data behind an acknowledge that the reset has just cleared.
+  assign access = request_seen && !acknowledge && rst_n && fabric_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !fabric_rst_n) begin
