@@ -27,7 +27,7 @@ testbench; model runs by the command that makes them.
      - serious
      - A descend reads the word that holds the current node and compares after
        the read, so an entry needs only its node index.
-     - bench ``test=directed`` (backtracking case, nearest point found only
+     - bench ``test=search`` (backtracking case, nearest point found only
        after a pop), scores compared with the model
    * - R2
      - Results for hypothesis 12 arrive at t and t+1. Both read the old sum
@@ -35,7 +35,7 @@ testbench; model runs by the command that makes them.
      - serious
      - Forwarding from the adder to a following result of the same hypothesis
        and bank.
-     - bench ``test=directed`` (a group of four outside-map points gives four
+     - bench ``test=search`` (a group of four outside-map points gives four
        results for one hypothesis in consecutive cycles, with one and with
        both banks in use)
    * - R3
@@ -54,7 +54,7 @@ testbench; model runs by the command that makes them.
      - serious
      - The search starts at the largest radius and only the score is
        truncated.
-     - bench ``test=directed`` (floor case from the model)
+     - bench ``test=search`` (floor case from the model)
    * - R5
      - Every descend pushes, so a query that never backtracks pops eight
        entries one a slot and costs 16 slots, and a backtrack about 19.
@@ -85,7 +85,7 @@ testbench; model runs by the command that makes them.
        cleared by the core reset and as each score leaves, make a segment's
        first result write.
      - bench ``test=segments`` (back-to-back one-point segments with
-       ``score_ready`` held low), ``test=core_reset`` (reset in mid-segment,
+       ``score_ready`` held low), ``test=traffic_reset`` (reset in mid-segment,
        then a full segment)
    * - R8
      - With ``rst_n`` asserted alone at beat 3 of a burst, ``fill_stall`` stays
@@ -103,7 +103,7 @@ testbench; model runs by the command that makes them.
      - serious
      - The slave ends any access waiting on the core domain with the
        two-cycle ERROR response when the core reset is seen.
-     - bench ``test=ahb_reset`` (a core reset in each cycle of a register
+     - bench ``test=register_reset`` (a core reset in each cycle of a register
        read's and a register write's crossing)
    * - R10
      - A point 400 m out under a 150 m translation wraps to -474 m and is
@@ -111,7 +111,7 @@ testbench; model runs by the command that makes them.
      - minor
      - The transform saturates and flags the query, and the router scores it
        as truncated without a search.
-     - bench ``test=directed`` (points beyond the map edge on each axis)
+     - bench ``test=search`` (points beyond the map edge on each axis)
    * - R11
      - Budgets of a quarter, a half and a quarter of the period across a
        partition boundary leave nothing for uncertainty, derate, setup and
@@ -142,8 +142,8 @@ testbench; model runs by the command that makes them.
        banks, writes back the stale half.
      - serious
      - Each write uses the table's write mask to change only its own half.
-     - bench ``test=directed`` (segment A with one point in a tile, segment B
-       with one point outside the map)
+     - bench ``test=segments`` (segment A with one point in a tile, segment B
+       with one point outside the map, swept over 16 delays)
    * - S2
      - ``rst_n`` falls just before a clock edge. With asynchronous assertion
        the reset reaches some flops before the edge and others after it, so
@@ -153,7 +153,7 @@ testbench; model runs by the command that makes them.
      - Assertion is synchronized as well as release, by a plain two-flop
        synchronizer whose output drives every synchronous reset; its latency
        is part of the minimum reset length.
-     - bench ``test=core_reset`` and ``test=fill_reset`` (resets at every
+     - bench ``test=traffic_reset`` and ``test=fill_reset`` (resets at every
        cycle offset), crossing check in sign-off
    * - S3
      - One point of each group costs 24 slots and the others 12, rotating over
