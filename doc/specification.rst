@@ -516,5 +516,7 @@ Design for test
 
 Every flop except the synchronizers' first stages is on a scan chain, with
 separate chains for ``clk`` and ``fabric_clk``. Each tile has a clock gate for
-each context's state and one for each lane's pipeline, an ICG behind the
+each context's state and one for each lane's pipeline. Its query queue writes
+each entry through a clock gate of its own instead of an enable on every flop,
+which halves the queue's area. Every clock gate is an ICG behind the
 ``clock_gate`` wrapper whose test enable is ``scan_enable``.

@@ -149,6 +149,7 @@ module search_tile
   ) u_query_queue (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_enable (scan_enable),
     .write       (query_valid_q),
     .write_query (query_q),
     .read        (queue_take),
