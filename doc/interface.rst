@@ -271,7 +271,10 @@ Fill address map
 
 Beat ``k`` of a word carries its bits ``64k + 63 : 64k``. Other addresses are
 ignored. A word is written when its last beat arrives, from the beats held for
-it since, so send the beats of a word in order, lowest first. The fill reaches
+it since, so send the beats of a word in order, lowest first. Each partition
+holds the beats of one word at a time, so beats for other partitions may come
+between the beats of a word, but within one partition a word's beats must not
+be interleaved with another word's. The fill reaches
 every macro. Writes to the stack RAMs and the likelihood table set their
 contents to a known state for memory test and scan. They never change a
 result, because the stack depth and the written bits decide what is read, and

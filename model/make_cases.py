@@ -170,6 +170,78 @@ def floor_notes(case):
             f"{found.score}, against a TRUNC of {case.trunc}."]
 
 
+def winner_plane_distance(tile_points, coords, found):
+    """Signed e of the point that set a search's best distance."""
+    positions, normals = tile_points
+    offsets = np.array(coords, dtype=np.int64) - positions
+    for index in np.nonzero((offsets * offsets).sum(axis=1) == found.best)[0]:
+        e = int((normals[index] * offsets[index]).sum())
+        if min(e * e, model.SCORE_MAX) == found.score:
+            return e
+    raise RuntimeError(f"no winner for query {coords}")
+
+
+def plane_distance_items(tile, e):
+    """Pairs of set bits of |e| and the top bit of e*e, by tile and sign, for 1024 <= |e| < 4096."""
+    magnitude = abs(e)
+    if magnitude < 1024 or magnitude >= 4096:
+        return set()
+    bits = [k for k in range(12) if (magnitude >> k) & 1]
+    items = {(tile, e < 0, "pair", i, j) for n, i in enumerate(bits) for j in bits[n:]}
+    items.add((tile, e < 0, "top", (e * e).bit_length()))
+    return items
+
+
+def large_distance_points(images, poses):
+    """Groups of four points 1.3 to 4.1 m above or below the floor, one per quadrant.
+
+    Each place in a group takes the grid point of its quadrant whose winners
+    add the most new plane distance items, and groups are added until one adds
+    none, so every tile squares large e of both signs with every pair of bits.
+    """
+    tile_points = []
+    for image in images:
+        points = image.points()
+        tile_points.append((np.array([(p.x, p.y, p.z) for p in points], dtype=np.int64),
+                            np.array([p.normal for p in points], dtype=np.int64)))
+
+    # score every grid point under every hypothesis
+    candidates = {}
+    for quadrant in range(model.TILES):
+        sign_x = -1 if quadrant & 1 else 1
+        sign_y = -1 if quadrant & 2 else 1
+        candidates[quadrant] = []
+        for x in (1.5, 4.0, 6.5, 9.0):
+            for y in (1.5, 3.5, 5.5, 7.5):
+                for z in (-4.1, -3.4, -2.7, -2.0, -1.3, 2.0, 2.7, 3.4, 4.1):
+                    point = synthetic.sensor_point_at((sign_x * x, sign_y * y, z))
+                    word = model.point_from_metres(point, last=True)
+                    run = model.run_top(poses, [word], images, model.SCORE_MAX)
+                    items = set()
+                    for query, found in zip(run.queries, run.results):
+                        if found is not None:
+                            e = winner_plane_distance(tile_points[query.tile], query.coords, found)
+                            items |= plane_distance_items(query.tile, e)
+                    candidates[quadrant].append((point, items))
+
+    # add groups while they show something new
+    covered = set()
+    chosen = []
+    while True:
+        group = []
+        gained = 0
+        for quadrant in (0, 1, 3, 2):
+            gains = [len(items - covered) for _, items in candidates[quadrant]]
+            point, items = candidates[quadrant].pop(gains.index(max(gains)))
+            gained += len(items - covered)
+            covered |= items
+            group.append(point)
+        if gained == 0:
+            break
+        chosen += group
+    return chosen, tile_points
+
+
 def transform_points():
     """Rounding ties, map edges and partial groups for the transform's own test."""
     raw = [
@@ -496,6 +568,34 @@ def main():
         raise RuntimeError("both_banks: points do not fall where intended")
     banks.write()
     top_cases.append(banks)
+
+    lifted, tile_points = large_distance_points(images, poses)
+    groups = len(lifted) // 4
+    lifted_points = lifted + [np.array([0.0, 0.0, 512.0])]
+    large = TopCase("large_distances", "points 1.3 to 4.1 m off the floor, whose squared "
+                    "point-to-plane distances reach the top bits of the 24-bit result, then one "
+                    "point outside the map, under the largest TRUNC", poses,
+                    synthetic.point_words(lifted_points, [4] * groups + [1]), images,
+                    trunc=model.SCORE_MAX)
+    searched = [(q, r) for q, r in zip(large.run.queries, large.run.results) if r is not None]
+    distances = [winner_plane_distance(tile_points[q.tile], q.coords, r) for q, r in searched]
+    upper = sum(r.score >= 1 << 22 for _, r in searched)
+    saturated = sum(r.score == model.SCORE_MAX for _, r in searched)
+    last_queries = large.run.queries[-model.HYPOTHESES:]
+    if not all(q.outside for q in last_queries) or large.scores[-model.HYPOTHESES:] != \
+            [model.SCORE_MAX] * model.HYPOTHESES:
+        raise RuntimeError("large_distances: the last point is not scored as TRUNC outside the map")
+    if len(searched) != 4 * groups * model.HYPOTHESES or max(large.scores) >= model.SUM_MAX:
+        raise RuntimeError("large_distances: a query is outside the map or a score saturates")
+    saturation = "none saturates" if saturated == 0 else f"{saturated} saturate"
+    large.notes = [f"Its first {groups} segments of four points give {len(searched)} searched "
+                   f"queries with e from {min(distances)} to {max(distances)}. In {upper} of "
+                   f"them e*e is 2\\ :sup:`22` or more, and {saturation} at "
+                   f"{model.SCORE_MAX}. The last segment is one point outside the map for every "
+                   f"hypothesis, so each of its 64 scores is {model.SCORE_MAX} "
+                   f"(0x{model.SCORE_MAX:08x})."]
+    large.write()
+    top_cases.append(large)
 
     # write the directed tile cases
     def cut_short(query):

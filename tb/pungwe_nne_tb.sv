@@ -490,6 +490,99 @@ module pungwe_nne_tb;
     end
   endfunction
 
+  // Each word's beats go lowest first, or highest first with +fill_order=descending.
+  // The interface forbids the second order, which a run uses only to see the
+  // interleaved fill scenario fail.
+  string fill_order;
+
+  // Plan the leaf words of every tile, and the pose words when asked, as one
+  // stream per partition that sends a beat in turn.
+  function automatic void plan_interleaved(bit poses);
+    int streams [int];
+    int length [5] = '{default: 0};
+    int taken [5] = '{default: 0};
+    logic [15:0] address;
+    int stream;
+    int first;
+    int last;
+    int beat;
+    bit more;
+
+    // split the case's beats by partition
+    for (int i = 0; i < fill_beats; i++) begin
+      address = fill_image[i][79:64];
+      stream = int'(address[15:12]);
+      if ((stream < 4 && (address[11:9] == 3'd1 || address[11:9] == 3'd2)) || (poses && stream == 4)) begin
+        streams[FILL_LIMIT * stream + length[stream]] = i;
+        length[stream]++;
+      end
+    end
+
+    // reverse each word's beats for the bad order
+    if (fill_order == "descending") begin
+      for (int s = 0; s < 5; s++) begin
+        first = 0;
+        while (first < length[s]) begin
+          last = first;
+          while (last + 1 < length[s]
+                 && word_address(fill_image[streams[FILL_LIMIT * s + last + 1]][79:64])
+                    == word_address(fill_image[streams[FILL_LIMIT * s + first]][79:64]))
+            last++;
+          for (int k = 0; k < (last - first + 1) / 2; k++) begin
+            beat = streams[FILL_LIMIT * s + first + k];
+            streams[FILL_LIMIT * s + first + k] = streams[FILL_LIMIT * s + last - k];
+            streams[FILL_LIMIT * s + last - k] = beat;
+          end
+          first = last + 1;
+        end
+      end
+    end
+
+    // take one beat of each partition in turn
+    fill_plan.delete();
+    do begin
+      more = 1'b0;
+      for (int s = 0; s < 5; s++) begin
+        if (taken[s] < length[s]) begin
+          fill_plan.push_back(streams[FILL_LIMIT * s + taken[s]]);
+          taken[s]++;
+          more = 1'b1;
+        end
+      end
+    end while (more);
+  endfunction
+
+  // A beat is held when a later beat of its word follows in the plan. It is
+  // exposed when beats of other partitions come between and all carry other data,
+  // so a partition that took one of them would write a wrong word.
+  function automatic void count_held_beats(output int held, output int exposed);
+    logic [79:0] beat;
+    logic [79:0] other;
+    int foreign;
+    bit differs;
+    held = 0;
+    exposed = 0;
+    for (int p = 0; p < fill_plan.size(); p++) begin
+      beat = fill_image[fill_plan[p]];
+      foreign = 0;
+      differs = 1'b1;
+      for (int q = p + 1; q < fill_plan.size(); q++) begin
+        other = fill_image[fill_plan[q]];
+        if (word_address(other[79:64]) == word_address(beat[79:64])) begin
+          held++;
+          if (foreign > 0 && differs)
+            exposed++;
+          break;
+        end
+        if (other[79:76] != beat[79:76]) begin
+          foreign++;
+          if (other[63:0] === beat[63:0])
+            differs = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   task automatic send_fill();
     int next = 0;
     int burst_left = 0;
@@ -936,6 +1029,41 @@ module pungwe_nne_tb;
     end_scenario();
   endtask
 
+  // Rewrite the tiles' leaf words with the partitions' beats interleaved, then
+  // with the pose words among them, and search after each rewrite.
+  task automatic run_interleaved_fill(string case_label);
+    int held;
+    int exposed;
+    begin_scenario({case_label, " setup for interleaved fill"});
+    prepare_case(case_label);
+    if (fill_order == "descending")
+      $display("bench: the interleaved words send their beats highest first, which the interface forbids");
+    end_scenario();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      begin_scenario({case_label, pass == 0 ? " after tile beats interleaved" : " after tile and pose beats interleaved"});
+      plan_interleaved(pass == 1);
+      count_held_beats(held, exposed);
+      $display("bench: %0d beats interleaved, %0d of %0d held beats exposed to other partitions' beats",
+               fill_plan.size(), exposed, held);
+      if (held == 0 || exposed != held)
+        give_up($sformatf("%0d of %0d held beats are not exposed to other partitions' data", held - exposed, held));
+      send_fill();
+      if (fill_order == "descending")
+        map_contents.delete();
+      wait_fill_idle();
+      expect_register(STATUS_OFFSET, FILL_LOST, 32'h0, "STATUS.FILL_LOST after the interleaved fill");
+
+      // search the rewritten map
+      point_gap_percent = 10;
+      ready_percent = 80;
+      run_segments(0, segment_count - 1);
+      ready_percent = 100;
+      check_idle_status();
+      end_scenario();
+    end
+  endtask
+
   // each reset alone at each beat of a burst
   task automatic run_fill_resets(string case_label);
     load_case(case_label);
@@ -1379,6 +1507,8 @@ module pungwe_nne_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.176;
+    if (!$value$plusargs("fill_order=%s", fill_order))
+      fill_order = "ascending";
     void'($urandom(seed));
 
     // The fabric clock runs at half the core rate, a little off so that its
@@ -1399,6 +1529,8 @@ module pungwe_nne_tb;
       end
     join_none
 
+    if (fill_order != "ascending" && fill_order != "descending")
+      give_up($sformatf("unknown fill order %s", fill_order));
     power_on_reset();
     case (test_name)
       "workload": measure_segment("workload", "segment_cycles");
@@ -1406,6 +1538,7 @@ module pungwe_nne_tb;
       "search": begin
         run_case("backtrack", 20, 80);
         run_case("floor_plane", 20, 80);
+        run_case("large_distances", 20, 80);
         run_outside_groups("floor_plane");
         run_saturation("floor_plane");
         run_held_case("outside_map", 2);
@@ -1415,7 +1548,10 @@ module pungwe_nne_tb;
         run_held_case("one_point_segments", 1);
         run_bank_sweep("both_banks", 16);
       end
-      "fill_search": run_fill_during_search("small");
+      "fill_search": begin
+        run_fill_during_search("small");
+        run_interleaved_fill("backtrack");
+      end
       "fill_reset": run_fill_resets("small");
       "register_reset": begin
         run_register_map();
