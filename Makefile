@@ -1,0 +1,114 @@
+# Pungwe-NNE implementation flow
+
+LEVEL ?= search_tile
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+
+BUILD_DIR := build/$(LEVEL)
+LOG_DIR := $(BUILD_DIR)/logs
+RTL_COMMON := $(RTL_DIR)/common/pungwe_pkg.sv $(filter-out %/pungwe_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv))
+rtl_sources = $(wildcard $(RTL_DIR)/$(1)/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/$(1)/*.sv))
+
+include flow/kit.mk
+include flow/$(LEVEL).mk
+
+# timing
+CLOCK_PERIOD_PS := 1176
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+DRIVER_SDC := constraints/port_drivers.sdc
+BUFFER_CELL := BUFx2_ASAP7_75t_$(FLOP_VT_TAG)
+ABC_LOAD_FF := 4.0
+
+# hardened partitions seen from the top
+BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+BLOCK_LIBS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
+BLOCK_FAST_LIBS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
+
+MACRO_LEFS := $(call macro_lefs,$(MACROS))
+MACRO_LIBS := $(call macro_libs,$(MACROS))
+BLOCK_MACRO_LIBS := $(call macro_libs,$(BLOCK_MACROS))
+
+export DESIGN BUILD_DIR RTL_FILES BLOCKS MACROS NUM_THREADS
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS BLOCK_MACRO_LIBS BLOCK_LEFS BLOCK_LIBS BLOCK_FAST_LIBS
+export SLOW_LIBS FAST_LIBS TYPICAL_LIBS SYNTH_LIBS FLOP_LIB FLOP_VT_TAG
+export DONT_USE_CELLS SYNTH_DONT_USE_CELLS LATCH_MAP CLOCK_GATE_CELL
+export TAP_CELL TIE_HIGH_CELL TIE_LOW_CELL BUFFER_CELL ABC_LOAD_FF CLOCK_PERIOD_PS
+export FUNC_SDC SHIFT_SDC DRIVER_SDC PLATFORM_DIR
+export DIE_WIDTH DIE_HEIGHT MACRO_HALO HUB_WIDTH_UM CHANNEL_UM TOP_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_SKIP
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -threads $(NUM_THREADS) -exit
+run_log = 2>&1 | tee $(LOG_DIR)/$(1).log
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+.PHONY: synth floorplan place views ci-flow check-setup check-floorplan clean-level
+.DELETE_ON_ERROR:
+
+# synthesis
+synth: $(BUILD_DIR)/1_synth.v
+
+$(LOG_DIR):
+	mkdir -p $@
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script flow/clock_gate.sv $(SYNTH_LIBS) | $(LOG_DIR)
+	yosys -c flow/synth.tcl $(call run_log,1_synth)
+
+# floorplan, scan swap and power grid
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/2_1_init.odb: $(BUILD_DIR)/1_synth.v flow/$(LEVEL).mk flow/init.tcl flow/load.tcl $(FUNC_SDC) $(BLOCK_LEFS) $(FAST_LIBS) | $(LOG_DIR)
+	$(OPENROAD) flow/init.tcl $(call run_log,2_1_init)
+
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_init.odb flow/floorplan.py | $(LOG_DIR)
+	$(OPENROAD_PYTHON) flow/floorplan.py $< $@ $(call run_log,2_2_macros)
+
+$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_macros.odb flow/scan.py | $(LOG_DIR)
+	$(OPENROAD_PYTHON) flow/scan.py swap $< $@ $(call run_log,2_3_scan)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_3_scan.odb flow/pdn.tcl flow/load.tcl | $(LOG_DIR)
+	$(OPENROAD) flow/pdn.tcl $(call run_log,2_4_pdn)
+
+# placement and scan stitching
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/global_place.tcl $(call run_log,3_1_global)
+
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_global.odb flow/scan.py | $(LOG_DIR)
+	$(OPENROAD_PYTHON) flow/scan.py stitch $< $@ $(call run_log,3_2_scan)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/place.tcl $(call run_log,3_3_place)
+
+# early views of a partition for the top
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/3_place.odb flow/views.tcl $(TYPICAL_LIBS)
+	@mkdir -p $(BUILD_DIR)/views
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl $(call run_log,views_fast)
+	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl $(call run_log,views_typical)
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl $(call run_log,views_slow)
+
+# Build a partition's views from the top's make
+define block_views
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib build/$(1)/views/$(1)_typical.lib:
+	$$(MAKE) LEVEL=$(1) views
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
+
+# checks
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< $(call run_log,check_floorplan)
+
+check-setup: $(BUILD_DIR)/3_2_scan.odb scripts/check_setup.tcl
+	CHECK_DB=$< CHECK_SDC=$(FUNC_SDC) $(OPENROAD) scripts/check_setup.tcl $(call run_log,check_setup_func)
+	CHECK_DB=$< CHECK_SDC=$(SHIFT_SDC) $(OPENROAD) scripts/check_setup.tcl $(call run_log,check_setup_shift)
+
+ci-flow:
+	$(MAKE) LEVEL=search_tile check-setup check-floorplan
+
+clean-level:
+	rm -rf $(BUILD_DIR)

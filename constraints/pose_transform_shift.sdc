@@ -1,0 +1,57 @@
+# Transform partition, scan shift mode
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# mode
+# Hold scan shift on in shift mode.
+set_case_analysis 1 [get_ports scan_enable]
+# Bypass the reset register in shift mode, so the reset pin drives the flops.
+set_case_analysis 1 [get_ports test_mode]
+
+# electrical limits
+set_load 5 [all_outputs]
+set_max_transition 150 [current_design]
+set_max_transition 80 -clock_path [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their only timing view is typical.
+foreach macro {fakeram7_64x256} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# port budgets
+# Every port is registered inside, and the path between pin and register gets 0.2 of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_delay 8000
+
+# reset and scan
+set_input_delay {*}$outside -max $port_delay [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
+set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# points
+set_input_delay {*}$outside -max $port_delay [get_ports {point_valid point_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {point_valid point_data[*]}]
+set_output_delay {*}$outside -max $port_delay [get_ports point_ready]
+set_output_delay {*}$outside -min 0 [get_ports point_ready]
+
+# query link
+set_output_delay {*}$outside -max $port_delay [get_ports {query_valid query_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {query_valid query_data[*]}]
+set_input_delay {*}$outside -max $port_delay [get_ports query_credit]
+set_input_delay {*}$outside -min 0 [get_ports query_credit]
+
+# fill link
+set_input_delay {*}$outside -max $port_delay [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*]}]

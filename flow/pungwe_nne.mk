@@ -1,0 +1,24 @@
+# Top level settings
+
+DESIGN := pungwe_nne
+RTL_FILES := $(RTL_COMMON) $(call rtl_sources,tile) $(call rtl_sources,transform) $(call rtl_sources,top)
+MACROS := fakeregfile_64x64
+BLOCKS := search_tile pose_transform
+# The partitions' RTL names their own macros, which synthesis reads as black boxes.
+BLOCK_MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_64x28 fakeram7_64x256
+
+# floorplan
+CHANNEL_UM := 10.8
+HUB_WIDTH_UM := 30.24
+MACRO_HALO := 2.0
+
+# power grid and routing
+TOP_LAYER := M7
+
+# placement
+PLACE_DENSITY := 0.60
+
+# scan
+# Synchronizer first stages stay off the chains.
+SCAN_CHAINS := clk:10 fabric_clk:11
+SCAN_SKIP := *first_stage*
