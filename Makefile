@@ -112,3 +112,7 @@ ci-flow:
 
 clean-level:
 	rm -rf $(BUILD_DIR)
+
+# Run the floorplan check on a given database
+check-floorplan-on:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB)

@@ -511,6 +511,98 @@ bypassed, so that the reset pin controls the flops directly. Each reset is also
 synchronized into the other clock. The partitions register the core reset once
 more at their port.
 
+Floorplan
+---------
+
+The outline is an L whose northeast notch is taken by the CPU cluster's L2.
+The partitions stand in two rows with 10.8 um channels between them, which
+keeps every partition on the row and M4 grid and stays inside the 12 um
+limit. The sizes below were derived from the first synthesis and placement
+(runs ``synth-2``), and are first cuts until the routed partitions fix them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Orientation
+   * - tile 0
+     - 0 to 133.92
+     - 144.72 to 278.64
+     - 133.92 x 133.92
+     - R0
+   * - tile 1
+     - 144.72 to 278.64
+     - 144.72 to 278.64
+     - 133.92 x 133.92
+     - MY
+   * - transform
+     - 0 to 90.72
+     - 0 to 133.92
+     - 90.72 x 133.92
+     - R0
+   * - tile 2
+     - 101.52 to 235.44
+     - 0 to 133.92
+     - 133.92 x 133.92
+     - R0
+   * - tile 3
+     - 246.24 to 380.16
+     - 0 to 133.92
+     - 133.92 x 133.92
+     - R0
+   * - hub
+     - 380.16 to 410.40
+     - 0 to 144.72
+     - 30.24 wide
+     -
+   * - notch (L2)
+     - 278.64 to 410.40
+     - 144.72 to 278.64
+     - 131.76 x 133.92
+     -
+
+The die is 410.40 x 278.64 um less the notch, 96,709 um2. Points enter on
+the west edge level with the transform's point pins. The fabric port, the
+AHB-Lite slave and ``fabric_clk`` sit on the south edge under the hub, and
+``clk``, the resets and the scan ports at the foot of the channel between the
+transform and tile 2. Scores leave on the notch's inner edge above the hub.
+The router and result merge are placed in the channels where the transform's
+corner meets the row channel, and the hub holds the likelihood table and the
+top's own logic. Each tile keeps its link pins on its east edge and its clock
+pin at the middle of that edge, so every pin edge faces a channel or the hub.
+
+Inside a tile the two leaf RAMs face each other across the distance lanes:
+leaf RAM A is mirrored (MY) on the west edge and leaf RAM B unmirrored east of
+the lanes, because a RAM's pins lie on one edge and its body blocks M1 to M4.
+The split-node and stack RAMs stand between the lanes and the context logic.
+The transform's pose RAM is mirrored on its west edge.
+
+Partitions route signals to M5 and carry their supply pins on M5. The top adds
+M6 and M7 straps over the whole outline and routes to M7.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Utilization is the placed standard-cell area (taps, buffers and the clock
+tree included, fill and decap excluded) over the core area less the macro
+footprints. A tile's core of 129.6 x 129.6 um less its five macros (3,346 um2)
+leaves 13,450 um2, so 52% allows 6,994 um2 of cells against 6,282 um2 placed
+before the clock tree (46.7%). The transform's free core of 9,081 um2 allows
+4,995 um2 at 55% against 4,817 um2 placed (53.0%), which leaves little room for
+the clock tree and hold buffers.
+
+Every partition port is registered inside the partition, so a path between
+levels runs from a flop in one to a flop in another. Each partition keeps 0.2
+of the period (235 ps) between its pin and its register, and the top keeps
+0.45 (529 ps) between the pins. The remaining 177 ps cover the 35 ps
+uncertainty, about 55 ps of derate, setup and the skew between the levels'
+clock trees. A longer top link gets a pipeline stage, which the credits
+absorb. An SRAM read leaves 1,176 ps less 35 ps uncertainty less about 240 ps
+of derated access, about 0.9 ns, to the first flop.
+
 Design for test
 ---------------
 

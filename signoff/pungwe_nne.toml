@@ -59,3 +59,54 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the floorplan database"
+
+# Port budgets the specification leaves implicit. The handshake returns and the
+# scan ports take the budget of the interface or clock they belong to, and
+# shift mode keeps the functional budgets.
+[[timing.port]]
+name = "point_ready"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "score_ready"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "point_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "score_*"
+modes = ["shift"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func", "shift"]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
