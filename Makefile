@@ -59,7 +59,7 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_speed.script flow/c
 # floorplan, scan swap and power grid
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-$(BUILD_DIR)/2_1_init.odb: $(BUILD_DIR)/1_synth.v flow/$(LEVEL).mk flow/init.tcl flow/load.tcl $(FUNC_SDC) $(BLOCK_LEFS) $(FAST_LIBS) | $(LOG_DIR)
+$(BUILD_DIR)/2_1_init.odb: $(BUILD_DIR)/1_synth.v flow/$(LEVEL).mk flow/init.tcl flow/load.tcl $(FUNC_SDC) $(BLOCK_LEFS) $(SLOW_LIBS) $(FAST_LIBS) | $(LOG_DIR)
 	$(OPENROAD) flow/init.tcl $(call run_log,2_1_init)
 
 $(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_1_init.odb flow/floorplan.py | $(LOG_DIR)
@@ -116,3 +116,43 @@ clean-level:
 # Run the floorplan check on a given database
 check-floorplan-on:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_DB)
+
+# clock tree and timing repair
+.PHONY: cts route finish
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/cts.tcl $(call run_log,4_cts)
+
+# routing
+ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_ADJUSTMENT
+
+route: $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/route.tcl $(call run_log,5_route)
+
+# fill, final database and GDS
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+# The platform ships no layout for the fakerams, which stay empty cells in the GDS.
+empty :=
+GDS_ALLOW_EMPTY := $(subst $(empty) $(empty),|,$(strip $(MACROS)))
+
+finish: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/finish.tcl $(call run_log,6_final)
+
+# The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
+# A DEF streamed from another folder loses its vias with only a warning.
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(LOG_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(BUILD_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(GDS_FILES)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py $(call run_log,6_gds)

@@ -18,6 +18,23 @@ sdc = ["constraints/port_drivers.sdc", "constraints/pose_transform_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# macros of the rest of the design, which the top's bench simulates around this level
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

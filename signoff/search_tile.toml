@@ -26,6 +26,15 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.v"]
 
+# macros of the rest of the design, which the top's bench simulates around this level
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, 35 ps setup uncertainty and the SRAMs
+derated by 10%, before the clock tree (ideal clocks). SRAM timing rests on
+the typical-only Liberty views, so every slack here is an estimate. Area is
+the placed standard-cell area including taps and buffers, with macros and
+partitions excluded, and cells are the placed instances of the same kind. A dash
+means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``model-1``
+     - all
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``model-2``
+     - all
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``synth-1``
+     - ``search_tile``
+     - placement
+     - 1.5
+     - 0
+     - -
+     - -
+     - -
+     - 49,887
+     - 6,680
+   * - ``synth-2``
+     - ``search_tile``
+     - placement
+     - 4.9
+     - 0
+     - -
+     - -
+     - -
+     - 47,189
+     - 6,282
+   * - ``synth-1``
+     - ``pose_transform``
+     - placement
+     - -1.2
+     - -1.2
+     - -
+     - -
+     - -
+     - 34,482
+     - 4,817
+   * - ``synth-1``
+     - ``pungwe_nne``
+     - placement
+     - 37.8
+     - 0
+     - -
+     - -
+     - -
+     - 18,240
+     - 2,090
+
+Records
+-------
+
+* *Model throughput* (``model_throughput.rst``): ``model-1`` and ``model-2``,
+  the slot budget missed and met.
+* *Trial netlist* (``trial_netlist.rst``): ``synth-1`` and ``synth-2``, the
+  first synthesis and placement of each level, the choice of ``LANES`` and
+  the query queue's clock gates.
