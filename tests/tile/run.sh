@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/tile/sim}
 cd "$root"
-mkdir -p "$(dirname "$build")"
+mkdir -p "$build"
 
 sources=(tests/tile/lint.vlt $(cat rtl/tile/files.f) tb/macros/fakeram7_128x64.v tb/macros/fakeram_256x128.v
          tb/macros/fakeram7_64x28.v tests/tile/search_tile_tb.sv)
