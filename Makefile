@@ -99,6 +99,9 @@ build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_f
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
+# Unpack every corner's views once, before runs that share them start side by side
+kit: $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+
 # checks
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< $(call run_log,check_floorplan)

@@ -65,6 +65,9 @@ transform_flow() {
   step views_pose_transform make views LEVEL=pose_transform NUM_THREADS=3
 }
 
+# Unpack the kit views first, since the parallel groups read them
+step kit make kit
+
 quick_checks &
 top_function &
 partition_function &
