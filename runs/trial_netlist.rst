@@ -128,10 +128,11 @@ Mutant survivors
 ----------------
 
 Sign-off's mutant check passed its bars on the top (26 of 30 and 14 of 20 are
-needed). It listed nine survivors. Three of them now have tests in the bench:
-large plane distances under TRUNC 0xFFFFFF, an outside-map point under TRUNC
-0xFFFFFF, and fill beats interleaved between partitions. The others change
-nothing that the ports can show, so no test reaches them:
+needed). Its first run listed nine survivors. Three of them now have tests in the
+bench: large plane distances under TRUNC 0xFFFFFF, an outside-map point under
+TRUNC 0xFFFFFF, and fill beats interleaved between partitions. A second run,
+in a fresh clone through CI, caught those three and listed the other six. They
+change nothing that the ports can show, so no test reaches them:
 
 * a stuck bit in the decode of a stack entry's ``below`` code, which only
   lowers the bound that ends a search, so results stay the same and a few more

@@ -38,7 +38,7 @@ from commit `b41e98f` and the runs named beside them (see `runs/`).
 | Static IR drop | 3% per rail (top 2%, partitions 1%) | not measured | | open |
 | Cells (planned 23,000 / 20,000 / 10,000) | at most 1.5 x twice the plan | tile 45,532, transform 33,324, top 12,167 | first synthesis | within the size bar |
 | Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 9 survivors listed | sign-off `mutants` | met |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 6 survivors that no port test reaches, listed in `runs/trial_netlist.rst` | sign-off `mutants` | met |
 
 ## What is closed and what is open
 
@@ -77,7 +77,10 @@ The test command, which CI runs through `.ci/run`:
 
     bash scripts/ci.sh
 
-It ends with a line `N passed, M failed`. It runs the model check, the unit
+It ends with a line `N passed, M failed`. On this 15-core machine it takes
+about 75 minutes, well over the 20 minutes CI aims at, because sign-off's
+bench, coverage and mutant checks build the whole design in Verilator more
+than once. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
