@@ -3,7 +3,8 @@ Runs
 
 Each row is one run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 35 ps setup uncertainty and the SRAMs
-derated by 10%, before the clock tree (ideal clocks). SRAM timing rests on
+derated by 10%, before the clock tree (ideal clocks) unless the stage says otherwise. Hold is
+at the fast corner (FF). SRAM timing rests on
 the typical-only Liberty views, so every slack here is an estimate. Area is
 the placed standard-cell area including taps and buffers, with macros and
 partitions excluded, and cells are the placed instances of the same kind. A dash
@@ -65,8 +66,8 @@ means the stage was not reached.
    * - ``synth-1``
      - ``pose_transform``
      - placement
-     - -1.2
-     - -1.2
+     - -2.7
+     - -2.7
      - -
      - -
      - -
@@ -75,13 +76,23 @@ means the stage was not reached.
    * - ``synth-1``
      - ``pungwe_nne``
      - placement
-     - 37.8
-     - 0
+     - -18.5
+     - -116.6
      - -
      - -
      - -
      - 18,240
      - 2,090
+   * - ``cts-1``
+     - ``search_tile``
+     - global route
+     - -120.8
+     - -3,361
+     - -22.7
+     - 0
+     - -
+     - -
+     - 6,867
 
 Records
 -------
@@ -91,3 +102,6 @@ Records
 * *Trial netlist* (``trial_netlist.rst``): ``synth-1`` and ``synth-2``, the
   first synthesis and placement of each level, the choice of ``LANES`` and
   the query queue's clock gates.
+* *Tile clock tree, first trial* (``tile_cts_1.rst``): ``cts-1``, the clock
+  tree and global route of the tile, with hold against setup at the input
+  ports.

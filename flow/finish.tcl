@@ -1,0 +1,21 @@
+# Fill and final database
+source flow/load.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/5_route.odb $::env(FUNC_SDC)
+set vt $::env(FLOP_VT_TAG)
+
+# Fill the rows
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+global_connect
+check_placement -verbose
+
+# Save the database and the DEF for streaming before extraction, which drops the router's patches
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/6_final.v
+
+# Report on extracted parasitics
+read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
+report_stage 6_final

@@ -58,7 +58,10 @@ Closed:
 Open (rows in `signoff/pending`):
 
 * Clock trees, routing, GDS and the hand-off views, and therefore the full
-  `signoff run` at each level.
+  `signoff run` at each level. The clock-tree, routing and finishing stages
+  are written (`make cts route finish`), but their first run on the tile
+  missed setup by 121 ps at global route, because hold repair on the input
+  port registers spends their setup room (`runs/tile_cts_1.rst`).
 * The final-layout targets: utilization, hold-buffer area, clock-net slew,
   IR drop, flat timing across the levels, and the scan shift simulation.
 * Mutant survivors that no test at the ports can reach (listed in
