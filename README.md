@@ -22,7 +22,7 @@ placed tile and transform.
 The design is at its trial netlist: full-size RTL with its testbench and
 reference model, constraints by mode, and every level synthesized and placed.
 Nothing is routed yet, so **nothing is signed off**. The figures below come
-from commit `b41e98f` and the runs named beside them (see `runs/`).
+from commit `665813d` and the runs named beside them (see `runs/`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
