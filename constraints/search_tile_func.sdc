@@ -33,16 +33,19 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_64x28} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_delay 941
+# Every input is driven by a register of the top or of another partition, whose clock-to-output
+# at the fast corner is at least 29 ps, so inputs hold for 25 ps after the mean clock arrival.
+set input_hold_delay 25
 
 # reset and scan
 set_input_delay {*}$outside -max $port_delay [get_ports {rst_n scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -min $input_hold_delay [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # query link
 set_input_delay {*}$outside -max $port_delay [get_ports {query_valid query_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {query_valid query_data[*]}]
+set_input_delay {*}$outside -min $input_hold_delay [get_ports {query_valid query_data[*]}]
 set_output_delay {*}$outside -max $port_delay [get_ports query_credit]
 set_output_delay {*}$outside -min 0 [get_ports query_credit]
 
@@ -50,8 +53,8 @@ set_output_delay {*}$outside -min 0 [get_ports query_credit]
 set_output_delay {*}$outside -max $port_delay [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {result_valid result_data[*]}]
 set_input_delay {*}$outside -max $port_delay [get_ports result_credit]
-set_input_delay {*}$outside -min 0 [get_ports result_credit]
+set_input_delay {*}$outside -min $input_hold_delay [get_ports result_credit]
 
 # fill link
 set_input_delay {*}$outside -max $port_delay [get_ports {fill_valid fill_addr[*] fill_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$outside -min $input_hold_delay [get_ports {fill_valid fill_addr[*] fill_data[*]}]

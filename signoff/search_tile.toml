@@ -43,10 +43,12 @@ reason = "scan flops are swapped in and chains stitched on the floorplan databas
 
 # Port budgets: every port is registered inside, and the partition keeps 0.2 of
 # the period between its pin and the register, so the outside gets the rest.
+# Inputs hold 25 ps after the mean clock arrival, the least clock-to-output
+# of the top's registers that drive them.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.941]
+input_ns = [0.025, 0.941]
 output_ns = [0.0, 0.941]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -54,7 +56,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [0.025, 8.0]
 output_ns = [0.0, 8.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
