@@ -44,7 +44,7 @@ run_log = 2>&1 | tee $(LOG_DIR)/$(1).log
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-.PHONY: synth floorplan place views ci-flow check-setup check-floorplan clean-level
+.PHONY: synth floorplan place views early-views ci-flow check-setup check-floorplan clean-level
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -83,14 +83,27 @@ $(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_global.odb flow/scan.py | $(LOG_DIR)
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/place.tcl $(call run_log,3_3_place)
 
-# early views of a partition for the top
+# partition and hand-off views
+# The timing views come from the routed database and its extracted parasitics, one corner a session.
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/3_place.odb flow/views.tcl $(TYPICAL_LIBS)
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/6_final.gds flow/views.tcl $(TYPICAL_LIBS) $(BLOCK_LEFS)
 	@mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl $(call run_log,views_fast)
-	VIEW_CORNER=typical $(OPENROAD) flow/views.tcl $(call run_log,views_typical)
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl $(call run_log,views_slow)
+	VIEW_SOURCE=final VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=fast $(OPENROAD) flow/views.tcl $(call run_log,views_fast)
+	VIEW_SOURCE=final VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=typical $(OPENROAD) flow/views.tcl $(call run_log,views_typical)
+	VIEW_SOURCE=final VIEW_DIR=$(BUILD_DIR)/views VIEW_CORNER=slow $(OPENROAD) flow/views.tcl $(call run_log,views_slow)
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).gds
+	cp $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/$(DESIGN).spef
+	cp $(DRIVER_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD_DIR)/views/
+
+# Write early views of a placed partition, for the top's early sign-off in CI
+early-views: $(BUILD_DIR)/early_views/$(DESIGN).lef
+
+$(BUILD_DIR)/early_views/$(DESIGN).lef: $(BUILD_DIR)/3_place.odb flow/views.tcl $(TYPICAL_LIBS)
+	@mkdir -p $(BUILD_DIR)/early_views
+	VIEW_SOURCE=early VIEW_DIR=$(BUILD_DIR)/early_views VIEW_CORNER=fast $(OPENROAD) flow/views.tcl $(call run_log,early_views_fast)
+	VIEW_SOURCE=early VIEW_DIR=$(BUILD_DIR)/early_views VIEW_CORNER=typical $(OPENROAD) flow/views.tcl $(call run_log,early_views_typical)
+	VIEW_SOURCE=early VIEW_DIR=$(BUILD_DIR)/early_views VIEW_CORNER=slow $(OPENROAD) flow/views.tcl $(call run_log,early_views_slow)
 
 # Build a partition's views from the top's make
 define block_views
@@ -133,7 +146,10 @@ export ROUTE_ADJUSTMENT
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
 	$(OPENROAD) flow/route.tcl $(call run_log,5_route)
 
 # fill, final database and GDS
@@ -141,7 +157,8 @@ PYTHON_EXE ?= python3
 GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 # The platform ships no layout for the fakerams, which stay empty cells in the GDS.
 empty :=
-GDS_ALLOW_EMPTY := $(subst $(empty) $(empty),|,$(strip $(MACROS)))
+GDS_ALLOW_EMPTY := $(subst $(empty) $(empty),|,$(strip $(MACROS) $(BLOCK_MACROS)))
+BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
 
 finish: $(BUILD_DIR)/6_final.gds
 
@@ -152,10 +169,36 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/report.t
 # A DEF streamed from another folder loses its vias with only a warning.
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(LOG_DIR)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(BUILD_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --reference-dir $(BUILD_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(GDS_FILES)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(GDS_FILES) $(BLOCK_GDS)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES) $(BLOCK_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py $(call run_log,6_gds)
+
+# hand-off views of every level
+PARTITIONS := search_tile pose_transform
+LEVELS := $(PARTITIONS) pungwe_nne
+SIGNOFF_JOBS ?= 4
+
+.PHONY: handoff signoff
+handoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views &&) true
+
+# sign-off of every level and the project's own checks
+# Every step runs even after one fails, so that one run lists all the misses.
+signoff: handoff
+	@status=0; start=$$(date +%s); \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) LEVEL=$$level check-targets || status=1; \
+	  $(MAKE) LEVEL=$$level check-clock-slew || status=1; \
+	  $(MAKE) LEVEL=$$level scan-shift || status=1; \
+	done; \
+	$(MAKE) LEVEL=pungwe_nne flat-timing || status=1; \
+	bash tests/four_state/run.sh || status=1; \
+	echo "signoff: took $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status

@@ -1,51 +1,14 @@
-# Global and detailed routing
+# Detailed routing
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/4_cts.odb $::env(FUNC_SDC)
+load_design $::env(BUILD_DIR)/5_1_grt.odb $::env(FUNC_SDC)
 set reports $::env(BUILD_DIR)/reports
 set top $::env(TOP_LAYER)
-
-# Set the routing layers
-# The clock is kept off M2 and M3, close to the M5 resistance that it was estimated with.
 set_routing_layers -signal M2-$top -clock M4-$top
-set_global_routing_layer_adjustment M2-$top $::env(ROUTE_ADJUSTMENT)
-
-# Route globally
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion.rpt -verbose
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-report_stage 5_1_global_route
-
-# Repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_connect
-
-# Legalize the repairs
-# Retry without the cell padding where a thousand hold buffers crowd the port registers too densely for it.
-set_placement_padding -global -left 1 -right 1
-if {[catch {detailed_placement} message]} {
-  puts "Legalizing without padding: $message"
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-}
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage 5_2_global_repair
-
-# Check antennas
-# The kit's technology LEF has no antenna rules, and the kit no diode, so any finding stops the run.
-set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
-if {$antennas > 0} {
-  error "$antennas nets break the antenna rules"
-}
 
 # Route in detail
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "Detailed route: $violations violations"
 

@@ -27,7 +27,8 @@ early() {
   local config="$1"
   local input="$2"
   local out="$3"
-  signoff run "$config" --early "$input" --out "$out" -j 3
+  shift 3
+  signoff run "$config" --early "$input" --out "$out" -j 3 "$@"
 }
 
 # model, cases and unit tests
@@ -55,14 +56,14 @@ tile_flow() {
   step flow_search_tile make ci-flow NUM_THREADS=4
   step floorplan_check_fails bash tests/checks/floorplan_check_fails.sh
   step early_search_tile early signoff/search_tile.toml build/search_tile/3_place.odb build/signoff/early_search_tile
-  step views_search_tile make views LEVEL=search_tile NUM_THREADS=4
+  step views_search_tile make early-views LEVEL=search_tile NUM_THREADS=4
 }
 
 # transform placement and early sign-off
 transform_flow() {
   step flow_pose_transform make place check-floorplan check-setup LEVEL=pose_transform NUM_THREADS=3
   step early_pose_transform early signoff/pose_transform.toml build/pose_transform/3_place.odb build/signoff/early_pose_transform
-  step views_pose_transform make views LEVEL=pose_transform NUM_THREADS=3
+  step views_pose_transform make early-views LEVEL=pose_transform NUM_THREADS=3
 }
 
 # Unpack the kit views first, since the parallel groups read them
@@ -79,7 +80,7 @@ step synth_pungwe_nne make synth LEVEL=pungwe_nne NUM_THREADS=2
 
 # early sign-off of the top once the partitions' views exist
 wait "$tile_job" "$transform_job"
-step early_pungwe_nne early signoff/pungwe_nne.toml build/pungwe_nne/1_synth.v build/signoff/early_pungwe_nne
+step early_pungwe_nne early signoff/pungwe_nne.toml build/pungwe_nne/1_synth.v build/signoff/early_pungwe_nne -D views=early_views
 wait
 
 passed=$(grep -l pass "$results"/* | wc -l)
