@@ -5,12 +5,13 @@ load_design $::env(BUILD_DIR)/3_place.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give each constant input a tie cell of its own
-# One tie cell drove 631 multiplier inputs across the transform, with 2.9 ns of slew.
+# Split the tie cells
+# One tie cell drove 631 multiplier inputs across the transform, with 2.9 ns of slew, while one
+# tie cell for each input took 6,186 cells and 2% of the transform's area. Eight inputs share one.
 foreach tie [list $::env(TIE_LOW_CELL) $::env(TIE_HIGH_CELL)] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 0.5 $library/$cell/$port
+  repair_tie_fanout -separation 0.5 -max_fanout 8 $library/$cell/$port
 }
 estimate_parasitics -placement
 
@@ -31,22 +32,40 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Take the SRAM clock pins off the tree
+# Take the SRAM and partition clock pins off the tree
 # The tree builder puts macros on a tree of their own, balanced apart from the registers,
-# so the SRAMs are hung on the register tree once it is built.
+# so the SRAMs are hung on the register tree once it is built, and the partitions ahead of it.
 set srams {}
+set partitions {}
+set clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fake* [$master getName]]} {
     lappend srams [$inst getName]
-    disconnect_pin [[[$inst findITerm clk] getNet] getName] [get_pins [$inst getName]/clk]
+  } else {
+    lappend partitions [$inst getName]
+  }
+  # The register files have a read and a write clock pin
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend clock_pins [$inst getName] [$inst getName]/$pin
+      disconnect_pin [[$iterm getNet] getName] [get_pins [$inst getName]/$pin]
+    }
   }
 }
 
 # Build the tree
 set vt $::env(FLOP_VT_TAG)
+# The gated branches of the contexts, lanes and queue are balanced by level against the free registers,
+# and buffers stand at most 40 um apart so that no tree net passes 80 ps of slew at the slow corner.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -distance_between_buffers 40 -balance_levels -repair_clock_nets
 
 # Buffer the clock port
 # The port's driver otherwise drives the long wire to the root buffer, which broke the clock slew limit.
@@ -59,13 +78,77 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -net clk -location [list $port_x
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move clock sinks onto a buffer of their own
-# The buffer starts on the net two levels above the branch's leaf and climbs the branch until
-# the sinks arrive no later than the target at the slow corner, then keeps the nearer of the last two levels.
-# It stops below a net whose wire to the buffer gives more than 60 ps of slew, since the trunk nets
-# lie far from most sinks.
+# Delay each clock gate's branch to the free registers' arrival
+# The tree builder hangs each clock gate high on the tree, so its registers arrived about 100 ps before
+# the free registers. Buffers in front of the gate's clock pin bring them to the free registers' mean.
+proc branch_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set inst [$pin instance]
+    set output [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/Y]]
+    if {[regexp {^(BUF|INV)} [get_property $inst ref_name]] && [llength $output] > 0} {
+      lappend sinks {*}[branch_sinks $output]
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc balance_clock_gates {free_pins buffer_cell} {
+  set target [mean_arrival $free_pins]
+  set count 0
+  foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+    set name [get_full_name $gate]
+    set clock_pin [get_pins $name/CLK]
+    set sinks [branch_sinks [get_nets -of_objects [get_pins $name/GCLK]]]
+    # Sample about 24 sinks spread over the whole branch, since the first few share one leaf net
+    set step [expr {max(1, [llength $sinks] / 24)}]
+    set sample {}
+    for {set i 0} {$i < [llength $sinks]} {incr i $step} {
+      lappend sample [lindex $sinks $i]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [[sta::sta_to_db_inst $gate] getLocation]
+    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    set before [mean_arrival $sample]
+    set added 0
+    while {$added < 8 && $target - [mean_arrival $sample] > 12.0} {
+      set net [get_nets -of_objects $clock_pin]
+      insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $clock_pin] \
+        -location $location -buffer_name clkbuf_gate_$count -net_name clknet_gate_$count
+      est::estimate_parasitic_net $net
+      est::estimate_parasitic_net [get_nets -of_objects $clock_pin]
+      incr count
+      incr added
+    }
+    puts [format "%s: %d sinks from %.1f to %.1f ps with %d buffers, target %.1f ps" \
+      $name [llength $sinks] $before [mean_arrival $sample] $added $target]
+  }
+}
+
+# Balance the clock gates
+set free_pins {}
+foreach flop $free_flops {
+  lappend free_pins [sta::find_pin [$flop getName]/CLK]
+}
+balance_clock_gates $free_pins BUFx4_ASAP7_75t_$vt
+
+# Move clock sinks onto a pair of buffers of their own
+# The pair climbs the sinks' branch from the net above their leaf until they arrive no later than
+# the target at the slow corner, and keeps the nearer of the last two levels. The first buffer stands
+# beside the driver of the net that feeds it, so that the tree net gets no long stub, and the second
+# beside the sinks, so that the long wire between them carries one load.
 # Only the nets that change are estimated again, because a full estimate takes half a minute.
-proc hang_on_tree {name sinks branch_pin location target} {
+proc hang_on_tree {name sinks branch_pin target} {
   set branch {}
   set pin $branch_pin
   while {$pin ne "NULL"} {
@@ -85,12 +168,27 @@ proc hang_on_tree {name sinks branch_pin location target} {
     return
   }
 
-  make_instance $name BUFx8_ASAP7_75t_$::env(FLOP_VT_TAG)
+  make_instance $name BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG)
   set buffer [[ord::get_db_block] findInst $name]
-  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  make_instance ${name}_near BUFx8_ASAP7_75t_$::env(FLOP_VT_TAG)
+  set near [[ord::get_db_block] findInst ${name}_near]
+  set x 0
+  set y 0
+  # The centroid is taken over the clock pins themselves: an SRAM's clock pin lies at its top edge,
+  # about 84 um from the macro's origin, and a buffer at the origin left a long wire at 200 ps of slew.
+  foreach sink $sinks {
+    set box [[sta::sta_to_db_pin $sink] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+  }
+  $near setLocation [expr {int($x)}] [expr {int($y)}]
+  $near setPlacementStatus PLACED
+  set wire_net [make_net ${name}_wire]
+  connect_pin $wire_net $name/Y
+  connect_pin $wire_net ${name}_near/A
   set sink_net [make_net ${name}_net]
-  connect_pin $sink_net $name/Y
+  connect_pin $sink_net ${name}_near/Y
   foreach sink $sinks {
     set old [get_nets -quiet -of_objects $sink]
     if {[llength $old] > 0 && $old ne "NULL"} {
@@ -99,42 +197,169 @@ proc hang_on_tree {name sinks branch_pin location target} {
     }
     connect_pin $sink_net $sink
   }
-  est::estimate_parasitic_net $sink_net
 
   set first [expr {min(1, [llength $branch] - 1)}]
   set level $first
   set later inf
+  set later_location {}
   while {1} {
-    connect_pin [lindex $branch $level] $name/A
-    est::estimate_parasitic_net [lindex $branch $level]
+    set net [lindex $branch $level]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
+    $buffer setLocation {*}$location
+    connect_pin $net $name/A
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net $wire_net
+    est::estimate_parasitic_net $sink_net
     set arrival [get_property [lindex $sinks 0] arrival_max_rise]
-    set too_far [expr {[get_property [get_pins $name/A] slew_max] > 60.0}]
-    if {$arrival <= $target || $too_far || $level == [llength $branch] - 1} {
+    if {$arrival <= $target || $level == [llength $branch] - 1} {
       break
     }
-    disconnect_pin [lindex $branch $level] $name/A
-    est::estimate_parasitic_net [lindex $branch $level]
+    disconnect_pin $net $name/A
+    est::estimate_parasitic_net $net
     set later $arrival
+    set later_location $location
     incr level
   }
 
-  # Step back where the level below was nearer, or where this one's wire is too long for the clock slew limit
-  if {$level > $first && ($later - $target < $target - $arrival || $too_far)} {
+  # Step back where the level below was nearer
+  if {$level > $first && $later - $target < $target - $arrival} {
     disconnect_pin [lindex $branch $level] $name/A
     est::estimate_parasitic_net [lindex $branch $level]
     incr level -1
+    $buffer setLocation {*}$later_location
     connect_pin [lindex $branch $level] $name/A
     est::estimate_parasitic_net [lindex $branch $level]
+    est::estimate_parasitic_net $wire_net
     set arrival $later
   }
-  puts [format "%s: %d sinks at %.1f ps, target %.1f ps, fed from %s" \
-    $name [llength $sinks] $arrival $target [get_full_name [lindex $branch $level]]]
+  puts [format "%s: %d sinks at %.1f ps, target %.1f ps, fed from %s, slew %.1f ps" \
+    $name [llength $sinks] $arrival $target [get_full_name [lindex $branch $level]] \
+    [get_property [lindex $sinks 0] slew_max]]
 }
 
-# Hang each SRAM on the register tree beside its nearest free flop
+# Read a partition's insertion delay from its views
+proc partition_latency {master} {
+  foreach lib $::env(BLOCK_LIBS) {
+    if {[file tail $lib] eq "${master}_slow.lib"} {
+      set file [open [string map {_slow.lib _slow.latency} $lib]]
+      set latency [string trim [read $file]]
+      close $file
+      return $latency
+    }
+  }
+  error "no slow timing view for $master"
+}
+
+# Buffer a long clock wire
+# A trunk from the port to a partition runs up to 300 um, so repeaters stand every 60 um along it.
+proc buffer_wire {name driver load_pin} {
+  # insert_buffer refuses the incremental estimates that hang_on_tree leaves (EST-0104)
+  estimate_parasitics -placement
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells $driver]] getLocation] x0 y0
+  set box [[sta::sta_to_db_pin $load_pin] getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {int(ceil($length / 60.0)) - 1}]
+  set pin $load_pin
+  for {set index $count} {$index > 0} {incr index -1} {
+    # Step back along the L from the load, first up the vertical leg and then along the horizontal
+    set along [expr {$length * $index / ($count + 1)}]
+    set horizontal [expr {abs($x1 - $x0) / double($dbu)}]
+    if {$along <= $horizontal} {
+      set x [expr {$x0 / double($dbu) + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y [expr {$y0 / double($dbu)}]
+    } else {
+      set x [expr {$x1 / double($dbu)}]
+      set y [expr {$y0 / double($dbu) + ($y1 > $y0 ? 1 : -1) * ($along - $horizontal)}]
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
+      -load_pins [list $pin] -location [list $x $y] -buffer_name ${name}_$index -net_name ${name}_net_$index
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set pin [get_pins [get_full_name [$driver_pin instance]]/A]
+  }
+  return $count
+}
+
+# Delay a clock sink with buffers in front of its pin
+proc delay_sink {name pin location target offset} {
+  set added 0
+  while {$added < 16 && [get_property $pin arrival_max_rise] + $offset < $target - 10.0} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
+      -load_pins [list $pin] -location $location -buffer_name ${name}_$added -net_name ${name}_net_$added
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    incr added
+  }
+  return $added
+}
+
+# Clock the partitions ahead of the top's registers
+# A partition's timing view folds its own tree into its arcs, so its clock pin must arrive its insertion
+# delay, which its views give, before the top's mean arrival. Each pin hangs on the port's net through a
+# buffered trunk, the top's registers are delayed at their root until the latest partition is met, and
+# the earlier partitions are delayed to the same mean.
+if {[llength $partitions] > 0} {
+  # insert_buffer may number the buffer's name, so the buffer is found from the port
+  set port_buffer [get_cells [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] getName]]
+  set port_net [get_nets -of_objects [get_pins [get_full_name $port_buffer]/Y]]
+  set register_loads [get_pins -of_objects $port_net -filter "direction==input"]
+  set port_location [[sta::sta_to_db_inst $port_buffer] getLocation]
+  set port_location [list [expr {[lindex $port_location 0] / double($dbu)}] [expr {[lindex $port_location 1] / double($dbu)}]]
+  foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set label clkbuf_block_[string map {/ _} $name]
+    hang_on_tree $label [list $pin] [lindex $register_loads 0] 0.0
+    set repeaters [buffer_wire ${label}_trunk $label [get_pins ${label}_near/A]]
+    dict set latency $name [partition_latency [[[$block findInst $name] getMaster] getName]]
+    puts "$name: trunk of $repeaters repeaters, insertion delay [dict get $latency $name] ps in its view"
+  }
+  estimate_parasitics -placement
+
+  # Delay the top's registers at their root
+  set needed 0.0
+  foreach name $partitions {
+    set needed [expr {max($needed, [get_property [get_pins $name/clk] arrival_max_rise] + [dict get $latency $name])}]
+  }
+  set mean [mean_clock_arrival clk slow]
+  set register_net $port_net
+  set added 0
+  while {$added < 24 && $mean < $needed - 10.0} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -net [get_full_name $register_net] -load_pins $register_loads \
+      -location $port_location -buffer_name clkbuf_delay_$added -net_name clknet_delay_$added
+    est::estimate_parasitic_net $register_net
+    set register_net [get_nets -of_objects [lindex $register_loads 0]]
+    est::estimate_parasitic_net $register_net
+    set mean [mean_clock_arrival clk slow]
+    incr added
+  }
+  puts [format "top registers delayed by %d buffers to a mean of %.1f ps, partitions need %.1f ps" $added $mean $needed]
+
+  # Delay the earlier partitions
+  foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set label clkbuf_block_[string map {/ _} $name]
+    lassign [[sta::sta_to_db_inst [get_cells ${label}_near]] getLocation] x y
+    set added [delay_sink ${label}_delay $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      $mean [dict get $latency $name]]
+    puts [format "%s: clock pin at %.1f ps with %d delay buffers, registers at %.1f ps against the top's %.1f ps" \
+      $name [get_property $pin arrival_max_rise] $added \
+      [expr {[get_property $pin arrival_max_rise] + [dict get $latency $name]}] $mean]
+  }
+}
+
+# Hang each SRAM on the register tree beside its nearest free register
+# The SRAM's clock pin has many times a register's load, so it gets a buffer of its own.
+# The incremental estimates of the gate balancing left the mean 24 ps low, so all nets are estimated again.
+estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 foreach name $srams {
-  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
+  set pins [get_pins [dict get $clock_pins $name]]
+  set pin_box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
   set nearest ""
   set distance inf
   foreach flop $free_flops {
@@ -145,13 +370,12 @@ foreach name $srams {
       set nearest $flop
     }
   }
-  hang_on_tree clkbuf_sram_[string map {/ _} $name] [get_pins $name/clk] \
-    [sta::find_pin [$nearest getName]/CLK] [$nearest getLocation] $mean
+  hang_on_tree clkbuf_sram_[string map {/ _} $name] $pins \
+    [sta::find_pin [$nearest getName]/CLK] $mean
 }
 
 # Bring late port registers to the mean arrival
-# Port budgets count from the mean, so a late port register needs hold buffers on its input
-# that the slow corner's setup can't afford.
+# Port budgets count from the mean, and sign-off holds the port registers to it.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_enable test_mode}} {
@@ -171,16 +395,59 @@ foreach register [lsort -unique $port_registers] {
     continue
   }
   set clock_pin [sta::find_pin [get_full_name $register]/CLK]
-  if {[get_property $clock_pin arrival_max_rise] > $mean + 10.0} {
+  if {[get_property $clock_pin arrival_max_rise] > $mean + 15.0} {
     dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
 }
 set group 0
 dict for {leaf pins} $late {
-  set location [[sta::sta_to_db_inst [[lindex $pins 0] instance]] getLocation]
-  hang_on_tree clkbuf_port_$group $pins [lindex $pins 0] $location $mean
+  hang_on_tree clkbuf_port_$group $pins [lindex $pins 0] $mean
   incr group
 }
+# Split the clock wires that are still too slow
+# The tree builder's upper levels and the rehung sinks leave wires of 60 to 120 um, at up to 104 ps of
+# slew at the slow corner. A buffer halfway along each such wire brings it under 60 ps, which leaves
+# room for the routed wires' detours under the 80 ps limit.
+proc repair_clock_wires {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    set slow_nets {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+        dict set slow_nets [get_nets -of_objects $pin] 1
+      }
+    }
+    if {[dict size $slow_nets] == 0} {
+      break
+    }
+    foreach net [dict keys $slow_nets] {
+      set name [get_full_name $net]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] == 0} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+      set load_x 0.0
+      set load_y 0.0
+      foreach load $loads {
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+        set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+      }
+      set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $loads \
+        -location $location -buffer_name clkbuf_wire_$count -net_name clknet_wire_$count
+      est::estimate_parasitic_net $net
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $loads 0]]
+      incr count
+    }
+  }
+  puts "clock wires split by $count buffers"
+}
+estimate_parasitics -placement
+repair_clock_wires 60.0
 global_connect
 
 # Legalize the tree
@@ -196,7 +463,12 @@ report_stage 4_cts_before_repair
 # Repair slew, setup and hold
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# Free the kit's delay cells for hold repair alone
+# They give about twice a small buffer's delay for its area, so the slow corner loses less setup.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8
+set_dont_use $delay_cells
 global_connect
 
 # Legalize

@@ -7,7 +7,12 @@ set vt $::env(FLOP_VT_TAG)
 
 # Fill the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# Each flavour's gaps need that flavour's fillers, since the implant layers differ.
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

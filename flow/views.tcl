@@ -34,6 +34,13 @@ if {$source eq "final"} {
 # Write the timing view
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Write the clock insertion delay
+# The timing model folds the partition's tree into its arcs, so the top's tree reads the mean
+# arrival at the partition's registers from here, to clock the partition's pin that much earlier.
+set latency [open $views/${design}_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
