@@ -202,3 +202,8 @@ signoff: handoff
 	bash tests/four_state/run.sh || status=1; \
 	echo "signoff: took $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
+
+# the project's own checks
+include flow/scan_check.mk
+include flow/target_checks.mk
+include flow/flat_timing.mk

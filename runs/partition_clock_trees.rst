@@ -1,0 +1,103 @@
+Partition clock trees and routing
+=================================
+
+These runs took the placed partitions through ``make cts``, global routing and,
+for the transform, detailed routing and fill, with the minimum input delay of
+25 ps that the partitions' SDCs now give (the top's registers that drive the
+inputs have at least 29 ps of clock-to-output at FF). Timing is at SS for
+setup and FF for hold, on placement estimates after the tree and on
+global-route estimates after global routing. The SRAM figures rest on their
+typical-only views and are estimates.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after tree repair (ps)
+     - Hold at FF (ps)
+     - Worst clock slew (ps)
+     - Hold buffers
+   * - ``cts-2``
+     - 25 ps input hold, levels balanced, SRAMs on the nearest leaf net
+     - -3.5
+     - -20.2
+     - 203
+     - 2,264 (3.40%)
+   * - ``cts-3``
+     - SRAMs and late port registers on one buffer at a higher net's driver
+     - -19.5
+     - +2.7
+     - 161
+     - 2,149 (3.22%)
+   * - ``cts-4``
+     - a buffer pair, the second at the sinks, and clock gates balanced
+     - -30.8
+     - -1.1
+     - 209
+     - 2,438 (3.64%)
+   * - ``cts-5``
+     - near buffer at the clock pins' centroid, mean taken on fresh estimates
+     - -30.0
+     - -0.4
+     - 104
+     - 2,371 (3.54%)
+   * - ``cts-6``
+     - clock wires over 60 ps split halfway
+     - -8.3
+     - +0.1
+     - 64
+     - 2,407 (3.58%)
+
+In ``cts-2`` the SRAM clock pins sat on a level-three net, 200 ps of slew.
+Hanging them on one buffer at a higher driver (``cts-3``) left long output
+wires at 161 ps. In ``cts-4`` the second buffer of the pair stood at the
+macro's origin, while an SRAM's clock pin lies at its top edge, 84 um away,
+and the mean arrival was read on stale incremental estimates, 24 ps low, so
+the port registers ended 41 ps early and setup at the query ports failed.
+``cts-5`` fixed both, and its worst clock slew of 104 ps was on the long
+wires that the tree builder's upper levels and the rehung port registers
+leave (60 to 120 um):
+
+::
+
+    103.9 clkbuf_port_16_near/A BUFx8_ASAP7_75t_L
+     93.2 clkbuf_leaf_82_clk_regs/A BUFx8_ASAP7_75t_L
+    net clknet_4_7_0_clk_regs driver clkbuf_4_7_0_clk_regs/Y BUFx12_ASAP7_75t_L loads 6
+      driver at 73.44 28.35
+      load clkbuf_leaf_99_clk_regs/A at 130.752 55.917
+
+``cts-6`` splits each clock wire over 60 ps with a buffer halfway (42
+buffers), and the tree then stays under 64 ps on placement estimates.
+
+At global routing, ``cts-5`` read -111.8 ps of setup and 228 ps of clock
+slew before repair and -21.6 ps, -4.9 ps of hold and 3,043 hold buffers
+(4.48%) after it. ``cts-6`` read -94.7 ps of setup, -64.1 ps of hold and
+396 ps of clock slew before repair. The worst clock pin was a dummy load of
+the tree builder (``clkload5/A``) on a net that read 41 ps on placement
+estimates, so the global routes of some clock nets are far longer than
+their placement estimate.
+
+Transform
+---------
+
+The transform's ``cts-2`` ran the script of ``cts-5`` (before the clock wire
+split): after repair +3.3 ps of setup, +8.4 ps of hold at FF, 139 hold
+buffers (0.27%) and 83 ps of clock slew, at 54.4% utilization. Global routing
+had no overflow and read -0.1 ps and +9.6 ps after repair. Detailed routing
+(``route-1``) ended with no violations, and on extracted parasitics the
+routed transform reads:
+
+::
+
+    setup  slow  wns       9.1 ps  tns         0.0 ps
+    hold   fast  wns       8.7 ps  tns         0.0 ps
+    slew   worst clock   48.2 ps  data  136.7 ps
+    cell area 5242.9 um2, utilization 54.4% of 9641.3 um2 free core
+    hold buffers 154, 15.7 um2 (0.30% of cell area)
+
+The committed clock tree script adds the clock wire split after this run, so
+a rebuild of the transform differs from it in those buffers.
