@@ -94,7 +94,7 @@ dict for {module spef} $spefs {
 }
 
 # Read the cell and SRAM views of the corner
-# One corner a session, because with both loaded the repository's own runs saw fast-corner figures move.
+# Each corner has a session of its own, as in sign-off, because with both loaded some fast-corner figures take slow-corner values.
 suppress_msg 1111 1212
 foreach lib [concat $cell_libs $::env(FLAT_MACRO_LIBS)] {
   read_liberty $lib
@@ -333,23 +333,35 @@ foreach command $commands {
     continue
   }
   incr port_commands
-  if {[regexp {\[get_(pins|cells|nets)\s+\{?([^\]\}]*)} [regsub {\-reference_pin\s+\[[^\]]*\]} $command ""] -> kind objects]} {
-    puts "FAIL constraints: $verb on $kind $objects, not on a top port"
-    lappend failures "$verb on $kind"
+  set reference ""
+  regexp {\-reference_pin\s+\[get_pins\s+\{([^\}]*)\}\]} $command -> reference
+  if {$reference ne ""} {
+    dict set references $reference 1
+  } elseif {[string match "*-reference_pin*" $command]} {
+    puts "FAIL constraints: unread reference pin in: $command"
+    lappend failures "unread reference pin"
   }
-  if {[regexp {\-reference_pin\s+\[get_pins\s+\{?([^\]\}]*)\}?\]} $command -> pin]} {
-    dict set references [string trim $pin] 1
+  set objects [regsub {\-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $command ""]
+  if {[regexp {\[get_(pins|cells|nets)\s+(\{[^\}]*\}|\S+)} $objects -> kind names]} {
+    puts "FAIL constraints: $verb on $kind $names, not on a top port"
+    lappend failures "$verb on $kind"
   }
 }
 if {$port_commands == 0} {
   puts "FAIL constraints: the constraints as read hold no port command"
   lappend failures "no port constraints"
 }
+# Sign-off leaves the SRAMs out of the mean clock arrival, and so must the reference pin be.
+set macro_cells [lmap lib $::env(FLAT_MACRO_LIBS) {file rootname [file tail $lib]}]
 foreach pin [dict keys $references] {
   set level [level_of $pin]
+  set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
   if {$level ne $top} {
     puts "FAIL constraints: port budgets count from $pin inside $level"
     lappend failures "reference pin in $level"
+  } elseif {$cell in $macro_cells} {
+    puts "FAIL constraints: port budgets count from $pin of the SRAM $cell"
+    lappend failures "reference pin on an SRAM"
   } else {
     puts "PASS constraints: port budgets count from $pin at the top"
   }
