@@ -589,10 +589,48 @@ Sizes and margins
 Utilization is the placed standard-cell area (taps, buffers and the clock
 tree included, fill and decap excluded) over the core area less the macro
 footprints. A tile's core of 129.6 x 129.6 um less its five macros (3,346 um2)
-leaves 13,450 um2, so 52% allows 6,994 um2 of cells against 6,282 um2 placed
-before the clock tree (46.7%). The transform's free core of 9,081 um2 allows
-4,995 um2 at 55% against 4,817 um2 placed (53.0%), which leaves little room for
-the clock tree and hold buffers.
+leaves 13,450 um2, so 52% allows 6,994 um2 of cells. The transform's core of
+86.4 x 129.6 um less its pose RAM (1,556 um2) leaves 9,641 um2, so 55% allows
+5,303 um2.
+
+Outline for the freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed partitions fix the outline. With the clock tree, hold buffers and
+routing repair in place, the tile holds 6,954 um2 of cells (51.7%, run
+``cts-6`` after global-route repair, whose cells detailed routing keeps) and
+the transform 5,243 um2 (54.4%, run ``route-2``). Partition outlines move in
+steps of 2.16 um, the pitch common to the rows and the M4 tracks. One step
+less on a tile's side takes 280 um2 from its free core and would put it at
+52.8%, and one step less on the transform's width would put it at 56.0%, so
+both keep their first-cut sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Outline (um)
+     - Free core (um2)
+     - Cells (um2)
+     - Utilization
+     - Target
+   * - tile
+     - 133.92 x 133.92
+     - 13,450
+     - 6,954
+     - 51.7%
+     - 52%
+   * - transform
+     - 90.72 x 133.92
+     - 9,641
+     - 5,243
+     - 54.4%
+     - 55%
+
+The die is therefore the L of 410.40 x 278.64 um less the notch, 96,709 um2,
+and the notch that the SoC keeps for the L2 is 131.76 x 133.92 um (x 278.64
+to 410.40, y 144.72 to 278.64). The top's own cells are not yet routed, so
+the hub's width of 30.24 um rests on its placement alone.
 
 Every partition port is registered inside the partition, so a path between
 levels runs from a flop in one to a flop in another. Each partition keeps 0.2

@@ -35,6 +35,15 @@ model = ["tb/macros/fakeram7_64x28.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# Unread inputs
+# A sensor point's bits 63:55 are reserved and ignored (Pungwe-NNE specification,
+# Sensor point). The transform's fill offset is bits 7:0, and bits 11:8 select
+# nothing in it (Pungwe-NNE interface, Fill address map).
+[[allow]]
+what = "unread_input"
+names = ["point_data[55]", "point_data[56]", "point_data[57]", "point_data[58]", "point_data[59]", "point_data[60]", "point_data[61]", "point_data[62]", "point_data[63]", "fill_addr[8]", "fill_addr[9]", "fill_addr[10]", "fill_addr[11]"]
+reason = "reserved point bits and fill address bits above the transform's offset"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
