@@ -11,7 +11,7 @@ CHECK_OUT ?= build/target_checks
 # Arguments: database, SPEF, 1 for placement estimates, folder for logs and lists.
 define clock_slew
 	@mkdir -p $(4)
-	status=0; \
+	@status=0; \
 	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
 	  mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
 	  echo "check-clock-slew: $(DESIGN) in mode $$mode"; \
