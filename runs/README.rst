@@ -93,6 +93,76 @@ means the stage was not reached.
      - -
      - -
      - 6,867
+   * - ``cts-2``
+     - ``search_tile``
+     - clock tree
+     - -3.5
+     - -
+     - -20.2
+     - -
+     - -
+     - -
+     - -
+   * - ``cts-3``
+     - ``search_tile``
+     - clock tree
+     - -19.5
+     - -
+     - +2.7
+     - -
+     - -
+     - -
+     - -
+   * - ``cts-4``
+     - ``search_tile``
+     - clock tree
+     - -30.8
+     - -
+     - -1.1
+     - -
+     - -
+     - -
+     - -
+   * - ``cts-5``
+     - ``search_tile``
+     - global route
+     - -21.6
+     - -375
+     - -4.9
+     - 0
+     - -
+     - -
+     - 6,928
+   * - ``cts-6``
+     - ``search_tile``
+     - global route
+     - -41.4
+     - -655
+     - -39.2
+     - 0
+     - -
+     - -
+     - 6,954
+   * - ``cts-2``
+     - ``pose_transform``
+     - global route
+     - -0.1
+     - -0.1
+     - +9.6
+     - 0
+     - -
+     - -
+     - 5,243
+   * - ``route-1``
+     - ``pose_transform``
+     - GDS
+     - +9.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - -
+     - 5,243
 
 Records
 -------
@@ -105,3 +175,6 @@ Records
 * *Tile clock tree, first trial* (``tile_cts_1.rst``): ``cts-1``, the clock
   tree and global route of the tile, with hold against setup at the input
   ports.
+* *Partition clock trees and routing* (``partition_clock_trees.rst``):
+  ``cts-2`` to ``cts-6`` of the tile and the transform's ``cts-2`` and
+  ``route-1``, the designed clock trees, their slew and the routed transform.

@@ -101,3 +101,27 @@ routed transform reads:
 
 The committed clock tree script adds the clock wire split after this run, so
 a rebuild of the transform differs from it in those buffers.
+
+Transform sign-off
+------------------
+
+``signoff run signoff/pose_transform.toml`` on ``route-1`` passed timing in
+both modes at SS and FF (all 36 slack items, clocks, port budgets, skew at
+the port registers, electrical limits), LVS, placement, routing, grid, IR
+drop, power, equivalence, crossings and the bench. The structure check failed
+on 13 unread inputs that the specification leaves unused. They are now
+listed with their reason, and ``--only structure`` then passed. The gate-level
+simulation from a power-on state of ones failed:
+
+::
+
+    BENCH ERROR [power-on reset] core cycle 1, fabric cycle 0, 1.764 ns: score 0xffffffff leaves with no score expected
+    BENCH ERROR [power-on reset] core cycle 2, fabric cycle 1, 2.940 ns: score 0xffffffff leaves with no score expected
+
+The top's reset synchronizers pass ``rst_n`` through two plain flops, so
+reset reaches the logic two cycles after the pin falls, while the
+specification asserts it asynchronously. The score queue's ``occupied``
+register then shows its power-on ones at ``score_valid``. Combining the pin
+with the synchronizer's output would put the raw reset on logic, which the
+reset crossing scheme forbids, so the fix is a synchronizer whose flops the
+pin clears asynchronously. It is an RTL change in the top and is left open.

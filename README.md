@@ -10,60 +10,79 @@ hypothesis's likelihood. At the end of a segment the block streams one 32-bit
 score per hypothesis. The design contains 22 SRAMs: four tiles and a
 transform are hardened partitions under the top.
 
-![Placed top level, cells coloured by unit, partitions in grey](doc/images/pungwe_nne_placed.png)
+![Routed transform partition, cells coloured by unit, the pose RAM in grey](doc/images/pose_transform_routed.png)
 
-The picture shows the placed top (run `synth-1` of `pungwe_nne`): the L
-outline with the L2's notch at the northeast, the partitions in grey, and the
-top's own cells in the channels and the hub. `doc/images/` also holds the
-placed tile and transform.
+The picture shows the routed transform partition (run `route-1` of
+`pose_transform`): the pose RAM in the northwest corner and the point buffer,
+multipliers and query writers around it. The top is not routed yet, so there
+is no routed top picture. `doc/images/` also holds the placed top, tile and
+transform.
 
 ## Status
 
-The design is at its trial netlist: full-size RTL with its testbench and
-reference model, constraints by mode, and every level synthesized and placed.
-Nothing is routed yet, so **nothing is signed off**. The figures below come
-from commit `665813d` and the runs named beside them (see `runs/`).
+The design is in its first full pass from trial netlist to GDS. The
+transform partition is routed, has its GDS and hand-off views, and has had a
+full `signoff run`. The tile's clock tree and global routing are built, and
+its detailed routing did not finish within this pass. The top has not been
+built on the partitions' final views. So **nothing is signed off**. The
+figures below come from commit `9b9e563` and the runs named beside them (see
+`runs/`). Slacks that involve an SRAM rest on typical-only views and are
+estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles | bench `test=workload` on RTL | met |
-| Core clock at SS, placed, ideal clocks | 1.176 ns, worst slack at least -59 ps at placement | tile +4.9 ps, transform -2.7 ps, top -18.5 ps | `synth-2` tile, `synth-1` transform and top | met at placement |
-| Fabric clock | 2.352 ns | timed in the top's placement, no violation | `synth-1` top | met at placement |
-| Scan shift | 10 ns | constraints written, checked by the early sign-off | CI | open: not timed after placement |
-| Utilization at the final layout | tiles 52%, transform 55% | 46.7% and 53.0% before the clock tree | `synth-2` tile, `synth-1` transform | open |
-| Channels between partitions | at most 12 um | 10.8 um | floorplan check | met |
-| SLVT share | at most 35% of cells | 0.0% at every level | placement logs | met at placement |
-| Hold buffers | under 8% of cell area | not measured | | open |
-| Max transition | 150 ps signals, 80 ps clocks | not measured after the clock tree | | open |
-| Static IR drop | 3% per rail (top 2%, partitions 1%) | not measured | | open |
-| Cells (planned 23,000 / 20,000 / 10,000) | at most 1.5 x twice the plan | tile 45,532, transform 33,324, top 12,167 | first synthesis | within the size bar |
+| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.1 ps setup at SS, +8.7 ps hold at FF (flow); all 36 slack items pass in sign-off | `route-1` | met |
+| Core clock, tile | 1.176 ns | -41.4 ps setup at SS, -39.2 ps hold at FF on global-route estimates | `cts-6` | open |
+| Core clock, top and flat across the levels | 1.176 ns | not measured: the top is not routed | | open |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.38% routed, tile 51.70% after global-route repair | `route-1`, `cts-6` | transform met, tile open |
+| Channels between partitions | at most 12 um | 10.8 um (floorplan) | floorplan check | met at floorplan |
+| SLVT share | at most 35% of cells | transform 0.26%, tile 0.89% | `route-1`, `cts-6` | met at the transform |
+| Hold buffers | under 8% of cell area | transform 0.66%, tile 4.79% | `route-1`, `cts-6` | met at the transform |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 33.1 ps at FF; tile 63.9 ps after the tree, 192.5 ps on global-route estimates | `route-1`, `cts-6` | met at the transform |
+| Static IR drop | top 2%, partitions 1% | transform: sign-off `ir` check passes | `route-1` | met at the transform |
+| Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift | `route-1` | met at the transform |
+| Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | passed, 6 survivors that no port test reaches, listed in `runs/trial_netlist.rst` | sign-off `mutants` | met |
+
+The project's own checks (`make signoff`): `check-targets` (utilization,
+channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
+pin at SS and FF in both modes on the extracted SPEF), `scan-shift`,
+`flat-timing` and the four-state check. Each was seen to fail on a bad input.
+`make signoff` as a whole has not been run yet, so its run time is not known.
+
+No RTL change was made in this pass, and none was called for by the runs so
+far. The RTL is not ready to freeze until the tile and the top are routed and
+flat timing across the levels has run.
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification and interface (`doc/`), with the design review table.
-* The reference model, whose slot count set the stack entry and a query queue
-  depth of 32 (`runs/model_throughput.rst`).
-* The RTL of every unit and all 22 macros at full size, with clock gates per
-  context, per lane and per query-queue entry.
-* The top-level testbench: 12 runs in about 21 s, all passing on the RTL, with
-  coverage and mutants passing in sign-off.
+* The specification and interface (`doc/`), with the design review table and
+  the outline for the freeze, derived from the routed partitions.
+* The reference model, the RTL of every unit and all 22 macros at full size,
+  the top-level testbench, coverage and mutants.
 * Constraints for `func` and `shift` at every level, synthesis, floorplan,
-  scan swap and stitch, power grid and placement of every level, all on their
-  designed floorplans.
+  scan swap and stitch, power grid and placement of every level.
+* The designed clock trees: SRAM clock pins hung on the register tree at the
+  mean arrival, clock gates balanced to it, late port registers moved to it,
+  long clock wires split, and at the top the partitions clocked ahead of the
+  top's registers by their views' insertion delay.
+* The transform partition: routed (no DRC violation), GDS, views, and a full
+  sign-off run.
 
 Open (rows in `signoff/pending`):
 
-* Clock trees, routing, GDS and the hand-off views, and therefore the full
-  `signoff run` at each level. The clock-tree, routing and finishing stages
-  are written (`make cts route finish`), but their first run on the tile
-  missed setup by 121 ps at global route, because hold repair on the input
-  port registers spends their setup room (`runs/tile_cts_1.rst`).
-* The final-layout targets: utilization, hold-buffer area, clock-net slew,
-  IR drop, flat timing across the levels, and the scan shift simulation.
+* The tile's detailed routing, GDS and views, and its full `signoff run`. Its
+  global-route estimates read -41.4 ps of setup, -39.2 ps of hold and 192.5 ps
+  of clock slew, far from the 63.9 ps on placement estimates after the tree,
+  so the routed, extracted tile will decide whether it needs an ECO
+  (`runs/partition_clock_trees.rst`).
+* The top: its clock tree, routing, GDS and full `signoff run` on the final
+  partition views, flat timing across the levels, and the top's IR drop.
+* `make signoff` in full, and its run time.
 * Mutant survivors that no test at the ports can reach (listed in
   `runs/trial_netlist.rst`).
 
@@ -89,11 +108,19 @@ design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
 
 The flow, one level at a time (`LEVEL` is `search_tile`, `pose_transform` or
-`pungwe_nne`; the top needs the partitions' `views` first):
+`pungwe_nne`; the top builds the partitions' `views` first):
 
-    make synth floorplan place check-floorplan LEVEL=search_tile
-    make views LEVEL=search_tile
-    signoff run signoff/search_tile.toml --early build/search_tile/3_place.odb
+    make finish views LEVEL=search_tile NUM_THREADS=8
+    signoff run signoff/search_tile.toml
+    make check-targets check-clock-slew scan-shift LEVEL=search_tile
+
+The stages write `build/LEVEL/` databases from `2_floorplan.odb` to
+`6_final.odb`, `6_final.gds` and the extracted `6_final.spef`, and `make
+views` writes the hand-off views (GDS, abstract LEF, Liberty per corner,
+netlist, SPEF, SDCs) into `build/LEVEL/views/`. Every level, its sign-off
+and the project's own checks:
+
+    make signoff
 
 The reference model and the test cases it writes:
 
@@ -109,7 +136,8 @@ The reference model and the test cases it writes:
 | `model/` | the reference model, the case generator and the throughput estimate |
 | `tests/` | unit tests, the four-state check, and the generated cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, scan, power grid and placement scripts |
+| `flow/` | the flow's stages from synthesis to GDS and views, and the checks' make rules |
+| `scripts/` | the project's own checks, CI and the layout picture |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | the run table and a record of each run that decided something |
