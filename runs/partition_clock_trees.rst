@@ -125,3 +125,17 @@ register then shows its power-on ones at ``score_valid``. Combining the pin
 with the synchronizer's output would put the raw reset on logic, which the
 reset crossing scheme forbids, so the fix is a synchronizer whose flops the
 pin clears asynchronously. It is an RTL change in the top and is left open.
+
+The run's verdict and figures:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 5941 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    ERROR record       0 of 1 items passed, 0 s
+    figures: bench_segment_cycles=33500 synth_cells=33323 die_area_um2=12149 core_area_um2=11197 cell_area_um2=5196.5 wire_length_um=1.2557e+05 power_mw=9.3092 period_ns=1.176 setup_slack_ns=0.009566 hold_slack_ns=0.008677
+    SIGNOFF FAIL pose_transform (not signed off): 24 passed; failed: mutants, gatesim, structure, record
+
+Static IR drop was 0.342% on VDD and 0.277% on VSS against 1%, and coverage
+100% of lines and 98.2% of branches. The run took 99 minutes beside the
+tile's routing. It was not repeated with ``--record``.

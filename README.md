@@ -40,11 +40,11 @@ estimates.
 | SLVT share | at most 35% of cells | transform 0.26%, tile 0.89% | `route-1`, `cts-6` | met at the transform |
 | Hold buffers | under 8% of cell area | transform 0.66%, tile 4.79% | `route-1`, `cts-6` | met at the transform |
 | Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 33.1 ps at FF; tile 63.9 ps after the tree, 192.5 ps on global-route estimates | `route-1`, `cts-6` | met at the transform |
-| Static IR drop | top 2%, partitions 1% | transform: sign-off `ir` check passes | `route-1` | met at the transform |
+| Static IR drop | top 2%, partitions 1% | transform 0.34% on VDD, 0.28% on VSS | `route-1` sign-off | met at the transform |
 | Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift | `route-1` | met at the transform |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
-| Coverage | 90% of lines and branches | passed | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 6 survivors that no port test reaches, listed in `runs/trial_netlist.rst` | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-1` sign-off | met |
+| Mutants | 85% caught | transform 80% (24 of 30), survivors in the multipliers' carry-save trees, the rounding check and the point buffer's bank control | `route-1` sign-off | open |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
@@ -83,8 +83,13 @@ Open (rows in `signoff/pending`):
 * The top: its clock tree, routing, GDS and full `signoff run` on the final
   partition views, flat timing across the levels, and the top's IR drop.
 * `make signoff` in full, and its run time.
-* Mutant survivors that no test at the ports can reach (listed in
-  `runs/trial_netlist.rst`).
+* The transform's sign-off verdict is SIGNOFF FAIL on `mutants` (80% against
+  85%), `gatesim` (two scores leave during power-on reset from a state of
+  ones, because the top's reset synchronizers assert two cycles late) and
+  `record` (no `--record` run yet). Its `structure` miss is fixed in the
+  configuration and passed alone.
+* Mutant survivors that need better tests, in the transform's datapath and
+  point buffer and those listed in `runs/trial_netlist.rst`.
 
 ## Tools
 
