@@ -81,6 +81,14 @@ the tree builder (``clkload5/A``) on a net that read 41 ps on placement
 estimates, so the global routes of some clock nets are far longer than
 their placement estimate.
 
+``cts-6`` went on into detailed routing with 8 threads, beside the
+transform's sign-off run. The router left 12,338 violations after its first
+pass, 1,809 after the second and 1,171 after the third, about 50 minutes in,
+and the run had not finished when this pass ended. Those violations, four
+times the transform's after its first pass, and the slow global-route
+estimates both point at the tile's clock and port-register area near its east
+edge as the place to look first.
+
 Transform
 ---------
 
