@@ -84,10 +84,10 @@ their placement estimate.
 ``cts-6`` went on into detailed routing with 8 threads, beside the
 transform's sign-off run. The router left 12,338 violations after its first
 pass, 1,809 after the second and 1,171 after the third, about 50 minutes in,
-and the run had not finished when this pass ended. Those violations, four
-times the transform's after its first pass, and the slow global-route
-estimates both point at the tile's clock and port-register area near its east
-edge as the place to look first.
+and the run had not finished when this pass ended. The first pass left four
+times the transform's violations. Where they lie, and why the tile's
+global-route estimates read so much slower than its placement estimates, was
+not read in this pass.
 
 Transform
 ---------
