@@ -26,8 +26,8 @@ full `signoff run`. The tile's clock tree and global routing are built, and
 its detailed routing (1,171 violations after three passes) did not finish
 within this pass. The top has not been built on the partitions' final views.
 So **nothing is signed off**. The figures below come from commit `9b9e563`
-(the transform's run used the clock tree script of `24663e7` before its
-clock-wire split) and the runs named beside them (see `runs/`). Slacks that involve an SRAM rest on typical-only views and are
+(the transform's run used the clock tree script without the
+clock-wire split that `24663e7` added) and the runs named beside them (see `runs/`). Slacks that involve an SRAM rest on typical-only views and are
 estimates.
 
 | Target | Specification | Measured | Run | State |
