@@ -54,7 +54,9 @@ proc report_stage {stage} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
-      if {[string match hold* [$inst getName]]} {
+      # Same rule as check_targets: repair names its buffers hold<N>, inside a module too,
+      # and the HB delay cells serve only hold repair.
+      if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [regexp {^HB[0-9]+xp67_ASAP7_75t_} [$master getName]]} {
         incr hold_count
         set hold_area [expr {$hold_area + $area}]
       }
