@@ -137,7 +137,7 @@ check-floorplan-on:
 .PHONY: cts route finish
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl $(call run_log,4_cts)
 
 # routing
@@ -146,7 +146,7 @@ export ROUTE_ADJUSTMENT
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt)
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)

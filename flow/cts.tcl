@@ -454,6 +454,200 @@ global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# Split the clock wires that routing lengthens
+# Horizontal wires cannot cross a leaf RAM (its body blocks M1 to M4, and M5 runs vertically), so a
+# tree wire drawn straight across one is routed round it, at up to four times its length. Route
+# globally, and put a buffer halfway along the route to each clock pin that is still too slow.
+
+# Find the guides under a pin
+proc pin_guides {boxes iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found {}
+  set index 0
+  foreach b $boxes {
+    lassign $b x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# Find the guide halfway along the route from a net's driver to its farthest given load
+# The guides are joined where they touch, on one layer or on adjacent ones, and each step counts the
+# distance between the boxes' centres.
+proc route_midpoint {dbnet driver_iterm load_iterms} {
+  set boxes {}
+  foreach guide [$dbnet getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return {}
+  }
+
+  # Join the touching guides
+  set neighbours [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 alevel
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1 blevel
+      if {abs($alevel - $blevel) <= 1 && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        set step [expr {abs(($ax0 + $ax1 - $bx0 - $bx1) / 2) + abs(($ay0 + $ay1 - $by0 - $by1) / 2)}]
+        dict lappend neighbours $i [list $j $step]
+        dict lappend neighbours $j [list $i $step]
+      }
+    }
+  }
+
+  # Walk the guides from the driver, nearest first
+  set distance [dict create]
+  set parent [dict create]
+  set open {}
+  foreach index [pin_guides $boxes $driver_iterm] {
+    dict set distance $index 0
+    dict set parent $index -1
+    lappend open $index
+  }
+  while {[llength $open] > 0} {
+    set best 0
+    for {set k 1} {$k < [llength $open]} {incr k} {
+      if {[dict get $distance [lindex $open $k]] < [dict get $distance [lindex $open $best]]} {
+        set best $k
+      }
+    }
+    set node [lindex $open $best]
+    set open [lreplace $open $best $best]
+    if {![dict exists $neighbours $node]} {
+      continue
+    }
+    foreach edge [dict get $neighbours $node] {
+      lassign $edge next step
+      set through [expr {[dict get $distance $node] + $step}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set parent $next $node
+      }
+    }
+  }
+
+  # Take the farthest load and the guide halfway to it
+  set far -1
+  set far_distance -1
+  foreach iterm $load_iterms {
+    foreach index [pin_guides $boxes $iterm] {
+      if {[dict exists $distance $index] && [dict get $distance $index] > $far_distance} {
+        set far $index
+        set far_distance [dict get $distance $index]
+      }
+    }
+  }
+  if {$far < 0} {
+    return {}
+  }
+  set path {}
+  for {set node $far} {$node >= 0} {set node [dict get $parent $node]} {
+    lappend path $node
+  }
+  set middle $far
+  foreach node $path {
+    if {[dict get $distance $node] <= $far_distance / 2} {
+      set middle $node
+      break
+    }
+  }
+  lassign [lindex $boxes $middle] x0 y0 x1 y1
+  return [list $middle [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $far_distance $path $distance $parent $boxes]
+}
+
+proc repair_routed_clock_wires {limit rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  # A buffer in front of a single load is legalized on insertion, which needs the legalizer's rows
+  detailed_placement
+  for {set round 1} {$round <= $rounds} {incr round} {
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+
+    # Collect the slow clock pins by net
+    set slow [dict create]
+    foreach pin [get_pins -hierarchical *] {
+      if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+        dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts "round $round: [dict size $slow] clock nets with pins over $limit ps on the global route"
+    set added 0
+    dict for {name pins} $slow {
+      set net [get_nets $name]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set dbnet [sta::sta_to_db_net $net]
+      set load_iterms {}
+      foreach pin $pins {
+        lappend load_iterms [sta::sta_to_db_pin $pin]
+      }
+      set found [route_midpoint $dbnet [sta::sta_to_db_pin $driver] $load_iterms]
+      if {[llength $found] == 0} {
+        puts "  $name: no route found"
+        continue
+      }
+      lassign $found middle x y length path distance parent boxes
+      # Leave short wires, which are slow only from the slew that reaches their driver
+      if {$length < 30 * $dbu} {
+        continue
+      }
+
+      # Take every load whose route runs through the midpoint
+      set behind {}
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set nearest -1
+        foreach index [pin_guides $boxes [sta::sta_to_db_pin $pin]] {
+          if {[dict exists $distance $index] && ($nearest < 0 || [dict get $distance $index] < [dict get $distance $nearest])} {
+            set nearest $index
+          }
+        }
+        for {set node $nearest} {$node >= 0} {set node [dict get $parent $node]} {
+          if {$node == $middle} {
+            lappend behind $pin
+            break
+          }
+        }
+      }
+      if {[llength $behind] == 0} {
+        continue
+      }
+      set load_count [llength [get_pins -of_objects $net -filter "direction==input"]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $behind \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_route_$count -net_name clknet_route_$count
+      puts [format "  %s: %.1f um routed, buffer at %.1f %.1f for %d of %d loads" $name [expr {$length / double($dbu)}] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $behind] $load_count]
+      incr count
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+  puts "clock wires split on the global route by $count buffers"
+}
+
+source flow/routing_layers.tcl
+repair_routed_clock_wires 60.0 4
+global_connect
+
 # Time the ports from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
