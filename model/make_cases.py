@@ -318,6 +318,207 @@ def stack_code_queries(image, seed=81):
     return rounded + far[:TILE_QUERIES - len(rounded)], len(rounded)
 
 
+SENSOR_MIN = -(1 << 17)
+SENSOR_MAX = (1 << 17) - 1
+ROTATION_MIN = -(1 << 17)
+ROTATION_MAX = (1 << 17) - 1
+TRANSLATION_LIMIT = 1 << 23
+ROUNDING_HALF = 1 << 17
+FRACTION_BITS = 18
+TRANSLATION_SHIFT = 16
+RANGE_LENGTHS = (1, 2, 3, 4, 5, 6, 7, 8)
+
+
+def corner_clusters(seed=91):
+    """Clusters of sensor points in the outer quarter of the sensor range.
+
+    Cluster c lies towards the corner that is negative on axis j where bit j of
+    c is set, with its points within 1 m of a centre 384 to 511 m out on each
+    axis. It holds c + 1 points, so its segment ends at each fill count of a
+    group once across the eight clusters, and every cluster but the first ends
+    with the corner itself. The other points have odd coordinates, so that a
+    pose can be tuned to put any of them on a rounding tie.
+    """
+    generator = np.random.default_rng(seed)
+    clusters = []
+    for c, length in enumerate(RANGE_LENGTHS):
+        signs = [-1 if (c >> j) & 1 else 1 for j in range(3)]
+        corner = tuple(SENSOR_MIN if s < 0 else SENSOR_MAX for s in signs)
+        centre = [s * int(generator.integers(384 * 256, 511 * 256)) for s in signs]
+        inner = [tuple((v + int(generator.integers(-256, 256))) | 1 for v in centre)
+                 for _ in range(max(1, length - 1))]
+        clusters.append(inner + [corner] if length > 1 else inner)
+    return clusters
+
+
+def range_rotation(h, generator):
+    """A rotation matrix for even h, else free entries over the whole Q2.16 range.
+
+    Some free matrices have their diagonal at the smallest entry, others one
+    entry of each row at the largest, and these entries are never tuned.
+    """
+    if h % 2 == 0:
+        angles = (generator.uniform(-180, 180), generator.uniform(-90, 90),
+                  generator.uniform(-180, 180))
+        matrix = synthetic.rotation_matrix(*angles)
+        rows = [[int(round(v * model.ROTATION_ONE)) for v in row] for row in matrix]
+        return rows, [[False] * 3 for _ in range(3)]
+    rows = [[int(v) for v in generator.integers(ROTATION_MIN, ROTATION_MAX + 1, 3)]
+            for _ in range(3)]
+    fixed = [[False] * 3 for _ in range(3)]
+    for i in range(3):
+        if h % 8 == 1:
+            rows[i][i] = ROTATION_MIN
+            fixed[i][i] = True
+        if h % 8 == 5:
+            rows[i][(i + 1) % 3] = ROTATION_MAX
+            fixed[i][(i + 1) % 3] = True
+    return rows, fixed
+
+
+def factors_of_two(value):
+    return (value & -value).bit_length() - 1 if value else TRANSLATION_SHIFT
+
+
+def tune_row(row, fixed, point, wanted_sum):
+    """Change a row's free entries by the least amount so that row . point
+    equals wanted_sum modulo 2**16, which the translation then makes exact.
+    One entry is solved for and the others are searched. A row with a held
+    entry has one entry left to search, so it may move further.
+    """
+    reach = 4096 if any(fixed) else 64
+    modulus = 1 << TRANSLATION_SHIFT
+    residue = (wanted_sum - sum(r * p for r, p in zip(row, point))) % modulus
+    free = [j for j in range(3) if not fixed[j]]
+    if not free:
+        return None
+    solved = min(free, key=lambda j: factors_of_two(point[j]))
+    twos = factors_of_two(point[solved])
+    if twos >= TRANSLATION_SHIFT:
+        return None
+
+    # search the other free entries
+    steps = []
+    for j in range(3):
+        if j in free and j != solved:
+            steps.append(np.arange(max(-reach, ROTATION_MIN - row[j]),
+                                   min(reach, ROTATION_MAX - row[j]) + 1, dtype=np.int64))
+        else:
+            steps.append(np.array([0], dtype=np.int64))
+    grid = list(np.meshgrid(*steps, indexing="ij"))
+    remainder = (residue - sum(d * p for d, p in zip(grid, point))) % modulus
+
+    # solve the last entry modulo 2**(16 - twos), nearest zero
+    period = 1 << (TRANSLATION_SHIFT - twos)
+    inverse = pow((point[solved] >> twos) % period, -1, period)
+    change = ((remainder >> twos) * inverse) % period
+    change = np.where(change >= period // 2, change - period, change)
+    low = max(-reach, ROTATION_MIN - row[solved])
+    high = min(reach, ROTATION_MAX - row[solved])
+    usable = (remainder % (1 << twos) == 0) & (change >= low) & (change <= high)
+    if not usable.any():
+        return None
+    grid[solved] = change
+    size = sum(np.abs(d) for d in grid)
+    best = np.unravel_index(np.where(usable, size, np.iinfo(np.int64).max).argmin(), size.shape)
+    return [entry + int(d[best]) for entry, d in zip(row, grid)]
+
+
+def query_score(images, coords):
+    query = model.Query(*coords, 0, 0, False, False)
+    return model.search(images[query.tile], coords).score
+
+
+def range_targets(images):
+    """Map points with their unit normals in metres, to aim poses at."""
+    targets = []
+    for image in images:
+        for point in image.points():
+            normal = np.array(point.normal, dtype=float)
+            targets.append((np.array([point.x, point.y, point.z]) * model.MAP_LSB_M,
+                            normal / np.linalg.norm(normal)))
+    return targets
+
+
+def range_poses(images, clusters, seed=92, attempts=30):
+    """Poses that carry one point of a corner cluster to a spot near the room's surfaces.
+
+    Pose h serves cluster h mod 8. Its rows are tuned so that one point of the
+    cluster has each sum S_i exactly on a rounding tie or one below it, and the
+    spot is the one of several tries where a one-LSB rounding error would change
+    the score on the most axes. Returns the poses and, per pose, the axes on
+    which it would.
+    """
+    generator = np.random.default_rng(seed)
+    targets = range_targets(images)
+    poses = []
+    sensitive = []
+    covered = [0, 0, 0]
+    for h in range(model.HYPOTHESES):
+        cluster = clusters[h % len(clusters)]
+        inner = cluster[:-1] if len(cluster) > 1 else cluster
+        point = inner[(h // len(clusters)) % len(inner)]
+        best = None
+        for _ in range(attempts):
+            rows, fixed = range_rotation(h, generator)
+
+            # aim just off a map surface, on a tie or one below it per axis
+            position, normal = targets[int(generator.integers(0, len(targets)))]
+            spot = position + normal * generator.uniform(0.05, 0.6) \
+                + generator.uniform(-0.2, 0.2, 3)
+            centre = [int(round(v / model.MAP_LSB_M)) for v in spot]
+            below = [bool(generator.integers(0, 2)) for _ in range(3)]
+            sums = [(c << FRACTION_BITS) - ROUNDING_HALF - int(b) for c, b in zip(centre, below)]
+            tuned = [tune_row(rows[i], fixed[i], point, sums[i]) for i in range(3)]
+            if None in tuned:
+                continue
+            translation = [(s - sum(r * p for r, p in zip(row, point))) >> TRANSLATION_SHIFT
+                           for s, row in zip(sums, tuned)]
+            if any(abs(t) >= TRANSLATION_LIMIT for t in translation):
+                continue
+            pose = model.Pose(tuned, translation)
+
+            # check the tie and find the axes where one LSB changes the score
+            coords, outside = model.transform(pose, point)
+            if outside or coords != [c - int(b) for c, b in zip(centre, below)]:
+                raise RuntimeError(f"transform_range: pose {h} misses its tie")
+            score = query_score(images, coords)
+            axes = []
+            for i in range(3):
+                moved = list(coords)
+                moved[i] += 1 if below[i] else -1
+                if query_score(images, moved) != score:
+                    axes.append(i)
+            rank = (len(axes), sum(1 / (1 + covered[i]) for i in axes))
+            if best is None or rank > best[0]:
+                best = (rank, pose, axes)
+            if len(axes) == 3:
+                break
+        if best is None or not best[2]:
+            raise RuntimeError(f"transform_range: no sensitive spot for pose {h}")
+        poses.append(best[1])
+        sensitive.append(best[2])
+        for i in best[2]:
+            covered[i] += 1
+    return poses, sensitive
+
+
+def range_notes(case, poses, sensitive):
+    axes = "xyz"
+    counts = [sum(i in s for s in sensitive) for i in range(3)]
+    flagged = sum(q.outside for q in case.run.queries)
+    searched = [r for r in case.run.results if r is not None]
+    exact = sum(r.score < model.SCORE_MAX for r in searched)
+    translations = [t for pose in poses for t in pose.translation]
+    return [f"Each pose puts one point of its cluster exactly on a rounding tie, or one LSB "
+            f"below it, on every axis, so that a sum one LSB off rounds the other way. For "
+            f"that point a one-LSB change would alter the score on "
+            f"{', '.join(f'{axes[i]} in {counts[i]}' for i in range(3))} of the 64 poses. "
+            f"Translations run from {min(translations)} to {max(translations)}. "
+            f"{flagged} of its {len(case.run.queries)} queries are flagged outside the map, "
+            f"and {exact} of the searched ones score below {model.SCORE_MAX}."]
+
+
 def tile_queries(run, tile, count, select=None):
     picked = []
     for query, found in zip(run.queries, run.results):
@@ -596,6 +797,20 @@ def main():
                    f"(0x{model.SCORE_MAX:08x})."]
     large.write()
     top_cases.append(large)
+
+    clusters = corner_clusters()
+    corner_poses, sensitive = range_poses(images, clusters)
+    corner_points = [model.pack_point(*p, last=k == len(cluster) - 1)
+                     for cluster in clusters for k, p in enumerate(cluster)]
+    transform_range = TopCase("transform_range", "points 384 to 512 m out towards the eight "
+                              "corners of the sensor range, and the corners themselves, in "
+                              "segments of 1 to 8 points, under poses with rotation entries over "
+                              "the whole Q2.16 range and translations that carry each cluster "
+                              "into the room, with sums on rounding ties",
+                              corner_poses, corner_points, images, trunc=model.SCORE_MAX)
+    transform_range.notes = range_notes(transform_range, corner_poses, sensitive)
+    transform_range.write()
+    top_cases.append(transform_range)
 
     # write the directed tile cases
     def cut_short(query):
