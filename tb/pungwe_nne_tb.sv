@@ -1029,6 +1029,41 @@ module pungwe_nne_tb;
     end_scenario();
   endtask
 
+  // Rewrite the pose table with its own contents while the case's segments
+  // go back to back, so that pose writes meet the pose reads of new groups.
+  task automatic run_pose_rewrites(string case_label, int rewrites);
+    int first;
+    begin_scenario({case_label, " pose rewrites during segments"});
+    prepare_case(case_label);
+    first = segments_expected;
+    point_gap_percent = 0;
+    ready_percent = 100;
+    search_running = 1'b1;
+    fork
+      begin
+        while (search_running)
+          send_points(0, point_count - 1);
+      end
+    join_none
+
+    // rewrite the poses without gaps
+    fill_rewrite = 1'b1;
+    fill_gap_limit = 0;
+    for (int i = 0; i < rewrites; i++) begin
+      plan_region(8);
+      send_fill();
+    end
+    search_running = 1'b0;
+    fill_gap_limit = 4;
+    fill_rewrite = 1'b0;
+    $display("bench: %0d segments sent during %0d pose table rewrites", segments_expected - first, rewrites);
+    wait (!point_busy);
+    wait_for_scores();
+    wait_fill_idle();
+    check_idle_status();
+    end_scenario();
+  endtask
+
   // Rewrite the tiles' leaf words with the partitions' beats interleaved, then
   // with the pose words among them, and search after each rewrite.
   task automatic run_interleaved_fill(string case_label);
@@ -1559,6 +1594,10 @@ module pungwe_nne_tb;
         run_shift_mode_resets("small");
       end
       "traffic_reset": run_traffic_resets("backtrack", 2);
+      "transform": begin
+        run_case("transform_range", 20, 80);
+        run_pose_rewrites("transform_range", 4);
+      end
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
