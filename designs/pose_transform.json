@@ -68,7 +68,8 @@
     "seconds": 40,
     "instance": "dut.u_transform",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=transform +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
