@@ -25,19 +25,15 @@ module pungwe_nne_tb;
   localparam int RESET_FABRIC_CYCLES = 10;
   localparam int RESET_CORE_CYCLES = 20;
 
-  // A core reset reaches point_ready and score_valid through its synchronizer,
-  // the partitions' reset register and one output flop, so allow six core cycles.
-  localparam int CORE_PORT_SETTLE = 6;
-
-  // The minimum reset of ten fabric cycles must hold the rise of fill_stall and
-  // the three cycles that clear the fill queue, so fill_stall is due by the seventh.
-  localparam int STALL_SETTLE = 7;
+  // The fill master stops ten fabric cycles into a reset, after the stall and
+  // its two trailing beats.
+  localparam int FILL_STOP_AGE = 10;
 
   // The AHB slave is reset through its own two-flop synchronizer.
   localparam int AHB_SETTLE = 4;
 
-  // An access may still end OKAY until rst_n has passed the core synchronizer,
-  // the synchronizer into the fabric clock and the slave's response register.
+  // An access may still end OKAY until rst_n has passed the slave's register of
+  // the core reset and its response register.
   localparam int AHB_RESET_WINDOW = 5;
 
   // time limits
@@ -57,8 +53,8 @@ module pungwe_nne_tb;
   // ports
   logic clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   logic point_valid = 1'b0;
   logic point_ready;
   logic [63:0] point_data = '0;
@@ -271,13 +267,21 @@ module pungwe_nne_tb;
   end
 
   // port rules during resets
-  assert property (@(posedge clk) core_reset_age >= CORE_PORT_SETTLE |-> !point_ready)
-    else report_error("point_ready is high during the core reset");
+  // A pin counts as low from 10 ps after it falls, so that a pin falling with a
+  // clock edge is judged from the next edge.
+  logic core_pin_low;
+  logic either_pin_low;
 
-  assert property (@(posedge clk) core_reset_age >= CORE_PORT_SETTLE |-> !score_valid)
-    else report_error("score_valid is high during the core reset");
+  assign #0.01 core_pin_low = !rst_n;
+  assign #0.01 either_pin_low = !(rst_n && fabric_rst_n);
 
-  assert property (@(posedge fabric_clk) fill_reset_age >= STALL_SETTLE |-> fill_stall)
+  assert property (@(posedge clk) core_pin_low |-> !point_ready)
+    else report_error("point_ready is high while rst_n is low");
+
+  assert property (@(posedge clk) core_pin_low |-> !score_valid)
+    else report_error("score_valid is high while rst_n is low");
+
+  assert property (@(posedge fabric_clk) either_pin_low |-> fill_stall)
     else report_error($sformatf("fill_stall is low %0d fabric cycles into a reset", fill_reset_age));
 
   assert property (@(posedge fabric_clk) fabric_reset_age >= AHB_SETTLE |-> ahb_hreadyout && !ahb_hresp)
@@ -1091,7 +1095,7 @@ module pungwe_nne_tb;
 
         // stop the master once the stall and its trailing beats have passed
         @(posedge fabric_clk);
-        while (fill_reset_age < STALL_SETTLE + 3)
+        while (fill_reset_age < FILL_STOP_AGE)
           @(posedge fabric_clk);
         $display("bench: %0d beats taken before the stall", fill_taken);
         fill_stop = 1'b1;
@@ -1528,6 +1532,13 @@ module pungwe_nne_tb;
         forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
       end
     join_none
+
+    // Drop both reset pins before the first clock edge. A pin that starts low
+    // has no falling edge in simulation, so it would leave an asynchronous
+    // clear unapplied where silicon applies it at power-on.
+    #(core_period / 4.0);
+    rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
 
     if (fill_order != "ascending" && fill_order != "descending")
       give_up($sformatf("unknown fill order %s", fill_order));
