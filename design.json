@@ -4,7 +4,6 @@
     "rtl/common/pungwe_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
-    "rtl/common/reset_synchronizer.sv",
     "rtl/tile/search_tile_pkg.sv",
     "rtl/tile/split_node_ram.sv",
     "rtl/tile/leaf_ram.sv",
@@ -30,6 +29,7 @@
     "rtl/transform/transform_point_buffer.sv",
     "rtl/transform/transform_query_sender.sv",
     "rtl/transform/pose_transform.sv",
+    "rtl/top/reset_synchronizer.sv",
     "rtl/top/link_buffer.sv",
     "rtl/top/likelihood_ram.sv",
     "rtl/top/likelihood_table.sv",

@@ -29,7 +29,6 @@
     "files": [
       "rtl/common/clock_gate.sv",
       "rtl/common/synchronizer.sv",
-      "rtl/common/reset_synchronizer.sv",
       "rtl/tile/search_tile_pkg.sv",
       "rtl/tile/split_node_ram.sv",
       "rtl/tile/leaf_ram.sv",
@@ -47,6 +46,7 @@
       "rtl/tile/result_sender.sv",
       "rtl/tile/fill_writer.sv",
       "rtl/tile/search_tile.sv",
+      "rtl/top/reset_synchronizer.sv",
       "rtl/top/link_buffer.sv",
       "rtl/top/likelihood_ram.sv",
       "rtl/top/likelihood_table.sv",

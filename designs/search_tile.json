@@ -38,7 +38,6 @@
     "top": "pungwe_nne_tb",
     "files": [
       "rtl/common/synchronizer.sv",
-      "rtl/common/reset_synchronizer.sv",
       "rtl/transform/pose_ram.sv",
       "rtl/transform/transform_multiplier.sv",
       "rtl/transform/transform_carry_save_tree.sv",
@@ -47,6 +46,7 @@
       "rtl/transform/transform_point_buffer.sv",
       "rtl/transform/transform_query_sender.sv",
       "rtl/transform/pose_transform.sv",
+      "rtl/top/reset_synchronizer.sv",
       "rtl/top/link_buffer.sv",
       "rtl/top/likelihood_ram.sv",
       "rtl/top/likelihood_table.sv",

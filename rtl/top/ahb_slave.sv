@@ -39,6 +39,8 @@ module ahb_slave (
   logic   acknowledge_seen;
   logic [1:0] recent_accept;
   logic   clear;
+  logic   core_reset_registered_n;
+  logic   core_reset_seen_n;
 
   synchronizer #(
     .WIDTH(1)
@@ -47,6 +49,17 @@ module ahb_slave (
     .data_in(acknowledge),
     .data_out(acknowledge_seen)
   );
+
+  // Delay the core reset's assertion to the next edge
+  // The core reset falls asynchronously, possibly just before an edge, where
+  // the state and the ERROR response could take it at different edges and end
+  // the access with OKAY or with a three-cycle ERROR. Its release comes from a
+  // synchronizer in this clock and is taken at once.
+  always_ff @(posedge clk) begin
+    core_reset_registered_n <= core_rst_n;
+  end
+
+  assign core_reset_seen_n = core_rst_n || core_reset_registered_n;
 
   // Take NONSEQ and SEQ transfers
   assign accept = state == IDLE && ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -81,7 +94,7 @@ module ahb_slave (
           state <= WAIT;
         end
         WAIT: begin
-          if (!core_rst_n) begin
+          if (!core_reset_seen_n) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
           end else if (request && acknowledge_seen) begin
@@ -113,7 +126,7 @@ module ahb_slave (
 
   // Four-phase handshake with the core domain
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_rst_n) begin
+    if (!rst_n || !core_reset_seen_n) begin
       request <= 1'b0;
     end else if (state == WAIT && !request && !acknowledge_seen) begin
       request <= 1'b1;

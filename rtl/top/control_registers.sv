@@ -29,6 +29,8 @@ module control_registers (
   localparam logic [23:0] TRUNC_RESET = 24'h03_8400;
 
   logic        request_seen;
+  logic        fabric_reset_registered_n;
+  logic        fabric_reset_seen_n;
   logic        access;
   logic        fill_lost;
   logic [31:0] selected;
@@ -41,13 +43,23 @@ module control_registers (
     .data_out(request_seen)
   );
 
+  // Delay the fabric reset's assertion to the next edge
+  // The fabric reset falls asynchronously, possibly just before an edge, where
+  // it would let a register write reach only some of its bits. Its release
+  // comes from a synchronizer in this clock and is taken at once.
+  always_ff @(posedge clk) begin
+    fabric_reset_registered_n <= fabric_rst_n;
+  end
+
+  assign fabric_reset_seen_n = fabric_rst_n || fabric_reset_registered_n;
+
   // Serve a new request once, then hold the answer until it drops.
   // Serve nothing during a reset, because the slave may still be sampling
   // read_data behind an acknowledge that the reset has just cleared.
-  assign access = request_seen && !acknowledge && rst_n && fabric_rst_n;
+  assign access = request_seen && !acknowledge && rst_n && fabric_reset_seen_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !fabric_rst_n) begin
+    if (!rst_n || !fabric_reset_seen_n) begin
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
@@ -74,7 +86,7 @@ module control_registers (
 
   // Set FILL_LOST by either reset, clear it by writing 1
   always_ff @(posedge clk) begin
-    if (!rst_n || !fabric_rst_n) begin
+    if (!rst_n || !fabric_reset_seen_n) begin
       fill_lost <= 1'b1;
     end else if (access && write && address == STATUS_OFFSET && write_data[0]) begin
       fill_lost <= 1'b0;

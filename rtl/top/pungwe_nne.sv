@@ -58,6 +58,11 @@ module pungwe_nne
   logic fill_write_reset_n;
   logic fill_read_reset_n;
 
+  // port handshakes before the reset gates
+  logic transform_point_ready;
+  logic output_score_valid;
+  logic fifo_fill_stall;
+
   // transform to router
   logic                                transform_query_valid;
   logic [QUERY_WIDTH-1:0]              transform_query_data;
@@ -159,6 +164,13 @@ module pungwe_nne
   assign fill_write_reset_n = fabric_reset_n && core_reset_fabric_n;
   assign fill_read_reset_n = core_reset_n && fabric_reset_core_n;
 
+  // Refuse transfers on every port while its reset is asserted
+  // The flops behind the ports take the reset only at the next edge, and from
+  // power-on they may hold a transfer until then.
+  assign point_ready = transform_point_ready && core_reset_n;
+  assign score_valid = output_score_valid && core_reset_n;
+  assign fill_stall = fifo_fill_stall || !fill_write_reset_n;
+
   // Register access
   ahb_slave u_ahb_slave (
     .clk(fabric_clk),
@@ -206,7 +218,7 @@ module pungwe_nne
     .fill_valid(fill_valid),
     .fill_addr(fill_addr),
     .fill_data(fill_data),
-    .fill_stall(fill_stall),
+    .fill_stall(fifo_fill_stall),
     .read_clk(clk),
     .read_rst_n(fill_read_reset_n),
     .beat_valid(beat_valid),
@@ -239,7 +251,7 @@ module pungwe_nne
     .scan_out(scan_out[9:8]),
     .point_valid(point_valid),
     .point_data(point_data),
-    .point_ready(point_ready),
+    .point_ready(transform_point_ready),
     .query_valid(transform_query_valid),
     .query_data(transform_query_data),
     .query_credit(transform_query_credit),
@@ -409,7 +421,7 @@ module pungwe_nne
     .clear_valid(clear_valid),
     .clear_hypothesis(clear_hypothesis),
     .clear_bank(clear_bank),
-    .score_valid(score_valid),
+    .score_valid(output_score_valid),
     .score_data(score_data),
     .score_ready(score_ready)
   );

@@ -15,7 +15,7 @@ tail -n 20 $build/table_run.log | grep -q "^BENCH PASS"
 
 echo "building crossing_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module crossing_tb -Mdir $build/crossing \
-  rtl/common/pungwe_pkg.sv rtl/common/synchronizer.sv rtl/common/reset_synchronizer.sv \
+  rtl/common/pungwe_pkg.sv rtl/common/synchronizer.sv rtl/top/reset_synchronizer.sv \
   rtl/top/ahb_slave.sv rtl/top/control_registers.sv rtl/top/fill_fifo.sv rtl/top/fill_distributor.sv \
   tests/top_unit/crossing_tb.sv > $build/crossing.log 2>&1
 echo "running crossing_tb"
