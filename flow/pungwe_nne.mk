@@ -7,6 +7,11 @@ BLOCKS := search_tile pose_transform
 # The partitions' RTL names their own macros, which synthesis reads as black boxes.
 BLOCK_MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_64x28 fakeram7_64x256
 
+# synthesis
+# The pin clears the reset synchronizers' second stages asynchronously, so synthesis may map them to
+# DFFASRHQNx1, the kit's only flop with a clear. The rest of the flow keeps it out of repair.
+SYNTH_DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_CELLS))
+
 # floorplan
 CHANNEL_UM := 10.8
 HUB_WIDTH_UM := 30.24
