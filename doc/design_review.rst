@@ -150,11 +150,19 @@ testbench; model runs by the command that makes them.
        a fill writer keeps its write enable while its address clears and
        overwrites the root node.
      - serious
-     - Assertion is synchronized as well as release, by a plain two-flop
-       synchronizer whose output drives every synchronous reset; its latency
-       is part of the minimum reset length.
-     - bench ``test=traffic_reset`` and ``test=fill_reset`` (resets at every
-       cycle offset), crossing check in sign-off
+     - The pin clears each synchronizer's second flop asynchronously, and
+       release passes both flops. The port handshakes are gated by the
+       synchronized resets. The partitions register the reset once, and at
+       the top no address or data register that feeds a macro has a reset,
+       so the partly reset edge can only drop or pass a whole write. The AHB
+       slave and the register block take the other clock's reset, where they
+       use it as an enable, at the edge after it falls. A first fix that
+       synchronized the assertion too let a power-on state of ones send two
+       scores during the reset.
+     - bench port rules from the first edge after a pin falls, in every run
+       and at power-on; ``test=traffic_reset``, ``test=fill_reset`` and
+       ``test=register_reset`` (resets at every cycle offset); gate-level
+       power-on from all ones; crossing check in sign-off
    * - S3
      - One point of each group costs 24 slots and the others 12, rotating over
        the tiles. Every tile averages 15 slots, but in-order routing blocks on

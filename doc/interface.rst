@@ -389,6 +389,12 @@ register, the two fill beats that may follow ``fill_stall`` and the clearing of
 the fill queue, which is empty from the third fabric cycle after ``fill_stall``
 rises.
 
+The port handshakes follow a reset pin without waiting for a clock edge.
+``point_ready`` and ``score_valid`` fall as soon as ``rst_n`` falls, and
+``fill_stall`` rises as soon as either pin falls, also from a power-on state.
+They stay so until the release has passed the synchronizers and the logic
+behind the port.
+
 .. list-table::
    :header-rows: 1
 

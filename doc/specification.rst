@@ -503,13 +503,33 @@ are 1. Only the top has ``fabric_clk``, which clocks the AHB slave and the
 write side of the fill FIFO.
 
 ``rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain. Each
-is taken through a plain two-flop synchronizer in its own domain, assertion
-and release alike, and drives synchronous resets, because no ASAP7 scan flop
-has an asynchronous reset and an asynchronous assertion would reach some flops
-before a clock edge and others after it. In ``test_mode`` the synchronizer is
-bypassed, so that the reset pin controls the flops directly. Each reset is also
-synchronized into the other clock. The partitions register the core reset once
-more at their port.
+pin enters its own clock, and the other clock, through a reset synchronizer of
+two flops. The pin clears the second flop asynchronously, so the synchronized
+reset is asserted as soon as the pin falls, before any clock edge and from any
+power-on state, and it is released only after the pin's rise has passed both
+flops. The logic behind it uses synchronous resets, because no ASAP7 scan flop
+has an asynchronous reset. In ``test_mode`` the synchronizer is bypassed, so
+that the reset pin controls the flops directly. The partitions register the
+core reset once more at their port.
+
+A pin that falls between two clock edges reaches some flops before the next
+edge and others after it, so for one edge the state is partly reset. That edge
+is made harmless as follows:
+
+* The port handshakes are gated by the synchronized resets, so ``point_ready``
+  and ``score_valid`` fall and ``fill_stall`` rises as the pin falls, and no
+  transfer is made while the flops behind a port still hold their old or
+  power-on state.
+* A partition takes the reset through its own register, so all of its logic
+  sees it at the same edge.
+* At the top, no address or data register that feeds a macro has a reset, and
+  every macro write is formed from registers of the previous edge, so the
+  partly reset edge can drop a whole write or let a whole one through but never
+  write to another address.
+* Where the AHB slave and the register block use the other clock's reset as an
+  enable, they take its assertion at the edge after it falls, through one
+  register, so that neither an ERROR response nor a register write that the
+  reset leaves in place can be half done.
 
 Floorplan
 ---------
@@ -645,7 +665,10 @@ Design for test
 ---------------
 
 Every flop except the synchronizers' first stages is on a scan chain, with
-separate chains for ``clk`` and ``fabric_clk``. Each tile has a clock gate for
+separate chains for ``clk`` and ``fabric_clk``. The reset synchronizers'
+second stages are the kit's flop with a clear, which has no scan twin, so each
+gets a scan multiplexer on its data input and starts the top's chain of its
+clock. Each tile has a clock gate for
 each context's state and one for each lane's pipeline. Its query queue writes
 each entry through a clock gate of its own instead of an enable on every flop,
 which halves the queue's area. Every clock gate is an ICG behind the
