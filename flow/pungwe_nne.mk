@@ -27,3 +27,5 @@ PLACE_DENSITY := 0.60
 # Synchronizer first stages stay off the chains.
 SCAN_CHAINS := clk:10 fabric_clk:11
 SCAN_SKIP := *first_stage*
+# The reset synchronizers' cleared second stages join the chains after stitching.
+SCAN_EXTRA := flow/reset_scan.py

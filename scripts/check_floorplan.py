@@ -179,6 +179,16 @@ def check_slvt():
 
 
 REPEATER = re.compile(r"(BUF|INV|HB\d|CKINV)")
+CLEARED_FLOP = re.compile(r"DFFASRHQN")
+
+
+def scan_multiplexer(inst):
+    """The AO22 that the layout puts on a cleared flop's D pin, or None."""
+    net = inst.findITerm("D").getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("AO22"):
+        return drivers[0].getInst()
+    return None
 
 
 def through_buffers(net, macro_pins=None):
@@ -196,6 +206,11 @@ def through_buffers(net, macro_pins=None):
                 macro_pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
             elif master.getName().startswith("SDFH") and iterm.getMTerm().getName() == "SI":
                 scan_inputs.append(inst)
+            elif master.getName().startswith("AO22") and iterm.getMTerm().getName() == "B1":
+                output = inst.findITerm("Y").getNet()
+                loads = output.getITerms() if output is not None else []
+                scan_inputs.extend(load.getInst() for load in loads if load.getMTerm().getName() == "D"
+                                   and CLEARED_FLOP.match(load.getInst().getMaster().getName()))
             elif REPEATER.match(master.getName()):
                 output = next(term for term in inst.getITerms() if term.isOutputSignal())
                 if output.getNet() is not None:
@@ -242,11 +257,14 @@ def follow_chain(index):
 
 def check_chains(expected):
     skip = os.environ.get("SCAN_SKIP", "").split()
+    cleared = {inst.getId(): scan_multiplexer(inst) for inst in block.getInsts()
+               if CLEARED_FLOP.match(inst.getMaster().getName()) and scan_multiplexer(inst) is not None}
     plain = [inst.getName() for inst in block.getInsts()
-             if re.match(r"DFF", inst.getMaster().getName())
+             if re.match(r"DFF", inst.getMaster().getName()) and inst.getId() not in cleared
              and not any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in skip)]
     check("scan swap", not plain, f"{len(plain)} flops left without scan" + (f", such as {plain[0]}" if plain else ""))
     scan_flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    scan_flops.update(cleared)
     on_chains = set()
     lengths = []
     for index in expected:
@@ -254,8 +272,10 @@ def check_chains(expected):
         lengths.append(len(flops))
         check(f"chain {index}", complete and flops, f"{len(flops)} flops, {'ends' if complete else 'does not end'} at scan_out[{index}]")
         on_chains.update(inst.getId() for inst in flops)
-        enabled = [inst for inst in flops if inst.findITerm("SE").getNet() is not None
-                   and "scan_enable" in through_ports(inst.findITerm("SE").getNet())]
+        enables = [cleared[inst.getId()].findITerm("B2") if inst.getId() in cleared else inst.findITerm("SE")
+                   for inst in flops]
+        enabled = [iterm for iterm in enables if iterm.getNet() is not None
+                   and "scan_enable" in through_ports(iterm.getNet())]
         check(f"chain {index} enable", flops and len(enabled) == len(flops), f"{len(enabled)} of {len(flops)} flops shift on scan_enable")
     check("chain coverage", scan_flops == on_chains, f"{len(on_chains)} of {len(scan_flops)} scan flops on the chains")
 

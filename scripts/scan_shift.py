@@ -179,6 +179,17 @@ def scan_role(cell, pin):
     raise CheckError(f"{cell.name} is neither a scan flop, a latch, a buffer nor an inverter")
 
 
+def scan_multiplexer(design, module, instance):
+    """Return the AO22 that the layout puts on the D pin of a flop without scan, or None."""
+    cell = design.library.get(instance.cell)
+    if cell is None or cell.kind != "ff" or "SI" in cell.inputs():
+        return None
+    driver = module.drivers.get(instance.bits.get("D"))
+    if driver is None or driver[0] != "instance" or not driver[1].cell.startswith("AO22"):
+        return None
+    return driver[1]
+
+
 # Netlists
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(//[^\n]*|/\*.*?\*/)|(\S)", re.S)
@@ -498,6 +509,16 @@ class Design:
                 if net is None:
                     raise CheckError(f"{prefix}{instance.name} pin {port} is open")
                 continue
+            # A flop cleared by a reset pin shifts through the multiplexer on its D pin
+            multiplexer = scan_multiplexer(self, module, instance)
+            if multiplexer is not None:
+                cell = self.library[instance.cell]
+                elements.append((prefix, instance, "flop"))
+                inversions += output_polarity(cell, pin, "D", {name: 1 for name in cell.inputs()})
+                net = multiplexer.bits.get("B1")
+                if net is None or net.startswith("'"):
+                    raise CheckError(f"{prefix}{multiplexer.name} pin B1 is {'open' if net is None else 'tied'}")
+                continue
             role, data, inverts = scan_role(self.library[instance.cell], pin)
             elements.append((prefix, instance, role))
             inversions += inverts
@@ -514,7 +535,7 @@ def scan_flops(design, module, prefix=""):
             found.extend(scan_flops(design, design.modules[instance.cell], f"{prefix}{instance.name}/"))
             continue
         cell = design.library.get(instance.cell)
-        if cell is not None and cell.kind == "ff" and "SI" in cell.inputs():
+        if cell is not None and cell.kind == "ff" and ("SI" in cell.inputs() or scan_multiplexer(design, module, instance)):
             found.append((prefix, instance))
     return found
 
@@ -526,7 +547,8 @@ def plain_flops(design, module, prefix=""):
             found.extend(plain_flops(design, design.modules[instance.cell], f"{prefix}{instance.name}/"))
             continue
         cell = design.library.get(instance.cell)
-        if cell is not None and cell.kind == "ff" and "SI" not in cell.inputs():
+        if cell is not None and cell.kind == "ff" and "SI" not in cell.inputs() \
+                and not scan_multiplexer(design, module, instance):
             found.append(f"{prefix}{instance.name}")
     return found
 
