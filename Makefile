@@ -77,8 +77,9 @@ place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_floorplan.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/global_place.tcl $(call run_log,3_1_global)
 
-$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_global.odb flow/scan.py | $(LOG_DIR)
+$(BUILD_DIR)/3_2_scan.odb: $(BUILD_DIR)/3_1_global.odb flow/scan.py $(SCAN_EXTRA) | $(LOG_DIR)
 	$(OPENROAD_PYTHON) flow/scan.py stitch $< $@ $(call run_log,3_2_scan)
+	$(if $(SCAN_EXTRA),$(OPENROAD_PYTHON) $(SCAN_EXTRA) $@ $@ $(call run_log,3_2_reset_scan))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_2_scan.odb flow/place.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/place.tcl $(call run_log,3_3_place)
@@ -162,7 +163,11 @@ BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
 
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+# Route again the nets that detailed routing left in violation
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_route.odb flow/route_repair.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
+	$(OPENROAD) flow/route_repair.tcl $(call run_log,5_2_route_repair)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/finish.tcl $(call run_log,6_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
