@@ -163,11 +163,15 @@ BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
 
 finish: $(BUILD_DIR)/6_final.gds
 
-# Route again the nets that detailed routing left in violation
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_route.odb flow/route_repair.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
-	$(OPENROAD) flow/route_repair.tcl $(call run_log,5_2_route_repair)
+# Repair the last slew, setup and hold misses on the routed parasitics
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/eco.tcl $(call run_log,5_2_eco)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+# Route again the nets that detailed routing left in violation
+$(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_2_eco.odb flow/route_repair.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
+	$(OPENROAD) flow/route_repair.tcl $(call run_log,5_3_route_repair)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/finish.tcl $(call run_log,6_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
