@@ -673,3 +673,23 @@ each context's state and one for each lane's pipeline. Its query queue writes
 each entry through a clock gate of its own instead of an enable on every flop,
 which halves the queue's area. Every clock gate is an ICG behind the
 ``clock_gate`` wrapper whose test enable is ``scan_enable``.
+
+RTL changes and freeze
+----------------------
+
+The first full pass from trial netlist to GDS changed the RTL once:
+
+* **Resets asserted asynchronously** (top: ``reset_synchronizer``,
+  ``pungwe_nne``, ``ahb_slave``, ``control_registers``). The reset
+  synchronizers had synchronized assertion as well as release, so from a
+  power-on state of ones the logic ran for two core cycles after ``rst_n``
+  fell, and the gate-level simulation saw two scores leave during reset. The
+  pin now clears each synchronizer's second flop, the port handshakes are
+  gated by the synchronized resets, and the AHB slave and the register block
+  take the other clock's reset at the edge after it falls (Clocks, resets and
+  modes). The synchronizer moved from the common units to the top, its only
+  user.
+
+The partitions' RTL is unchanged. The RTL is not ready to freeze: the top has
+not been routed and signed off on the partitions' final views, and flat timing
+across the levels has not run, so a change that they call for may still come.

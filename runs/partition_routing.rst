@@ -1,0 +1,116 @@
+Partition routing
+=================
+
+These runs took both partitions from placement to GDS and views with the
+clock tree script that splits clock wires along their global routes, the
+global route that leaves 45% of M2 to pin access, the route repair stage and,
+for the tile, the ECO stage. Timing is at SS for setup and FF for hold; the
+SRAM figures rest on their typical-only views and are estimates. Each stage's
+summary is in ``build/LEVEL/reports/*_summary.rpt``.
+
+Tile: why its global routes were slow
+-------------------------------------
+
+On the placed ``cts-6`` tree, the worst clock pins on the global route were
+wires that the tree builder drew straight across the east leaf RAM
+(x 76.6 to 93.3 um, y 2.2 to 86.2 um). A RAM's body blocks M1 to M4, and the
+partitions route to M5, which runs vertically, so nothing crosses a leaf RAM
+horizontally. A two-pin clock net from (95.7, 67.5) to (73.5, 66.4), 22.6 um
+apart, was routed up the RAM's west edge to y = 90.6 and back, at 19 fF; one
+from (73.6, 34.9) to (95.5, 55.4) went down to the die's south edge first. The
+RAM is where the specification puts it (the two leaf RAMs face each other
+across the lanes), so the tree has to allow for it:
+
+::
+
+    clock input pins 6590; over 80 ps at GRT: 34
+     396.0   40.7 clkload5/A      net clknet_wire_16635   pins 6 hpwl 115.6 cap 53.5
+     177.4   39.5 delaybuf_4_clk/A net clknet_1_0__leaf_clk pins 5 hpwl 97.7 cap 35.7
+
+    (global-route slew, placement-estimate slew, pin, net, HPWL in um, wire and pin cap in fF)
+
+The clock tree step now routes globally, finds the clock pins over 60 ps and
+puts a buffer halfway along each one's route, for up to four rounds. On the
+``cts-6`` database this took 38 buffers in 20 minutes and brought the worst
+clock pin on the global route from 396 to 58.5 ps.
+
+Tile ``route-1``
+----------------
+
+The tile rebuilt from placement with that script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst clock slew (ps)
+     - Note
+   * - clock tree, before repair
+     - -30.0
+     - -101.4
+     - 55.3
+     - 36 buffers on routed clock wires, in four rounds
+   * - clock tree, after repair
+     - -6.1
+     - +8.3
+     - 53.5
+     - 2,814 hold buffers (4.17%)
+   * - global route, before repair
+     - -14.0
+     - -12.9
+     - 104.9
+     - ``cts-6`` read -94.7, -64.1 and 396 here
+   * - global route, after repair
+     - -12.0
+     - -0.2
+     - 104.1
+     - 2,928 hold buffers, 20 slew misses, 51.5% utilization
+   * - detailed route, extracted
+     - -8.1
+     - -2.2
+     - 94.5
+     - no violation left by the router; 37 slew misses at SS
+
+Global routing and its repair took 20 minutes, against about 40 for ``cts-6``.
+The router's first pass left 10,993 violations (``cts-6``: 12,338), two
+thirds of them on M2 as before, so the M2 adjustment helped little there; it
+then left 1,286, 777, and none after about 80 minutes on 8 threads. The setup
+miss is the output port ``result_data[30]``, the hold misses are the lanes'
+distances into the minimum tree, and the slew misses are long nets of the
+fill writer, the query queue and the context rotation.
+
+Transform ``route-2`` and ``route-3``
+-------------------------------------
+
+``route-2`` rebuilt the transform from placement with the routed clock wire
+split (one buffer) and the earlier global route; ``route-3`` added the M2
+adjustment and the route repair stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Clock slew (ps)
+     - Router violations
+     - Hold buffers
+   * - ``route-2``
+     - +13.5
+     - +7.5
+     - 48.2
+     - 0
+     - 329 (0.64%)
+   * - ``route-3``
+     - +15.5
+     - +8.2
+     - 48.2
+     - 1, then 0 after route repair
+     - 328 (0.64%)
+
+In ``route-3`` the router ended with one short between ``pose_write`` and the
+pose RAM's blockage on M4 at (35.37, 124.18), which its own passes did not
+clear. The route repair stage removed that net's wiring and routed it again,
+and the router then left no violation. Utilization is 54.4% in both.

@@ -12,7 +12,7 @@ transform are hardened partitions under the top.
 
 ![Routed transform partition, cells coloured by unit, the pose RAM in grey](doc/images/pose_transform_routed.png)
 
-The picture shows the routed transform partition (run `route-1` of
+The picture shows the routed transform partition (run `route-3` of
 `pose_transform`): the pose RAM in the northwest corner and the point buffer,
 multipliers and query writers around it. The top is not routed yet, so there
 is no routed top picture. `doc/images/` also holds the placed top, tile and
@@ -20,32 +20,33 @@ transform.
 
 ## Status
 
-The design is in its first full pass from trial netlist to GDS. The
-transform partition is routed, has its GDS and hand-off views, and has had a
-full `signoff run`. The tile's clock tree and global routing are built, and
-its detailed routing (1,171 violations after three passes) did not finish
-within this pass. The top has not been built on the partitions' final views.
-So **nothing is signed off**. The figures below come from commit `9b9e563`
-(the transform's run used the clock tree script without the
-clock-wire split that `24663e7` added) and the runs named beside them (see `runs/`). Slacks that involve an SRAM rest on typical-only views and are
+The design is in its first full pass from trial netlist to GDS, and
+**nothing is signed off**. The transform partition is routed, has its GDS and
+hand-off views, and has had a full `signoff run` on them. The tile is routed
+with no router violation; its ECO stage was still running when this pass
+ended (see below), so it has no final database, GDS, views or sign-off run
+yet. The top has not been built on the partitions' final views. The figures
+below come from commit `FIGCOMMIT` and the runs named beside them (records in
+`runs/`). Slacks that involve an SRAM rest on typical-only views and are
 estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles | bench `test=workload` on RTL | met |
-| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.1 ps setup at SS, +8.7 ps hold at FF (flow); all 36 slack items pass in sign-off | `route-1` | met |
-| Core clock, tile | 1.176 ns | -41.4 ps setup at SS, -39.2 ps hold at FF on global-route estimates | `cts-6` | open |
+| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +15.5 ps setup at SS, +8.2 ps hold at FF (flow, extracted); all 36 slack items pass in sign-off | `route-3` | met |
+| Core clock, tile | 1.176 ns | routed and extracted before the ECO: -8.1 ps setup at SS (one output port), -2.2 ps hold at FF | tile `route-1` | open |
 | Core clock, top and flat across the levels | 1.176 ns | not measured: the top is not routed | | open |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.38% routed, tile 51.70% after global-route repair | `route-1`, `cts-6` | transform met, tile open |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.37%, tile 51.5% routed before the ECO | `route-3`, tile `route-1` | transform met, tile open |
 | Channels between partitions | at most 12 um | 10.8 um (floorplan) | floorplan check | met at floorplan |
-| SLVT share | at most 35% of cells | transform 0.26%, tile 0.89% | `route-1`, `cts-6` | met at the transform |
-| Hold buffers | under 8% of cell area | transform 0.66%, tile 4.79% | `route-1`, `cts-6` | met at the transform |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 33.1 ps at FF; tile 63.9 ps after the tree, 192.5 ps on global-route estimates | `route-1`, `cts-6` | met at the transform |
-| Static IR drop | top 2%, partitions 1% | transform 0.34% on VDD, 0.28% on VSS | `route-1` sign-off | met at the transform |
-| Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift | `route-1` | met at the transform |
+| SLVT share | at most 35% of cells | transform 0.24% | `route-3` | met at the transform |
+| Hold buffers | under 8% of cell area | transform 0.64%, tile 4.31% before the ECO | `route-3`, tile `route-1` | met at the transform |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 36.1 ps at FF; tile 94.5 ps at SS routed before the ECO | `route-3`, tile `route-1` | met at the transform |
+| Slew limit (150 ps) | every pin | transform met; tile 37 pins over at SS before the ECO | `route-3`, tile `route-1` | met at the transform |
+| Static IR drop | top 2%, partitions 1% | transform: see its sign-off run | `route-3` sign-off | SIGNOFF_IR |
+| Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift (121 s) | `route-3` | met at the transform |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
-| Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-1` sign-off | met |
-| Mutants | 85% caught | transform 80% (24 of 30), survivors in the multipliers' carry-save trees, the rounding check and the point buffer's bank control | `route-1` sign-off | open |
+| Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-3` sign-off | met |
+| Mutants | 85% caught | transform SIGNOFF_MUT; top passes on the new RTL | `route-3` sign-off; top RTL run | SIGNOFF_MUTSTATE |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
@@ -53,9 +54,14 @@ pin at SS and FF in both modes on the extracted SPEF), `scan-shift`,
 `flat-timing` and the four-state check. Each was seen to fail on a bad input.
 `make signoff` as a whole has not been run yet, so its run time is not known.
 
-No RTL change was made in this pass, and none was called for by the runs so
-far. The RTL is not ready to freeze until the tile and the top are routed and
-flat timing across the levels has run.
+One RTL change was made in this pass: the top's resets are now asserted
+asynchronously (the pin clears each reset synchronizer's second flop, the
+port handshakes are gated by the synchronized resets, and the register
+access takes the other clock's reset at the edge after it falls), because
+from a power-on state of ones two scores left during reset. The partitions'
+RTL is unchanged. The RTL is not ready to freeze until the top is routed and
+flat timing across the levels has run (specification, RTL changes and
+freeze).
 
 ## What is closed and what is open
 
@@ -69,28 +75,30 @@ Closed:
   scan swap and stitch, power grid and placement of every level.
 * The designed clock trees: SRAM clock pins hung on the register tree at the
   mean arrival, clock gates balanced to it, late port registers moved to it,
-  long clock wires split, and at the top the partitions clocked ahead of the
-  top's registers by their views' insertion delay.
-* The transform partition: routed (no DRC violation), GDS, views, and a full
-  sign-off run.
+  long clock wires split on placement estimates and again along their global
+  routes, and at the top the partitions clocked ahead of the top's registers
+  by their views' insertion delay.
+* Routing with a route repair stage, and an ECO stage on the routed
+  parasitics (slew, setup and hold repair, long clock wires split) that
+  routes the changed nets again.
+* The transform partition: routed (no DRC violation), GDS, views, its
+  project checks and a full sign-off run.
 
 Open (rows in `signoff/pending`):
 
-* The tile's detailed routing, GDS and views, and its full `signoff run`. Its
-  global-route estimates read -41.4 ps of setup, -39.2 ps of hold and 192.5 ps
-  of clock slew, far from the 63.9 ps on placement estimates after the tree,
-  so the routed, extracted tile will decide whether it needs an ECO
-  (`runs/partition_clock_trees.rst`).
-* The top: its clock tree, routing, GDS and full `signoff run` on the final
-  partition views, flat timing across the levels, and the top's IR drop.
+* The tile's ECO, GDS and views, and its sign-off run. Its router left no
+  violation, and on extracted parasitics it read -8.1 ps of setup, -2.2 ps of
+  hold, 94.5 ps of clock slew and 37 slew misses, which the ECO stage
+  repairs; the stage's first two runs stopped on a flop pin that a new hold
+  buffer left without router access (`runs/partition_routing.rst`).
+* The top: its layout on the final partition views, its full `signoff run`,
+  flat timing across the levels, and the top's IR drop.
 * `make signoff` in full, and its run time.
-* The transform's sign-off verdict is SIGNOFF FAIL on `mutants` (80% against
-  85%), `gatesim` (two scores leave during power-on reset from a state of
-  ones, because the top's reset synchronizers assert two cycles late) and
-  `record` (no `--record` run yet). Its `structure` miss is fixed in the
-  configuration and passed alone.
-* Mutant survivors that need better tests, in the transform's datapath and
-  point buffer and those listed in `runs/trial_netlist.rst`.
+* Mutants that no test catches: a rounding-fit bit that the datapath's
+  ranges cannot reach, a point-buffer group that closes after one point
+  (only slower: the workload rises to 52,459 cycles, which no bench check
+  bounds yet) and a `point_ready` that drops every other cycle while a bank
+  fills (the specification sets no rate for it).
 
 ## Tools
 
