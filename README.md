@@ -22,11 +22,13 @@ transform.
 
 The design is in its first full pass from trial netlist to GDS, and
 **nothing is signed off**. The transform partition is routed, has its GDS and
-hand-off views, and has had a full `signoff run` on them. The tile is routed
+hand-off views, and has had a full `signoff run` on them, which passed every
+check it judges; its verdict was SIGNOFF FAIL only because three pending rows
+had nothing left under them, and they are now removed. The tile is routed
 with no router violation; its ECO stage was still running when this pass
 ended (see below), so it has no final database, GDS, views or sign-off run
 yet. The top has not been built on the partitions' final views. The figures
-below come from commit `FIGCOMMIT` and the runs named beside them (records in
+below come from commit `35e1d60` and the runs named beside them (records in
 `runs/`). Slacks that involve an SRAM rest on typical-only views and are
 estimates.
 
@@ -42,11 +44,11 @@ estimates.
 | Hold buffers | under 8% of cell area | transform 0.64%, tile 4.31% before the ECO | `route-3`, tile `route-1` | met at the transform |
 | Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 36.1 ps at FF; tile 94.5 ps at SS routed before the ECO | `route-3`, tile `route-1` | met at the transform |
 | Slew limit (150 ps) | every pin | transform met; tile 37 pins over at SS before the ECO | `route-3`, tile `route-1` | met at the transform |
-| Static IR drop | top 2%, partitions 1% | transform: see its sign-off run | `route-3` sign-off | SIGNOFF_IR |
+| Static IR drop | top 2%, partitions 1% | transform 0.34% on VDD, 0.27% on VSS | `route-3` sign-off | met at the transform |
 | Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift (121 s) | `route-3` | met at the transform |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-3` sign-off | met |
-| Mutants | 85% caught | transform SIGNOFF_MUT; top passes on the new RTL | `route-3` sign-off; top RTL run | SIGNOFF_MUTSTATE |
+| Mutants | 85% caught | transform 96.7% (29 of 30), control 90% (18 of 20); the top passes on the new RTL | `route-3` sign-off; top RTL run | met at the transform and the top |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
