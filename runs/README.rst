@@ -163,6 +163,36 @@ means the stage was not reached.
      - 0
      - -
      - 5,243
+   * - ``route-2``
+     - ``pose_transform``
+     - GDS
+     - +13.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - -
+     - 5,243
+   * - ``route-3``
+     - ``pose_transform``
+     - GDS, views, sign-off
+     - +15.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - -
+     - 5,242
+   * - ``route-1``
+     - ``search_tile``
+     - detailed route
+     - -8.1
+     - -8.1
+     - -2.2
+     - 0
+     - 0
+     - -
+     - 6,930
 
 Records
 -------
@@ -178,3 +208,7 @@ Records
 * *Partition clock trees and routing* (``partition_clock_trees.rst``):
   ``cts-2`` to ``cts-6`` of the tile and the transform's ``cts-2`` and
   ``route-1``, the designed clock trees, their slew and the routed transform.
+* *Partition routing* (``partition_routing.rst``): the tile's ``route-1``
+  and the transform's ``route-2`` and ``route-3``, clock wires split along
+  their global routes, the route repair and ECO stages, and the transform's
+  full sign-off run.
