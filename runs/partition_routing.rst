@@ -158,5 +158,11 @@ minutes with DRT-1231 on ``u_query_queue/entries[518]`` (a D pin without an
 access point). Routing the nets of every cell within 3 um as well (6,631
 nets) stopped on the same pin, so the cause was the placement of the new
 cells, which the stage had legalized without the site of padding that the
-earlier stages keep. The third run keeps that padding and routes the
-neighbours within 1 um (2,453 nets).
+earlier stages keep. The third run kept that padding and routed the
+neighbours within 1 um (2,453 nets), and stopped on the same pin after 23
+minutes of the router's first pass. The flop (``SDFHx1``, R0, at 119.39,
+21.60 um) is neither added nor resized by the ECO, so the padding was not the
+cause either. What the router loses at that pin after an ECO, when the same pin
+routed cleanly in ``route-1``, was not found in this pass, and the tile has no
+final database, GDS or views. The stage's retry on DRT-1231 cannot name the pin,
+since the error that reaches Tcl carries only its code.

@@ -25,9 +25,8 @@ The design is in its first full pass from trial netlist to GDS, and
 hand-off views, and has had a full `signoff run` on them, which passed every
 check it judges; its verdict was SIGNOFF FAIL only because three pending rows
 had nothing left under them, and they are now removed. The tile is routed
-with no router violation; its ECO stage was still running when this pass
-ended (see below), so it has no final database, GDS, views or sign-off run
-yet. The top has not been built on the partitions' final views. The figures
+with no router violation, but its ECO stage stops in the router (see below),
+so it has no final database, GDS, views or sign-off run yet. The top has not been built on the partitions' final views. The figures
 below come from commit `35e1d60` and the runs named beside them (records in
 `runs/`). Slacks that involve an SRAM rest on typical-only views and are
 estimates.
@@ -91,8 +90,11 @@ Open (rows in `signoff/pending`):
 * The tile's ECO, GDS and views, and its sign-off run. Its router left no
   violation, and on extracted parasitics it read -8.1 ps of setup, -2.2 ps of
   hold, 94.5 ps of clock slew and 37 slew misses, which the ECO stage
-  repairs; the stage's first two runs stopped on a flop pin that a new hold
-  buffer left without router access (`runs/partition_routing.rst`).
+  repairs. All three runs of that stage stopped in the router on DRT-1231,
+  one query queue flop's D pin left without an access point, a cell that the
+  ECO neither adds nor moves; the cause is not found yet
+  (`runs/partition_routing.rst`). Until it is, `make` stops at the tile's ECO
+  stage.
 * The top: its layout on the final partition views, its full `signoff run`,
   flat timing across the levels, and the top's IR drop.
 * `make signoff` in full, and its run time.
