@@ -47,7 +47,7 @@ estimates.
 | Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift (121 s) | `route-3` | met at the transform |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-3` sign-off | met |
-| Mutants | 85% caught | transform 96.7% (29 of 30), control 90% (18 of 20); the top passes on the new RTL | `route-3` sign-off; top RTL run | met at the transform and the top |
+| Mutants | 85% caught | transform 96.7% (29 of 30), control 90% (18 of 20); the top passes on the new RTL; tile 66.7% (20 of 30) | `route-3` sign-off; RTL-only runs of the top and the tile | met at the transform and the top, tile open |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
@@ -98,7 +98,12 @@ Open (rows in `signoff/pending`):
 * The top: its layout on the final partition views, its full `signoff run`,
   flat timing across the levels, and the top's IR drop.
 * `make signoff` in full, and its run time.
-* Mutants that no test catches: a rounding-fit bit that the datapath's
+* The tile's mutants: 66.7% (20 of 30) against 85% in an RTL-only sign-off
+  run, where its bench and coverage passed. Its sign-off bench runs only the
+  workload; the survivors (contexts' cache write, squarers, a query queue
+  clock gate, the stack depth encoding, the plane scorer's saturation, the
+  fill writer's leaf region, the lanes' magnitudes) need tests of their own.
+* Transform mutants that no test catches: a rounding-fit bit that the datapath's
   ranges cannot reach, a point-buffer group that closes after one point
   (only slower: the workload rises to 52,459 cycles, which no bench check
   bounds yet) and a `point_ready` that drops every other cycle while a bank
