@@ -115,29 +115,53 @@ foreach inst [$block getInsts] {
 set changed_count [dict size $nets]
 
 # Take the neighbours' nets as well
-# A new cell can take a neighbour's pin access, so the nets of the cells beside it are routed again too.
+# Every pin of a net routed again needs an access point, and the wires of the cells beside it, left in
+# place, can cover them all: the tile's ECO stopped three times (DRT-1231) on the D pin of a flop that
+# is a load of a net that slew repair split, with no new cell near it. So the nets of the cells beside
+# every cell on those nets are routed again too.
 set margin [expr {1 * $dbu}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+set anchors [dict create]
+dict for {name net} $nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set anchors [$inst getName] $inst
+    }
+  }
 }
+
+# Find the cells beside them through buckets of 5 um
+set bucket [expr {5 * $dbu}]
+set buckets [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  foreach b $boxes {
-    lassign $b x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+foreach anchor [dict values $anchors] {
+  set box [$anchor getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
+    for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
+      if {![dict exists $buckets "$i,$j"]} {
+        continue
+      }
+      foreach inst [dict get $buckets "$i,$j"] {
+        set other [$inst getBBox]
+        if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
         }
       }
-      break
     }
   }
 }

@@ -167,6 +167,13 @@ routed cleanly in ``route-1``, was not found in this pass, and the tile has no
 final database, GDS or views. The stage's retry on DRT-1231 cannot name the pin,
 since the error that reaches Tcl carries only its code.
 
+The flop's D net is driven by ``place4668``, one of the 16 nets that slew
+repair split, so its D pin had to be reached again while the wires of every
+cell beside it stayed in place; its SI net is untouched. The stage now also
+routes again the nets of the cells beside every cell on a changed net (5,612
+nets on the tile, counted in a session that stopped before routing). It was
+not run through the router before this pass ended.
+
 Tile sign-off on RTL
 --------------------
 

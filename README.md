@@ -92,8 +92,9 @@ Open (rows in `signoff/pending`):
   hold, 94.5 ps of clock slew and 37 slew misses, which the ECO stage
   repairs. All three runs of that stage stopped in the router on DRT-1231,
   one query queue flop's D pin left without an access point, a cell that the
-  ECO neither adds nor moves; the cause is not found yet
-  (`runs/partition_routing.rst`). Until it is, `make` stops at the tile's ECO
+  ECO neither adds nor moves but whose D net slew repair split. The stage now
+  routes the neighbours of every cell on a changed net as well; that version
+  has not been run through the router yet (`runs/partition_routing.rst`). Until it is, `make` stops at the tile's ECO
   stage.
 * The top: its layout on the final partition views, its full `signoff run`,
   flat timing across the levels, and the top's IR drop.
