@@ -175,23 +175,42 @@ dict for {name net} $nets {
 global_route -end_incremental
 
 # Route them
-# Should the router still find a pin without access, take that pin's net too and route again.
+# The router can stop on DRT-1231, a pin without an access point on a net whose wires were kept. Its
+# message reaches Tcl as the bare code, so the router's output is captured, and the nets of the pins it
+# names lose their wires before the next attempt.
+proc route_eco {} {
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/5_2_eco_drc.rpt -verbose 1
+}
 if {[dict size $nets] > 0} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1} message]} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    puts "detailed route, attempt $attempt"
+    set route_log ""
+    if {![catch {tee -variable route_log route_eco} message]} {
       break
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message match pin_name]} {
-      error $message
+    set pins [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $route_log]]
+    if {$attempt == 4 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
     }
-    set iterm [$block findITerm [string map {"\\" ""} $pin_name]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
-    }
-    puts "routing again with the net of $pin_name: $message"
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+
+    # Take the named pins' nets
+    foreach line $pins {
+      set pin_name [lindex [split $line " "] 1]
+      set split_at [string last "/" $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route failed on $pin_name, a pin that the database does not hold"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route failed on $pin_name, a pin without a net"
+      }
+      set net [$iterm getNet]
+      puts "routing again with net [$net getName] of pin $pin_name"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
   set violations [drt::detailed_route_num_drvs]
