@@ -68,7 +68,10 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=search +seed=3",
+      "+test=segments +seed=4",
+      "+test=fill_search +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
