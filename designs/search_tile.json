@@ -71,7 +71,8 @@
       "+test=workload +seed=1",
       "+test=search +seed=3",
       "+test=segments +seed=4",
-      "+test=fill_search +seed=5"
+      "+test=fill_search +seed=5",
+      "+test=extremes +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

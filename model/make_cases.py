@@ -531,6 +531,197 @@ def tile_queries(run, tile, count, select=None):
     return picked
 
 
+# lane extremes
+
+COORDINATE_MIN = -(1 << 15)
+COORDINATE_MAX = (1 << 15) - 1
+QUAD_DEPTH = 6
+IDENTITY = [[model.ROTATION_ONE if i == j else 0 for j in range(3)] for i in range(3)]
+OUTSIDE_POSE = model.Pose(IDENTITY, [(1 << 23) - 1, 0, 0])
+
+
+def near_tie_tests():
+    """Pairs of points far apart on one axis whose squared distances differ by one or tie.
+
+    The probe lies 65,535 from the query on the axis, or 32,767 the other way
+    for x and y, so every bit of its magnitude is set (every bit but the top
+    one for 32,767). The rival wins by one, or by the lower point number on a
+    tie, so a lane that loses or gains any weight in its squared distance moves
+    the winner. Normals are zero on the far axis, which keeps e small.
+    """
+    tests = []
+    for axis in range(3):
+        others = [a for a in range(3) if a != axis]
+        for probe in range(4):
+            for rival in range(4):
+                if rival == probe:
+                    continue
+                near = COORDINATE_MAX if axis < 2 or (probe + rival) % 2 == 0 else COORDINATE_MIN
+                far = COORDINATE_MIN if near > 0 else COORDINATE_MAX
+                tests.append((axis, others, probe, rival, near, far))
+        if axis < 2:
+            for probe in range(4):
+                tests.append((axis, others, probe, (probe + 1) % 4, 0, COORDINATE_MAX))
+    return tests
+
+
+def free_coordinates(index):
+    """Coordinates of its own for each query, inside tile 0, for the axes a test leaves free."""
+    return [1000 + 173 * index, 2000 + 151 * index, -5000 + 157 * index]
+
+
+def extreme_queries():
+    """Queries with the four slots of their home bucket, each slot a (point, normal) or None."""
+    placed = []
+
+    def add(query, slots):
+        free = free_coordinates(len(placed))
+        coords = tuple(free[a] if query[a] is None else query[a] for a in range(3))
+        points = []
+        for slot in slots:
+            if slot is not None:
+                slot = (tuple(coords[a] if slot[0][a] is None else slot[0][a] for a in range(3)),
+                        slot[1])
+            points.append(slot)
+        placed.append((coords, points))
+        return coords
+
+    # squared distances at full magnitude
+    for axis, (b, c), probe, rival, near, far in near_tie_tests():
+        query = [None, None, None]
+        query[axis] = near
+        coords = add(query, [None] * 4)
+        probe_point = list(coords)
+        probe_point[axis] = far
+        probe_point[b] -= 1
+        rival_point = list(coords)
+        rival_point[axis] = far
+        if rival < probe:
+            rival_point[c] -= 1
+        probe_normal = [0, 0, 0]
+        probe_normal[b] = 15
+        rival_normal = [0, 0, 0]
+        rival_normal[c] = 9
+        placed[-1][1][probe] = (tuple(probe_point), tuple(probe_normal))
+        placed[-1][1][rival] = (tuple(rival_point), tuple(rival_normal))
+
+    # products at full magnitude, cancelled to a small e on a second axis
+    for lane in range(4):
+        slots = [None] * 4
+        slots[lane] = ((COORDINATE_MIN, None, COORDINATE_MIN + 1000), (1, 0, -1))
+        add([COORDINATE_MAX, None, COORDINATE_MAX], slots)
+        slots = [None] * 4
+        slots[lane] = ((None, COORDINATE_MIN, COORDINATE_MAX - 1000), (0, 1, 1))
+        add([None, COORDINATE_MAX, COORDINATE_MIN], slots)
+
+    # plane distances on both sides of the score's saturation
+    for lane in range(4):
+        sign = 1 if lane % 2 == 0 else -1
+        coords = add([None, None, None], [None] * 4)
+        placed[-1][1][lane] = ((coords[0], coords[1], coords[2] + sign * 273), (0, 0, 15))
+        coords = add([None, None, None], [None] * 4)
+        placed[-1][1][lane] = ((coords[0] + sign * (4096 + lane), coords[1], coords[2]), (1, 0, 0))
+    add([None, None, None], [None] * 4)
+    return placed
+
+
+def quad_image(placed):
+    """A tile image that sends each query to a quad of four buckets of its own.
+
+    Nodes above depth 6 split the queries at a median, on the axis of largest
+    extent that separates them. Below that, each query goes to the last bucket
+    of its quad across planes at zero distance. The query's points fill that
+    bucket and the rest of the quad stays empty, so its four leaf visits see
+    only them.
+    """
+    split_words = [0] * 128
+    home = {}
+
+    def place(node, members):
+        depth = node.bit_length() - 1
+        if depth == 8:
+            for m in members:
+                home[m] = node - 256
+            return
+        axis, split, left, right = 0, 0, [], list(members)
+        if depth < QUAD_DEPTH and len(members) > 1:
+            extents = [max(placed[m][0][a] for m in members) - min(placed[m][0][a] for m in members)
+                       for a in range(3)]
+            for axis in sorted(range(3), key=lambda a: -extents[a]):
+                ordered = sorted(members, key=lambda m: placed[m][0][axis])
+                half = len(ordered) // 2
+                if placed[ordered[half - 1]][0][axis] < placed[ordered[half]][0][axis]:
+                    break
+            else:
+                raise RuntimeError("lane_extremes: two queries cannot be separated")
+            split = placed[ordered[half]][0][axis]
+            left, right = ordered[:half], ordered[half:]
+        elif members:
+            split = placed[members[0]][0][0]
+        split_words[node // 2] |= model.pack_split(axis, split) << (32 * (node % 2))
+        place(2 * node, left)
+        place(2 * node + 1, right)
+
+    place(1, list(range(len(placed))))
+
+    # pack the home buckets, every other slot empty
+    buckets = [[model.empty_leaf_point()] * 4 for _ in range(model.BUCKETS)]
+    for m, bucket in home.items():
+        for lane, slot in enumerate(placed[m][1]):
+            if slot is not None:
+                buckets[bucket][lane] = model.pack_leaf_point(*slot[0], slot[1])
+    leaf_a = [words[0] | (words[1] << 64) for words in buckets]
+    leaf_b = [words[2] | (words[3] << 64) for words in buckets]
+    return model.TileImage(split_words, leaf_a, leaf_b)
+
+
+def check_extremes(image, placed):
+    """Check that each query's winner is the point its bucket was built for."""
+    for coords, points in placed:
+        winner = None
+        for slot in points:
+            if slot is None:
+                continue
+            d = [q - p for q, p in zip(coords, slot[0])]
+            dist = sum(v * v for v in d)
+            if winner is None or dist < winner[0]:
+                winner = (dist, sum(n * v for n, v in zip(slot[1], d)))
+        found = model.search(image, coords)
+        if winner is None:
+            wanted = (False, model.BEST_START, model.SCORE_MAX)
+        else:
+            wanted = (True, winner[0], min(winner[1] ** 2, model.SCORE_MAX))
+        if (found.accepted, found.best, found.score) != wanted:
+            raise RuntimeError(f"lane_extremes: query {coords} finds {found}, built for {wanted}")
+
+
+def extreme_case(images):
+    placed = extreme_queries()
+    if len(placed) > model.HYPOTHESES or len(placed) > 1 << QUAD_DEPTH:
+        raise RuntimeError(f"lane_extremes: {len(placed)} queries")
+    image = quad_image(placed)
+    check_extremes(image, placed)
+
+    # one hypothesis per query, from a sensor point at the origin
+    poses = [model.Pose(IDENTITY, [4 * c for c in coords]) for coords, _ in placed]
+    poses += [OUTSIDE_POSE] * (model.HYPOTHESES - len(placed))
+    case = TopCase("lane_extremes", "points up to 65,535 from their queries on each axis in "
+                   "every lane, with squared distances that tie or differ by one, and plane "
+                   "distances on both sides of the score's saturation, in tile 0's own image "
+                   "under the largest TRUNC", poses, [model.pack_point(0, 0, 0, last=True)],
+                   [image] + list(images[1:]), trunc=model.SCORE_MAX)
+    if [q.tile for q in case.run.queries[:len(placed)]] != [0] * len(placed):
+        raise RuntimeError("lane_extremes: a query misses tile 0")
+    saturated = sum(r is not None and r.score == model.SCORE_MAX for r in case.run.results)
+    ties = len(near_tie_tests())
+    case.notes = [f"Hypotheses 0 to {len(placed) - 1} each search one query, and the others "
+                  f"fall outside the map. Its tile 0 image has one bucket per query and leaves "
+                  f"the rest of each query's quad of buckets empty. {ties} queries compare a "
+                  f"probe and a rival point, 8 take their e from products of 65,535 and "
+                  f"64,535 that cancel to 1,000, and {saturated} score {model.SCORE_MAX}."]
+    return case
+
+
 # README
 
 FORMATS = """\
@@ -618,7 +809,9 @@ def write_readme(top_cases, tile_cases, transform_cases, counts):
                 "distance. The poses are 64 hypotheses within 1.5 degrees of yaw, 0.5 degrees "
                 "of tilt and 0.25 m of the true pose, which is hypothesis 0, with the sensor "
                 "1.8 m above the floor. A top-level ``fill.hex`` therefore differs between "
-                "cases only where a case has its own poses or memory-test writes.")
+                "cases only where a case has its own poses or memory-test writes. The one "
+                "exception is ``lane_extremes``, whose tile 0 image is built around its own "
+                "queries.")
     text.append("")
 
     text.append("Top-level cases")
@@ -811,6 +1004,10 @@ def main():
     transform_range.notes = range_notes(transform_range, corner_poses, sensitive)
     transform_range.write()
     top_cases.append(transform_range)
+
+    extremes = extreme_case(images)
+    extremes.write()
+    top_cases.append(extremes)
 
     # write the directed tile cases
     def cut_short(query):

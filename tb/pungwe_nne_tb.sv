@@ -1605,6 +1605,7 @@ module pungwe_nne_tb;
         run_shift_mode_resets("small");
       end
       "traffic_reset": run_traffic_resets("backtrack", 2);
+      "extremes": run_case("lane_extremes", 20, 80);
       "transform": begin
         run_case("transform_range", 20, 80);
         run_pose_rewrites("transform_range", 4);
