@@ -72,7 +72,8 @@
       "+test=search +seed=3",
       "+test=segments +seed=4",
       "+test=fill_search +seed=5",
-      "+test=extremes +seed=13"
+      "+test=extremes +seed=13",
+      "+test=slot_timing +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,13 +40,14 @@ def fill_words(beats):
 
 class TopCase:
     def __init__(self, name, purpose, poses, point_words, images, trunc=model.TRUNC_RESET,
-                 extra_fill=()):
+                 extra_fill=(), slots=False):
         self.name = name
         self.purpose = purpose
         self.points = point_words
         self.trunc = trunc
         self.run = model.run_top(poses, point_words, images, trunc)
         self.fill = model.top_fill_beats(images, poses) + list(extra_fill)
+        self.slots = slots
         self.notes = []
 
     @property
@@ -62,6 +63,9 @@ class TopCase:
         write_hex(folder / "fill.hex", fill_words(self.fill), 20)
         write_hex(folder / "points.hex", self.points, 16)
         write_hex(folder / "scores.hex", self.scores, 8)
+        if self.slots:
+            slots = [0 if r is None else r.slots for r in self.run.results]
+            write_hex(folder / "slots.hex", slots, 8)
         log(f"{self.name}: {len(self.points)} points, {len(self.run.segments)} segments, "
             f"{len(self.fill)} fill beats")
 
@@ -722,6 +726,70 @@ def extreme_case(images):
     return case
 
 
+# search time of lone queries
+
+EXACT_CODE = model.distance_code
+
+
+def coarse_code(value):
+    """A distance code that keeps a distance under 128 only to a multiple of 8."""
+    if value < 128:
+        return 96 + (value >> 3)
+    return EXACT_CODE(value)
+
+
+def slots_with_code(image, coords, code):
+    # The model looks the code up at each push, so it is swapped for one search.
+    model.distance_code = code
+    try:
+        return model.search(image, coords).slots
+    finally:
+        model.distance_code = EXACT_CODE
+
+
+def lone_queries(image, seed=101, rounded_count=16, other_count=8):
+    """Tile 0 queries whose slots depend on the low bits of small below codes, then
+    queries of other slot counts."""
+    generator = np.random.default_rng(seed)
+    rounded = []
+    others = []
+    counts = set()
+    for _ in range(20000):
+        coords = (int(generator.integers(0, 800)), int(generator.integers(0, 650)),
+                  int(generator.integers(-100, 300)))
+        slots = model.search(image, coords).slots
+        if len(rounded) < rounded_count and slots != slots_with_code(image, coords, coarse_code):
+            rounded.append(coords)
+            counts.add(slots)
+        elif len(others) < other_count and slots not in counts:
+            others.append(coords)
+            counts.add(slots)
+        if len(rounded) == rounded_count and len(others) == other_count:
+            break
+    return rounded, others
+
+
+def lone_query_case(images):
+    rounded, others = lone_queries(images[0])
+    if not rounded:
+        raise RuntimeError("lone_queries: no query that depends on the rounding of below")
+
+    # hypothesis 63 searches the point as it stands, every other one falls outside
+    poses = [OUTSIDE_POSE] * (model.HYPOTHESES - 1) + [model.Pose(IDENTITY, [0, 0, 0])]
+    points = [model.pack_point(*[4 * c for c in coords], last=True) for coords in rounded + others]
+    case = TopCase("lone_queries", "one-point segments in which only hypothesis 63 is searched, "
+                   "whose search times give slot counts (``slots.hex``)", poses, points, images,
+                   slots=True)
+    searched = [(q.tile, r.slots) for q, r in zip(case.run.queries, case.run.results)
+                if r is not None]
+    if len(searched) != len(points) or any(tile != 0 for tile, _ in searched):
+        raise RuntimeError("lone_queries: a segment does not search exactly one query in tile 0")
+    case.notes = [f"The first {len(rounded)} queries take a different number of slots when a "
+                  f"``below`` distance under 128 is coded only to a multiple of 8. The searches "
+                  f"take {min(s for _, s in searched)} to {max(s for _, s in searched)} slots."]
+    return case
+
+
 # README
 
 FORMATS = """\
@@ -771,8 +839,10 @@ address marker or comment.
      - tile testbench
    * - ``slots.hex``
      - 32 bits
-     - the model's slot count per query at four lanes
-     - tile testbench
+     - the model's slot count per query at four lanes, in query order for a
+       tile case and in the transform's order for a top-level case, 0 for a
+       query outside the map
+     - tile and top-level testbenches
 
 A tile case gives every query its own hypothesis and parity (query ``i`` has
 hypothesis ``i mod 64`` and parity ``i / 64``), so the tile testbench can match
@@ -1008,6 +1078,10 @@ def main():
     extremes = extreme_case(images)
     extremes.write()
     top_cases.append(extremes)
+
+    lone = lone_query_case(images)
+    lone.write()
+    top_cases.append(lone)
 
     # write the directed tile cases
     def cut_short(query):

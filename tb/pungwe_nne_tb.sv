@@ -11,6 +11,9 @@ module pungwe_nne_tb;
   localparam int HYPOTHESES = 64;
   localparam int BURST_BEATS = 8;
 
+  // Each of a tile's eight contexts issues one operation every eight cycles.
+  localparam int ROTATION_CYCLES = 8;
+
   // register map
   localparam logic [11:0] STATUS_OFFSET = 12'h000;
   localparam logic [11:0] TRUNC_OFFSET = 12'h004;
@@ -188,6 +191,7 @@ module pungwe_nne_tb;
   int segment_first [0:SEGMENT_LIMIT-1];
   int segment_last [0:SEGMENT_LIMIT-1];
   logic [255:0] case_poses [0:HYPOTHESES-1];
+  logic [31:0] slot_image [0:SCORE_LIMIT-1];
 
   task automatic load_case(string name);
     string directory = {"tests/cases/", name, "/"};
@@ -981,6 +985,60 @@ module pungwe_nne_tb;
     end_scenario();
   endtask
 
+  // Read the model's slot count of each query, 0 for a query outside the map.
+  task automatic load_slots(string name);
+    int queries = HYPOTHESES * point_count;
+    for (int i = 0; i < SCORE_LIMIT; i++)
+      slot_image[i] = '1;
+    $readmemh({"tests/cases/", name, "/slots.hex"}, slot_image);
+    if (queries > SCORE_LIMIT || slot_image[queries - 1] === '1
+        || (queries < SCORE_LIMIT && slot_image[queries] !== '1))
+      give_up($sformatf("case %s: slots.hex does not hold %0d queries", name, queries));
+  endtask
+
+  // A lone search takes one slot every eight cycles, so each one-point segment
+  // whose only searched query is its last one must leave its scores a fixed
+  // number of cycles plus eight per slot after its point.
+  task automatic run_slot_timing(string case_label);
+    int searched;
+    int slots;
+    longint latency;
+    longint fixed_part;
+    longint first_fixed_part = 0;
+    begin_scenario({case_label, " search times"});
+    prepare_case(case_label);
+    load_slots(case_label);
+    point_gap_percent = 0;
+    ready_percent = 100;
+    for (int s = 0; s < segment_count; s++) begin
+      // find the segment's searched query
+      if (segment_length(s) != 1)
+        give_up($sformatf("case %s: segment %0d has %0d points, not one", case_label, s, segment_length(s)));
+      searched = 0;
+      for (int h = 0; h < HYPOTHESES; h++)
+        if (slot_image[HYPOTHESES * s + h] != 0)
+          searched++;
+      slots = int'(slot_image[HYPOTHESES * s + HYPOTHESES - 1]);
+      if (searched != 1 || slots == 0)
+        give_up($sformatf("case %s: segment %0d does not search its last query alone", case_label, s));
+
+      // time the segment from its point to its last score
+      run_segments(s, s);
+      latency = last_score_cycle - first_point_cycle;
+      fixed_part = latency - longint'(ROTATION_CYCLES * slots);
+      $display("bench: segment %0d searches for %0d slots, its last score leaves %0d cycles after its point",
+               s, slots, latency);
+      if (s == 0)
+        first_fixed_part = fixed_part;
+      else if (fixed_part != first_fixed_part)
+        report_error($sformatf("segment %0d takes %0d cycles for %0d slots, where segment 0 gives %0d plus %0d per slot",
+                               s, latency, slots, first_fixed_part, ROTATION_CYCLES));
+    end
+    $display("bench: every segment takes %0d cycles plus %0d per slot", first_fixed_part, ROTATION_CYCLES);
+    check_idle_status();
+    end_scenario();
+  endtask
+
   // A sum that passes 2**32 - 1 saturates there.
   task automatic run_saturation(string case_label);
     int first;
@@ -1606,6 +1664,7 @@ module pungwe_nne_tb;
       end
       "traffic_reset": run_traffic_resets("backtrack", 2);
       "extremes": run_case("lane_extremes", 20, 80);
+      "slot_timing": run_slot_timing("lone_queries");
       "transform": begin
         run_case("transform_range", 20, 80);
         run_pose_rewrites("transform_range", 4);
