@@ -9,6 +9,8 @@ module pungwe_nne_tb;
   localparam int SEGMENT_LIMIT = 1024;
   localparam int SCORE_LIMIT = 64 * SEGMENT_LIMIT;
   localparam int HYPOTHESES = 64;
+  // the goal for the workload segment (specification, Throughput)
+  localparam int SEGMENT_CYCLE_GOAL = 35000;
   localparam int BURST_BEATS = 8;
 
   // Each of a tile's eight contexts issues one operation every eight cycles.
@@ -832,6 +834,9 @@ module pungwe_nne_tb;
     $display("bench: %0d points in %0d cycles, from the first point taken to the last score taken",
              segment_length(0), last_score_cycle - first_point_cycle);
     $display("FIGURE %s %0d", figure, last_score_cycle - first_point_cycle);
+    if (figure == "segment_cycles" && last_score_cycle - first_point_cycle >= SEGMENT_CYCLE_GOAL)
+      report_error($sformatf("the workload segment took %0d cycles, not under %0d",
+                             last_score_cycle - first_point_cycle, SEGMENT_CYCLE_GOAL));
     if (segment_count > 1)
       run_segments(1, segment_count - 1);
     check_idle_status();

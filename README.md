@@ -106,8 +106,9 @@ Open (rows in `signoff/pending`):
   fill writer's leaf region, the lanes' magnitudes) need tests of their own.
 * Transform mutants that no test catches: a rounding-fit bit that the datapath's
   ranges cannot reach, a point-buffer group that closes after one point
-  (only slower: the workload rises to 52,459 cycles, which no bench check
-  bounds yet) and a `point_ready` that drops every other cycle while a bank
+  (only slower: the workload rises to 52,459 cycles; the bench now fails a
+  workload of 35,000 cycles or more, but the transform's mutant run has not
+  been repeated) and a `point_ready` that drops every other cycle while a bank
   fills (the specification sets no rate for it).
 
 ## Tools
