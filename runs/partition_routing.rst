@@ -167,12 +167,22 @@ routed cleanly in ``route-1``, was not found in this pass, and the tile has no
 final database, GDS or views. The stage's retry on DRT-1231 cannot name the pin,
 since the error that reaches Tcl carries only its code.
 
-The flop's D net is driven by ``place4668``, one of the 16 nets that slew
-repair split, so its D pin had to be reached again while the wires of every
-cell beside it stayed in place; its SI net is untouched. The stage now also
-routes again the nets of the cells beside every cell on a changed net (5,612
-nets on the tile, counted in a session that stopped before routing). It was
-not run through the router before this pass ended.
+A fourth run routed the neighbours of every cell on a changed net as well
+(5,612 nets) and stopped after about 18 minutes on the same pin. Its stage
+figures were those of the first three runs: two clock wires split, 16 slew
+misses taken by 10 buffers and one resize, 48 hold buffers for 49 hold
+endpoints, 62 cells changed and 128 nets at the changed cells. An earlier
+record here said that the flop's D net was one of the nets slew repair split.
+That was wrong: its net ``net4668`` (driver ``place4668``, unchanged) is on
+none of the rerouted nets and keeps its wires, the cells around the flop are
+those of ``5_route.odb``, and the router computes pin access again for the
+whole block (3,690 pins, 508 patterns, no standard-cell pin without an access
+point). So the router stops on a pin of a net that the ECO did not touch.
+
+The stage now captures the router's output with ``tee``, takes the net of
+each pin that it names as having no access point, destroys that net's wires
+and routes again, up to four attempts. The parsing was tried on the routed
+tile's log, where it names ``net4668``.
 
 Tile sign-off on RTL
 --------------------
