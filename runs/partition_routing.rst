@@ -195,3 +195,96 @@ contexts' cache write, the squarers, a query queue clock gate, the stack depth
 encoding, the plane scorer's saturation constant, the fill writer's leaf
 region, a split-node RAM data bit and the lanes' magnitudes; the tile's
 sign-off bench runs only ``test=workload``.
+
+The run was repeated after the tile's bench gained the top's search,
+segments, fill_search, extremes and slot_timing runs. Mutants then caught
+93.3% (28 of 30) and control mutants 90% (18 of 20), with one more of each
+proved equivalent, so both bars are met. Four mutants survive:
+
+.. code-block:: none
+
+   2,all,survived,,"rtl/tile/search_context.sv:89: u_context_rotation.g_context[0].u_context.write stuck at 1 as the condition of 'end else if (write) begin', in the logic of u_context_rotation.g_context[0].u_context.cache_valid"
+   16,all,survived,,rtl/tile/split_node_ram.sv:11: fill_data_q[63] inverted at pin wd_in of u_split_ram.u_macro
+   105,control,survived,,"rtl/tile/search_context.sv:89: u_context_rotation.g_context[1].u_context.write stuck at 1 as the condition of 'end else if (write) begin', in the logic of u_context_rotation.g_context[1].u_context.best"
+   107,control,survived,,"rtl/tile/stack_unit.sv:80: u_context_rotation.g_context[0].u_context.rst_n stuck at 1 as the condition of 'early_valid <= '0;', in the logic of u_stack_unit.early_valid"
+
+None of them changes what the tile's ports show in the ``func`` mode, so no
+test is added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Change
+     - Why no port shows it
+   * - 2 and 105
+     - a context's ``write`` stuck at 1 in the logic of ``cache_valid``
+       (context 0) and of ``best`` (context 1)
+     - A context's state is clocked only by a take, a write or a deposit. The
+       write for context ``c`` comes at offset 7 of its operation, in the cycle
+       before its slot, so the mutants differ only at a deposit in a slot
+       without a take. A context deposits only after its search has ended,
+       and it issues no operation until its next take, which sets ``best`` and
+       ``cache_valid`` again.
+   * - 16
+     - bit 63 of the split-node RAM's write data inverted
+     - Bit 63 is the highest reserved bit of the word's odd node
+       (*Pungwe-NNE specification*, Split node). The split-node unit reads only
+       bits 17:0 and 49:32, and no port reads the RAM back.
+   * - 107
+     - the reset of the stack unit's ``early_valid`` lost
+     - The register shifts in ``issue_pop``, which is low from the first reset
+       edge on because every context is reset to free. Four edges of reset
+       therefore clear it, and the shortest reset that the interface allows
+       (*Pungwe-NNE interface*, Resets) gives the tile at least ten. The pops
+       that it may start meanwhile only read the stack RAMs, and the stages
+       after it are held in reset.
+
+With ``scan_enable`` high the context clock gates stay open, and mutants 2 and
+105 would then change a search. In that mode the netlist's scan flops shift,
+so no result is defined there.
+
+Each survivor was injected by hand into a copy of the RTL, in every context
+and every tile, and the top-level testbench was built on each copy. The
+top's twelve runs, the tile's extremes and slot_timing runs and a transform
+run pass on every copy. A trace of each tile's link ports (queries, credits
+and results in every cycle with a transfer or a reset) is the same on every
+copy as on the committed RTL. Probes on the committed RTL, counting over all
+32 contexts, show that the runs reach the mutants' conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Deposits without a take
+     - Another ``cache_valid``
+     - Another ``best``
+     - Reset cycles with a pop in ``early_valid``
+   * - ``test=workload +seed=1``
+     - 1,605
+     - 804
+     - 142
+     - 0
+   * - ``test=segments +seed=4``
+     - 3,282
+     - 1,707
+     - 276
+     - 0
+   * - ``test=traffic_reset +seed=8``
+     - 1,364
+     - 441
+     - 86
+     - 5
+   * - ``test=traffic_reset +seed=9``
+     - 1,334
+     - 454
+     - 73
+     - 1
+   * - ``test=traffic_reset +seed=12``
+     - 1,338
+     - 447
+     - 94
+     - 4
+
+The sign-off run was not repeated after this analysis, and the mutants were
+not simulated on a netlist.
