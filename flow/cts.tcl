@@ -648,6 +648,46 @@ source flow/routing_layers.tcl
 repair_routed_clock_wires 60.0 4
 global_connect
 
+# Balance the rehung branches again
+# The wire splits add up to 250 ps to the top's register tree, against little on the partitions' trunks
+# and the rehung SRAM and port branches, so those registers were clocked that much ahead of the top's.
+# Buffers in front of each branch's buffer bring its sinks back to the top's new mean.
+proc delay_branch {name sink offset target} {
+  set input [get_pins ${name}_near/A]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells ${name}_near]] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set before [expr {[get_property $sink arrival_max_rise] + $offset}]
+  set added 0
+  while {$added < 24 && [get_property $sink arrival_max_rise] + $offset < $target - 10.0} {
+    set net [get_nets -of_objects $input]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
+      -load_pins [list $input] -location $location -buffer_name ${name}_late_$added -net_name ${name}_late_net_$added
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [get_nets -of_objects $input]
+    incr added
+  }
+  puts [format "%s: sinks from %.1f to %.1f ps with %d buffers, target %.1f ps" \
+    $name $before [expr {[get_property $sink arrival_max_rise] + $offset}] $added $target]
+}
+if {[llength $partitions] > 0} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  foreach name $partitions {
+    delay_branch clkbuf_block_[string map {/ _} $name] [get_pins $name/clk] [dict get $latency $name] $mean
+  }
+  foreach name $srams {
+    delay_branch clkbuf_sram_[string map {/ _} $name] [lindex [get_pins [dict get $clock_pins $name]] 0] 0.0 $mean
+  }
+  set index 0
+  dict for {leaf pins} $late {
+    delay_branch clkbuf_port_$index [lindex $pins 0] 0.0 $mean
+    incr index
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+
 # Time the ports from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
