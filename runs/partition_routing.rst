@@ -148,6 +148,27 @@ and points and a 24-bit translation keep every sum at or below 2,293,760,
 under the 0x7F8000 where the bit would matter). The run was not repeated to
 show the verdict without those rows.
 
+The run was repeated on the transform rebuilt from synthesis (run
+``route-4``, commit ``48bc925``, 8 and 4 threads as before), with the pending
+rows removed and the bench's new bound on the workload segment:
+
+::
+
+    PASS  slack        36 of 36 items passed      (+13.8 ps setup at SS, +8.3 ps hold)
+    PASS  ir           2 of 2 items passed        (0.340 % on VDD, 0.275 % on VSS, at most 1)
+    PASS  coverage     3 of 3 items passed        (100% of lines, 98.2% of branches)
+    PASS  mutants      2 of 2 items passed        (all 100 %, 30 of 30; control 95 %, 19 of 20)
+    PASS  gatesim      4 of 4 items passed
+    SIGNOFF PASS pose_transform: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It took 69 minutes on 3 jobs beside the tile's ECO. ``route-4`` is not byte
+for byte ``route-3``: its cell area is 5,196.1 um2 against 5,196.0 and its
+setup slack 13.8 ps against 15.2 ps in the earlier record, and which input
+made the difference was not traced. On the final layout the project's checks
+read 54.38% utilization, 0.24% SLVT cells, 0.64% hold buffers, 48.3 ps of
+clock slew at SS and 34.4 ps at FF in both modes, and both chains of 1,291
+flops shift in the scan simulation.
+
 Tile ECO
 --------
 

@@ -1,14 +1,14 @@
 name,figure,value
 pose_transform,bench_segment_cycles,33500
-pose_transform,cell_area_um2,5196.02
+pose_transform,cell_area_um2,5196.12
 pose_transform,core_area_um2,11197.4
 pose_transform,die_area_um2,12149.2
 pose_transform,excepted_endpoints,0
 pose_transform,exceptions,4
-pose_transform,hold_slack_ns,0.008205
+pose_transform,hold_slack_ns,0.008345
 pose_transform,period_ns,1.176
-pose_transform,power_mw,9.31938
-pose_transform,setup_slack_ns,0.015163
+pose_transform,power_mw,9.32323
+pose_transform,setup_slack_ns,0.013844
 pose_transform,synth_cells,33323
 pose_transform,timed_endpoints,10864
-pose_transform,wire_length_um,125195
+pose_transform,wire_length_um,125206
