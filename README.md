@@ -20,34 +20,34 @@ transform.
 
 ## Status
 
-The design is in its first full pass from trial netlist to GDS, and
-**nothing is signed off**. The transform partition is routed, has its GDS and
-hand-off views, and has had a full `signoff run` on them, which passed every
-check it judges; its verdict was SIGNOFF FAIL only because three pending rows
-had nothing left under them, and they are now removed. The tile is routed
-with no router violation, but its ECO stage stops in the router (see below),
-so it has no final database, GDS, views or sign-off run yet. The top has not been built on the partitions' final views. The figures
-below come from commit `35e1d60` and the runs named beside them (records in
-`runs/`). Slacks that involve an SRAM rest on typical-only views and are
-estimates.
+The design is in its first full pass from trial netlist to GDS. The
+**transform partition is signed off**: rebuilt from synthesis (run `route-4`,
+commit `48bc925`), its full `signoff run` ended in SIGNOFF PASS. The tile is
+routed with no router violation, and its ECO stage now routes every signal
+net again after the repairs, because routing only the changed nets among the
+kept wires did not converge (`runs/partition_routing.rst`); the tile has no
+final database, GDS or views from a finished run yet. The top has not been
+built on the partitions' final views. The figures below come from the runs
+named beside them (records in `runs/`). Slacks that involve an SRAM rest on
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles | bench `test=workload` on RTL | met |
-| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +15.5 ps setup at SS, +8.2 ps hold at FF (flow, extracted); all 36 slack items pass in sign-off | `route-3` | met |
+| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +13.8 ps setup at SS, +8.3 ps hold (sign-off, all 36 slack items pass) | `route-4` sign-off | met |
 | Core clock, tile | 1.176 ns | routed and extracted before the ECO: -8.1 ps setup at SS (one output port), -2.2 ps hold at FF | tile `route-1` | open |
 | Core clock, top and flat across the levels | 1.176 ns | not measured: the top is not routed | | open |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.37%, tile 51.5% routed before the ECO | `route-3`, tile `route-1` | transform met, tile open |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.38%, tile 51.5% routed before the ECO | `route-4`, tile `route-1` | transform met, tile open |
 | Channels between partitions | at most 12 um | 10.8 um (floorplan) | floorplan check | met at floorplan |
-| SLVT share | at most 35% of cells | transform 0.24% | `route-3` | met at the transform |
-| Hold buffers | under 8% of cell area | transform 0.64%, tile 4.31% before the ECO | `route-3`, tile `route-1` | met at the transform |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 36.1 ps at FF; tile 94.5 ps at SS routed before the ECO | `route-3`, tile `route-1` | met at the transform |
-| Slew limit (150 ps) | every pin | transform met; tile 37 pins over at SS before the ECO | `route-3`, tile `route-1` | met at the transform |
-| Static IR drop | top 2%, partitions 1% | transform 0.34% on VDD, 0.27% on VSS | `route-3` sign-off | met at the transform |
-| Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift (121 s) | `route-3` | met at the transform |
+| SLVT share | at most 35% of cells | transform 0.24% | `route-4` | met at the transform |
+| Hold buffers | under 8% of cell area | transform 0.64%, tile 4.31% before the ECO | `route-4`, tile `route-1` | met at the transform |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.3 ps at SS, 34.4 ps at FF; tile 94.5 ps at SS routed before the ECO | `route-4`, tile `route-1` | met at the transform |
+| Slew limit (150 ps) | every pin | transform met; tile 37 pins over at SS before the ECO | `route-4`, tile `route-1` | met at the transform |
+| Static IR drop | top 2%, partitions 1% | transform 0.34% on VDD, 0.28% on VSS | `route-4` sign-off | met at the transform |
+| Scan shift | every chain flushed | transform final netlist: 2 chains of 1,291 flops shift (67 s) | `route-4` | met at the transform |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
-| Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches | `route-3` sign-off | met |
-| Mutants | 85% caught | transform 96.7% (29 of 30), control 90% (18 of 20); the top passes on the new RTL; tile 66.7% (20 of 30) | `route-3` sign-off; RTL-only runs of the top and the tile | met at the transform and the top, tile open |
+| Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches; tile 100% and 99.4% | `route-4` sign-off; RTL-only tile run | met |
+| Mutants | 85% caught | transform 100% (30 of 30), control 95% (19 of 20); tile 93.3% (28 of 30), control 90% (18 of 20); the top passes on the new RTL | `route-4` sign-off; RTL-only runs of the top and the tile | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
@@ -90,26 +90,21 @@ Open (rows in `signoff/pending`):
 * The tile's ECO, GDS and views, and its sign-off run. Its router left no
   violation, and on extracted parasitics it read -8.1 ps of setup, -2.2 ps of
   hold, 94.5 ps of clock slew and 37 slew misses, which the ECO stage
-  repairs. All three runs of that stage stopped in the router on DRT-1231,
-  one query queue flop's D pin left without an access point, a cell that the
-  ECO neither adds nor moves but whose D net slew repair split. The stage now
-  routes the neighbours of every cell on a changed net as well; that version
-  has not been run through the router yet (`runs/partition_routing.rst`). Until it is, `make` stops at the tile's ECO
-  stage.
+  repairs. Routing only the ECO's changed nets, or those and their
+  neighbours' nets, among the kept wires either stopped on DRT-1231 (a pin
+  of a net that the ECO did not touch) or left 5,490 violations that the
+  router's passes and the route repair stage did not clear. The stage now
+  routes every signal net again (`runs/partition_routing.rst`).
 * The top: its layout on the final partition views, its full `signoff run`,
   flat timing across the levels, and the top's IR drop.
 * `make signoff` in full, and its run time.
-* The tile's mutants: 66.7% (20 of 30) against 85% in an RTL-only sign-off
-  run, where its bench and coverage passed. Its sign-off bench runs only the
-  workload; the survivors (contexts' cache write, squarers, a query queue
-  clock gate, the stack depth encoding, the plane scorer's saturation, the
-  fill writer's leaf region, the lanes' magnitudes) need tests of their own.
-* Transform mutants that no test catches: a rounding-fit bit that the datapath's
-  ranges cannot reach, a point-buffer group that closes after one point
-  (only slower: the workload rises to 52,459 cycles; the bench now fails a
-  workload of 35,000 cycles or more, but the transform's mutant run has not
-  been repeated) and a `point_ready` that drops every other cycle while a bank
-  fills (the specification sets no rate for it).
+* The tile's four surviving mutants, which no port shows in the `func` mode
+  (two context write mutants acting only on dead state, a reserved bit of
+  the split-node word and a reset that four reset edges cover); the reasons
+  are in `runs/partition_routing.rst`, and no test was added for them.
+* The transform's one surviving control mutant, `full_next[0]` stuck at 1 in
+  the point buffer's `point_ready` logic, which only slows the bank fill (the
+  specification sets no rate for `point_ready`).
 
 ## Tools
 
