@@ -98,121 +98,39 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Remove the wiring of every net at a changed cell, and route those nets again
-set nets [dict create]
+# Note the nets at changed cells
+set changed_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set changed_count [dict size $nets]
-
-# Take the neighbours' nets as well
-# Every pin of a net routed again needs an access point, and the wires of the cells beside it, left in
-# place, can cover them all: the tile's ECO stopped three times (DRT-1231) on the D pin of a flop that
-# is a load of a net that slew repair split, with no new cell near it. So the nets of the cells beside
-# every cell on those nets are routed again too.
-set margin [expr {1 * $dbu}]
-set anchors [dict create]
-dict for {name net} $nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set anchors [$inst getName] $inst
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed_nets [llength [$inst getITerms]]
   }
 }
 
-# Find the cells beside them through buckets of 5 um
-set bucket [expr {5 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-foreach anchor [dict values $anchors] {
-  set box [$anchor getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set i [expr {$x0 / $bucket - 1}]} {$i <= $x1 / $bucket} {incr i} {
-    for {set j [expr {$y0 / $bucket - 1}]} {$j <= $y1 / $bucket} {incr j} {
-      if {![dict exists $buckets "$i,$j"]} {
-        continue
-      }
-      foreach inst [dict get $buckets "$i,$j"] {
-        set other [$inst getBBox]
-        if {[$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
+# Route every signal net again
+# Routing only the nets at changed cells, and then their neighbours' nets as well, among the wires left
+# in place stopped the tile's router on DRT-1231 or left it 5,490 violations after its passes (shorts and
+# end-of-line keep-outs on M2 to M4, mostly among the query queue's rows), where its full route had left
+# none. So every signal net loses its wires, and the router draws the block again on the repaired cells.
+set nets [dict create]
+if {$changed_nets > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-puts "nets to route again: $changed_count at changed cells, [dict size $nets] with their neighbours"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+puts "nets to route again: [dict size $nets]"
 global_route -end_incremental
 
 # Route them
-# The router can stop on DRT-1231, a pin without an access point on a net whose wires were kept. Its
-# message reaches Tcl as the bare code, so the router's output is captured, and the nets of the pins it
-# names lose their wires before the next attempt.
-proc route_eco {} {
-  detailed_route -output_drc $::env(BUILD_DIR)/reports/5_2_eco_drc.rpt -verbose 1
-}
 if {[dict size $nets] > 0} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    puts "detailed route, attempt $attempt"
-    set route_log ""
-    if {![catch {tee -variable route_log route_eco} message]} {
-      break
-    }
-    set pins [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $route_log]]
-    if {$attempt == 4 || [llength $pins] == 0} {
-      error "detailed route failed: $message"
-    }
-
-    # Take the named pins' nets
-    foreach line $pins {
-      set pin_name [lindex [split $line " "] 1]
-      set split_at [string last "/" $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split_at - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed route failed on $pin_name, a pin that the database does not hold"
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr {$split_at + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "detailed route failed on $pin_name, a pin without a net"
-      }
-      set net [$iterm getNet]
-      puts "routing again with net [$net getName] of pin $pin_name"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
 } else {
   close [open $reports/5_2_eco_drc.rpt w]
