@@ -205,6 +205,30 @@ each pin that it names as having no access point, destroys that net's wires
 and routes again, up to four attempts. The parsing was tried on the routed
 tile's log, where it names ``net4668``.
 
+A fifth run, with that retry, stopped once on the same pin, routed again
+with ``net4668`` and then went through the router's passes: 12,410
+violations after the first, 6,165, 5,942 and 5,520 after the next three,
+and 5,490 at the end, 46 minutes later. Timing on the extracted ECO was
+close to met (-3.5 ps setup at SS, +3.4 ps hold at FF, 66.1 ps worst clock
+slew, 12 slew misses). The route repair stage took the 3,060 nets that the
+violations name and was still at 6,094 violations late in its first pass,
+so it was stopped. The violations were shorts and end-of-line keep-outs on
+M2 to M4, mostly at x = 100 to 128 um among the query queue's rows:
+
+::
+
+    Short M3 1162, Lef58EolKeepOut M2 918, Lef58EolKeepOut M3 610,
+    Short M2 592, Lef58EolKeepOut M4 377, Short M4 339, Metal Spacing M3 295
+
+The router could not clear them while the wires of the other nets around
+them stayed fixed, where the full route of nearly the same cells had left
+none. The stage therefore now removes every signal net's wires once any
+cell has changed and routes the block again. Its first run of that version,
+in a copy of the build folder, went from 10,911 violations after the first
+pass to 1,271 and then to none, but then stopped because the copy had no
+``reports`` folder for the router's marker file, so it wrote no database.
+The stage was run again in the build folder itself.
+
 Tile sign-off on RTL
 --------------------
 
