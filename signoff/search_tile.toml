@@ -35,6 +35,15 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# Unread inputs
+# The query link carries the whole query, whose bits 55 (last query of the segment) and 56 (outside
+# the map) the top's router acts on (Pungwe-NNE specification, Query). A tile never receives a query
+# outside the map and keeps no segment state, so it reads bits 54:0 only.
+[[allow]]
+what = "unread_input"
+names = ["query_data[55]", "query_data[56]"]
+reason = "query bits that only the top's router reads"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
