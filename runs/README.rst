@@ -193,6 +193,46 @@ means the stage was not reached.
      - 0
      - -
      - 6,930
+   * - ``route-4``
+     - ``pose_transform``
+     - GDS, views, sign-off
+     - +13.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+     - 5,242
+   * - ``route-2``
+     - ``search_tile``
+     - GDS, views
+     - +0.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - -
+     - 6,936
+   * - ``trial-2``
+     - ``pungwe_nne``
+     - global route
+     - -93.8
+     - -775
+     - +6.8
+     - 0
+     - -
+     - -
+     - 2,587
+   * - ``trial-3``
+     - ``pungwe_nne``
+     - clock tree
+     - -13.6
+     - -35.5
+     - +8.6
+     - -
+     - -
+     - -
+     - 2,534
 
 Records
 -------
@@ -209,6 +249,9 @@ Records
   ``cts-2`` to ``cts-6`` of the tile and the transform's ``cts-2`` and
   ``route-1``, the designed clock trees, their slew and the routed transform.
 * *Partition routing* (``partition_routing.rst``): the tile's ``route-1``
-  and the transform's ``route-2`` and ``route-3``, clock wires split along
-  their global routes, the route repair and ECO stages, and the transform's
-  full sign-off run.
+  and ``route-2`` and the transform's ``route-2`` to ``route-4``, clock wires
+  split along their global routes, the route repair and ECO stages, the
+  tile's and the transform's full sign-off runs and the surviving mutants.
+* *Top clock tree* (``top_clock_tree.rst``): ``trial-1`` to ``trial-4`` of the
+  top on trial partition views, the balance after the wire splits and the
+  top's clock layers.

@@ -1,0 +1,104 @@
+Top clock tree
+==============
+
+The top's tree clocks each partition ahead of the top's registers by the
+insertion delay that the partition's views give, so that a partition's
+registers and the top's see the clock at the same time. These runs built the
+top from placement through global routing before the partitions had final
+views, to find what the top's stages do with them.
+
+Trial views
+-----------
+
+Run ``trial-1`` used the tile's early views (written from its placed
+database) and the transform's final views. The placed tile has no clock tree
+and an unbuffered scan enable, so its early Liberty gives pin capacitances
+that no final view has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Tile, early view (fF)
+     - Tile, global-route view (fF)
+     - Transform, final view (fF)
+   * - ``clk``
+     - 819.1
+     - 1.7
+     - 1.4
+   * - ``scan_enable``
+     - 6,822.5
+     - 7.3
+     - 2.7
+
+With those views the tile clock pins read 2.67 ns of slew and the scan
+enables 6.7 ns, so ``trial-1`` was stopped in global routing. ``trial-2``
+used views written from the tile's global-route database (clock tree built,
+scan enable buffered, placement-estimated parasitics). Those views were
+written by a copy of the views script outside the repository and served only
+these trials.
+
+Balance after the wire splits
+-----------------------------
+
+In ``trial-2`` the clock tree stage balanced the partitions against a top
+mean of 684 ps, and then split the long clock wires (120 buffers on
+placement estimates and 177 in four rounds along the global routes). The
+splits sit on the top's register tree, so the mean moved to 939 ps at
+placement estimates and 982 ps on the global route, while the partitions'
+registers stayed near 690 ps:
+
+::
+
+    Clock clk
+     1144.1 source latency u_fill_distributor/tile_fill_valid[1]$_SDFF_PN0_/CLK ^
+     -301.1 target latency u_tile1/clk ^
+
+    (trial-2 after global-route repair: -93.8 ps setup at SS, 1,167 hold buffers, 4.51%)
+
+The stage now measures the top's mean again after the splits and puts
+buffers in front of each rehung branch (partitions, the likelihood RAM and
+the port register groups) until its sinks meet it. ``trial-3`` rebuilt the
+clock tree stage from the same placement with that step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top mean after the splits (ps)
+     - Setup at SS after repair (ps)
+     - Hold buffers
+   * - ``trial-2``
+     - 939 (partitions at 686 to 882)
+     - -32.8
+     - 1,078 (4.24%)
+   * - ``trial-3``
+     - 899 (partitions at 890 to 912)
+     - -13.6
+     - 962 (3.81%)
+
+The partitions' figures for ``trial-2`` are those that ``trial-3`` read
+before its new step, on the same placement. The late port register groups
+stay 70 to 210 ps after the mean, since the step only adds delay.
+
+Clock layers
+------------
+
+The top's clock wires from the clock pin's channel to the hub run up to
+140 um across a tile, where no repeater can stand. The stage puts a buffer
+halfway along such a route, over the tile, and the same nets came back in
+each of its four rounds, so those buffers did not shorten them. With the clock on M4 to M7 the global router put parts of
+them on M4 and M5, and 46 clock nets still had a pin over 60 ps after the
+four rounds. ``trial-4`` kept the clock on M6 and M7, which have about 60%
+of the lower layers' resistance, and left 22:
+
+::
+
+    trial-3 (M4 to M7): round 1: 68 ... round 4: 46 clock nets with pins over 60.0 ps on the global route
+    trial-4 (M6, M7):   round 1: 63 ... round 4: 22 clock nets with pins over 60.0 ps on the global route
+
+The top now routes its clock on M6 and M7, and the partitions keep M4 and
+M5. The worst clock pins that remain are single-load wires across a tile,
+which the stage cannot split (up to 116 ps on the global route in
+``trial-2``). Detailed routing was not reached in these trials, whose
+views were not final.
