@@ -229,6 +229,54 @@ pass to 1,271 and then to none, but then stopped because the copy had no
 ``reports`` folder for the router's marker file, so it wrote no database.
 The stage was run again in the build folder itself.
 
+Tile ``route-2``
+----------------
+
+``route-2`` rebuilt the tile from synthesis with ``make finish views
+LEVEL=search_tile NUM_THREADS=8`` and the ECO stage that routes every net
+again. Every stage up to detailed routing gave the figures of ``route-1``
+exactly. The ECO's repairs were those of its earlier runs (two clock wires
+split, 10 slew buffers and one resize, 48 hold buffers), and the router
+drew all 50,500 nets in 37 minutes, from 10,911 violations after its first
+pass to 11 and then none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst clock slew (ps)
+     - Slew misses at SS
+     - Hold buffers
+   * - detailed route, extracted
+     - -8.1
+     - -2.2
+     - 94.5
+     - 37
+     - 2,928 (4.31%)
+   * - ECO, routed again and extracted
+     - +0.7
+     - +4.7
+     - 66.2
+     - 8
+     - 2,976 (4.38%)
+
+The eight slew misses (up to 172 ps against 150) are two query queue clock
+gates' enables and five ``stage1_query`` flops of the context rotation, whose
+nets the ECO buffered on the old routes and which the new route made slower,
+and one fill writer pin. A second pass of the ECO stage would take them; it
+was not run. The final tile holds 6,936 um2 of cells (51.6%).
+
+The project's checks on the final layout: utilization 51.57%, SLVT 0.79% of
+cells, hold buffers 4.38%, and both scan chains (2,804 and 2,803 flops)
+shift in the scan simulation (93 s). The clock slew check read 7,645 tree
+pins, worst 66.2 ps at SS and 59.1 ps at FF in both modes, but fails,
+because three leaf clock buffers (``clkbuf_leaf_82_clk_regs``, ``_102_`` and
+``_103_``) drive no load and their nets have no parasitics in the SPEF. They
+lost their sinks in the clock tree stage, when the SRAM and port registers
+were hung elsewhere on the tree, and nothing removes them yet.
+
 Tile sign-off on RTL
 --------------------
 
