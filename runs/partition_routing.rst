@@ -274,8 +274,9 @@ shift in the scan simulation (93 s). The clock slew check read 7,645 tree
 pins, worst 66.2 ps at SS and 59.1 ps at FF in both modes, but fails,
 because three leaf clock buffers (``clkbuf_leaf_82_clk_regs``, ``_102_`` and
 ``_103_``) drive no load and their nets have no parasitics in the SPEF. They
-lost their sinks in the clock tree stage, when the SRAM and port registers
-were hung elsewhere on the tree, and nothing removes them yet.
+have no load from the clock tree stage on (in ``4_cts.odb``), most likely
+where the SRAM and port registers were hung elsewhere on the tree, and
+nothing removes them yet.
 
 Tile sign-off on RTL
 --------------------
