@@ -616,14 +616,14 @@ leaves 13,450 um2, so 52% allows 6,994 um2 of cells. The transform's core of
 Outline for the freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The routed partitions fix the outline. With the clock tree, hold buffers and
-routing repair in place, the tile holds 6,954 um2 of cells (51.7%, run
-``cts-6`` after global-route repair, whose cells detailed routing keeps) and
-the transform 5,243 um2 (54.4%, run ``route-2``). Partition outlines move in
-steps of 2.16 um, the pitch common to the rows and the M4 tracks. One step
-less on a tile's side takes 280 um2 from its free core and would put it at
-52.8%, and one step less on the transform's width would put it at 56.0%, so
-both keep their first-cut sizes.
+The routed partitions fix the outline. With the clock tree, hold buffers,
+routing repair and ECO in place, the final tile holds 6,936 um2 of cells
+(51.6%, run ``route-2``) and the final transform 5,243 um2 (54.4%, run
+``route-4``). Partition outlines move in steps of 2.16 um, the pitch common
+to the rows and the M4 tracks. One step less on a tile's side takes 280 um2
+from its free core and would put it at 52.7%, and one step less on the
+transform's width would put it at 56.0%, so both keep their first-cut
+sizes.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +637,8 @@ both keep their first-cut sizes.
    * - tile
      - 133.92 x 133.92
      - 13,450
-     - 6,954
-     - 51.7%
+     - 6,936
+     - 51.6%
      - 52%
    * - transform
      - 90.72 x 133.92
