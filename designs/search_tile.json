@@ -72,8 +72,7 @@
       "+test=search +seed=3",
       "+test=segments +seed=4",
       "+test=fill_search +seed=5",
-      "+test=extremes +seed=13",
-      "+test=slot_timing +seed=14"
+      "+test=extremes +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

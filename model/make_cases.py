@@ -769,24 +769,69 @@ def lone_queries(image, seed=101, rounded_count=16, other_count=8):
     return rounded, others
 
 
+def cleared_bit(bit):
+    """Decode E2's below with one bit of the bound cleared."""
+    return lambda code: model.decode_distance(code) & ~(1 << bit)
+
+
+def second_bound_queries(image, tile, seed, bits=range(9), attempts=20000):
+    """Queries of one tile, one for each bit of the bound that a pop restores from E2,
+    whose slots change when that bit is cleared."""
+    generator = np.random.default_rng(seed)
+    picked = {}
+    for _ in range(attempts):
+        x = int(generator.integers(0, 800))
+        y = int(generator.integers(0, 650))
+        z = int(generator.integers(-100, 300))
+        coords = (-1 - x if tile % 2 else x, -1 - y if tile // 2 else y, z)
+        slots = model.search(image, coords).slots
+        for bit in bits:
+            if bit in picked:
+                continue
+            if model.search(image, coords, second_decode=cleared_bit(bit)).slots != slots:
+                picked[bit] = coords
+                break
+        if len(picked) == len(bits):
+            break
+    return picked
+
+
 def lone_query_case(images):
     rounded, others = lone_queries(images[0])
     if not rounded:
         raise RuntimeError("lone_queries: no query that depends on the rounding of below")
 
+    # add queries on the bound from E2 in every tile
+    bounds = []
+    covered = []
+    for tile, image in enumerate(images):
+        picked = second_bound_queries(image, tile, seed=111 + tile)
+        if 7 not in picked:
+            raise RuntimeError(f"lone_queries: no tile {tile} query that depends on bit 7 of E2's bound")
+        bounds += [(tile, picked[bit]) for bit in sorted(picked)]
+        covered.append(sorted(picked))
+
     # hypothesis 63 searches the point as it stands, every other one falls outside
     poses = [OUTSIDE_POSE] * (model.HYPOTHESES - 1) + [model.Pose(IDENTITY, [0, 0, 0])]
-    points = [model.pack_point(*[4 * c for c in coords], last=True) for coords in rounded + others]
+    queries = [(0, c) for c in rounded + others] + bounds
+    points = [model.pack_point(*[4 * c for c in coords], last=True) for _, coords in queries]
     case = TopCase("lone_queries", "one-point segments in which only hypothesis 63 is searched, "
-                   "whose search times give slot counts (``slots.hex``)", poses, points, images,
-                   slots=True)
+                   "in each tile, whose search times give slot counts (``slots.hex``)", poses,
+                   points, images, slots=True)
     searched = [(q.tile, r.slots) for q, r in zip(case.run.queries, case.run.results)
                 if r is not None]
-    if len(searched) != len(points) or any(tile != 0 for tile, _ in searched):
-        raise RuntimeError("lone_queries: a segment does not search exactly one query in tile 0")
+    if [tile for tile, _ in searched] != [tile for tile, _ in queries]:
+        raise RuntimeError("lone_queries: a segment does not search exactly one query in its tile")
+    if all(c == covered[0] for c in covered):
+        bits = f"bits {', '.join(str(b) for b in covered[0])} in every tile"
+    else:
+        bits = "; ".join(f"tile {t}, bits {', '.join(str(b) for b in c)}" for t, c in enumerate(covered))
     case.notes = [f"The first {len(rounded)} queries take a different number of slots when a "
-                  f"``below`` distance under 128 is coded only to a multiple of 8. The searches "
-                  f"take {min(s for _, s in searched)} to {max(s for _, s in searched)} slots."]
+                  f"``below`` distance under 128 is coded only to a multiple of 8. The next "
+                  f"{len(others)} add other slot counts in tile 0. Each of the last "
+                  f"{len(bounds)} takes a different number of slots when one bit of the bound "
+                  f"that a pop restores from E2 is cleared ({bits}). The searches take "
+                  f"{min(s for _, s in searched)} to {max(s for _, s in searched)} slots."]
     return case
 
 

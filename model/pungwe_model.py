@@ -343,11 +343,12 @@ def decode_distance(code):
     return (code % 32) << (code // 32)
 
 
-def search(image, coords, leaf_limit=LEAF_LIMIT, exact_min=False):
+def search(image, coords, leaf_limit=LEAF_LIMIT, exact_min=False, second_decode=None):
     """One context's search, operation by operation.
 
     Stack entries are (node, a, below code). exact_min replaces min_a by the
-    exact smallest a over the stack RAM entries, for comparing slot counts only.
+    exact smallest a over the stack RAM entries, and second_decode replaces the
+    decoding of E2's below after a pop, both for comparing slot counts only.
     """
     q = coords
     result = SearchResult(SCORE_MAX, False, BEST_START)
@@ -365,9 +366,9 @@ def search(image, coords, leaf_limit=LEAF_LIMIT, exact_min=False):
         return min_a
 
     # restore min_a from the below field of the entry now on top of the rest
-    def restore(entry):
+    def restore(entry, decode):
         nonlocal min_a
-        min_a = decode_distance(entry[2]) if stack else A_MAX
+        min_a = decode(entry[2]) if stack else A_MAX
 
     while True:
         if node < 256:
@@ -428,7 +429,10 @@ def search(image, coords, leaf_limit=LEAF_LIMIT, exact_min=False):
                 taken = second
             else:
                 del stack[-2:]
-            restore(taken or second or first)
+            if taken is first or second is None:
+                restore(first, decode_distance)
+            else:
+                restore(second, second_decode or decode_distance)
             if taken is not None or not stack or bound() * bound() >= best:
                 break
         if taken is None:

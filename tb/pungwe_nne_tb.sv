@@ -929,24 +929,27 @@ module pungwe_nne_tb;
     end_scenario();
   endtask
 
+  // Transform a sensor point by the case's pose h on one axis, before saturation.
+  function automatic longint map_value(logic [63:0] point, int h, int i);
+    logic [255:0] pose = case_poses[h];
+    longint total = longint'(signed'(pose[162 + 24 * i +: 24])) * 65536;
+    for (int j = 0; j < 3; j++)
+      total += longint'(signed'(pose[18 * (3 * i + j) +: 18])) * longint'(signed'(point[18 * j +: 18]));
+    return (total + 131072) >>> 18;
+  endfunction
+
   // Tell whether the case's pose h takes a sensor point outside the map.
   function automatic bit outside_map(logic [63:0] point, int h);
-    logic [255:0] pose = case_poses[h];
-    longint coordinate [3];
-    longint total;
-    longint value;
     bit outside = 1'b0;
-    for (int j = 0; j < 3; j++)
-      coordinate[j] = longint'(signed'(point[18 * j +: 18]));
-    for (int i = 0; i < 3; i++) begin
-      total = longint'(signed'(pose[162 + 24 * i +: 24])) * 65536;
-      for (int j = 0; j < 3; j++)
-        total += longint'(signed'(pose[18 * (3 * i + j) +: 18])) * coordinate[j];
-      value = (total + 131072) >>> 18;
-      if (value > 32767 || value < -32768)
+    for (int i = 0; i < 3; i++)
+      if (map_value(point, h, i) > 32767 || map_value(point, h, i) < -32768)
         outside = 1'b1;
-    end
     return outside;
+  endfunction
+
+  // Find the tile of the quadrant that pose h takes a sensor point to.
+  function automatic int query_tile(logic [63:0] point, int h);
+    return 2 * int'(map_value(point, h, 1) < 0) + int'(map_value(point, h, 0) < 0);
   endfunction
 
   // Append a segment of sensor-range corners, each outside the map for every
@@ -1003,20 +1006,23 @@ module pungwe_nne_tb;
 
   // A lone search takes one slot every eight cycles, so each one-point segment
   // whose only searched query is its last one must leave its scores a fixed
-  // number of cycles plus eight per slot after its point.
+  // number of cycles plus eight per slot after its point. The fixed number is
+  // taken from the first segment of each tile.
   task automatic run_slot_timing(string case_label);
     int searched;
     int slots;
+    int tile;
     longint latency;
     longint fixed_part;
-    longint first_fixed_part = 0;
+    longint first_fixed_part [4];
+    bit tile_seen [4] = '{default: 1'b0};
     begin_scenario({case_label, " search times"});
     prepare_case(case_label);
     load_slots(case_label);
     point_gap_percent = 0;
     ready_percent = 100;
     for (int s = 0; s < segment_count; s++) begin
-      // find the segment's searched query
+      // find the segment's searched query and its tile
       if (segment_length(s) != 1)
         give_up($sformatf("case %s: segment %0d has %0d points, not one", case_label, s, segment_length(s)));
       searched = 0;
@@ -1024,22 +1030,25 @@ module pungwe_nne_tb;
         if (slot_image[HYPOTHESES * s + h] != 0)
           searched++;
       slots = int'(slot_image[HYPOTHESES * s + HYPOTHESES - 1]);
-      if (searched != 1 || slots == 0)
+      if (searched != 1 || slots == 0 || outside_map(point_image[segment_first[s]], HYPOTHESES - 1))
         give_up($sformatf("case %s: segment %0d does not search its last query alone", case_label, s));
+      tile = query_tile(point_image[segment_first[s]], HYPOTHESES - 1);
 
       // time the segment from its point to its last score
       run_segments(s, s);
       latency = last_score_cycle - first_point_cycle;
       fixed_part = latency - longint'(ROTATION_CYCLES * slots);
-      $display("bench: segment %0d searches for %0d slots, its last score leaves %0d cycles after its point",
-               s, slots, latency);
-      if (s == 0)
-        first_fixed_part = fixed_part;
-      else if (fixed_part != first_fixed_part)
-        report_error($sformatf("segment %0d takes %0d cycles for %0d slots, where segment 0 gives %0d plus %0d per slot",
-                               s, latency, slots, first_fixed_part, ROTATION_CYCLES));
+      $display("bench: segment %0d searches for %0d slots in tile %0d, its last score leaves %0d cycles after its point",
+               s, slots, tile, latency);
+      if (!tile_seen[tile]) begin
+        tile_seen[tile] = 1'b1;
+        first_fixed_part[tile] = fixed_part;
+        $display("bench: tile %0d takes %0d cycles plus %0d per slot", tile, fixed_part, ROTATION_CYCLES);
+      end else if (fixed_part != first_fixed_part[tile]) begin
+        report_error($sformatf("segment %0d takes %0d cycles for %0d slots in tile %0d, where its first segment gives %0d plus %0d per slot",
+                               s, latency, slots, tile, first_fixed_part[tile], ROTATION_CYCLES));
+      end
     end
-    $display("bench: every segment takes %0d cycles plus %0d per slot", first_fixed_part, ROTATION_CYCLES);
     check_idle_status();
     end_scenario();
   endtask
@@ -1651,6 +1660,7 @@ module pungwe_nne_tb;
         run_outside_groups("floor_plane");
         run_saturation("floor_plane");
         run_held_case("outside_map", 2);
+        run_slot_timing("lone_queries");
       end
       "segments": begin
         run_segment_lengths("segment_lengths");
