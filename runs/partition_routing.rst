@@ -382,3 +382,98 @@ copy as on the committed RTL. Probes on the committed RTL, counting over all
 
 The sign-off run was not repeated after this analysis, and the mutants were
 not simulated on a netlist.
+
+Top sign-off on RTL
+-------------------
+
+``signoff run signoff/pungwe_nne.toml --only lock,design,bench,coverage,mutants``
+on the committed RTL passed the bench's twelve runs and coverage (100% of
+lines and branches), and met both mutant bars:
+
+::
+
+    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control pass 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+Six mutants survived:
+
+.. code-block:: none
+
+   27,all,survived,,"rtl/tile/search_tile_pkg.sv:58: bit 7 of '11'(code[4:0]) << code[7:5]' stuck at 0, in the logic of u_tile1.u_stack_unit.stage6_second_below"
+   90,control,survived,,"rtl/tile/result_sender.sv:52: u_tile2.u_result_sender.take stuck at 0 as the condition of 'next_context <= chosen_context + 1'b1;', in the logic of u_tile2.u_result_sender.next_context"
+   96,control,survived,,rtl/top/fill_fifo.sv:53: u_fill_fifo.full stuck at 0
+   98,control,survived,,"rtl/tile/split_node_unit.sv:155: 'stage3_valid && !stage3_lost && stage3_push' stuck at 1 in 'stage3_valid && !stage3_lost && stage3_push && stage3_cache_valid', in the logic of u_tile1.u_split_node_unit.push_write"
+   108,control,survived,,"rtl/transform/pose_transform.sv:64: u_transform.u_datapath.reset_n stuck at 1 in 'rst_n && reset_n', in the logic of u_transform.u_point_buffer.port_reset_n"
+   109,control,survived,,rtl/tile/fill_writer.sv:39: u_tile2.u_fill_writer.stack_write[1] stuck at 0
+
+Mutant 27 lowers the bound that a pop restores from the second entry, so a
+later leaf visit can pop where the search should end. No score changes, but
+the search takes more slots. The top's bench ran the slot timing test only in
+the tile's list, and its ``lone_queries`` case searched only in tile 0. The
+case now also holds, for every tile, one query for each of bits 0 to 8 of that
+bound whose slot count changes when the bit is cleared, and ``test=search``
+runs the slot timing test. Injected by hand into tile 1 of a copy of the RTL,
+the mutant makes segment 40 take 358 cycles against 214 plus 8 for each of its
+17 slots, so the run fails. The committed RTL gives 214 cycles plus 8 per slot
+in every tile.
+
+The other five change nothing that the ports show under the interface's
+rules, so no test is added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 90
+     - the result sender's rotation pointer never moves, so it always takes
+       the lowest full result register
+     - The sender takes a result in the same cycles as before, because a take
+       needs only a full register and a credit. Results therefore reach the
+       table in the same cycles, in another order within the tile, and a
+       score does not depend on that order (*Pungwe-NNE interface*, Where
+       requests meet). The merge serves each tile at least every fifth cycle,
+       so every register is emptied long before its context's next search can
+       end (nine slots, 72 cycles), and no context waits. The order can move
+       only the close of a segment whose results share a tile with the next
+       segment's, and no latency is specified for that.
+   * - 96
+     - the fill FIFO's ``full`` stuck at 0
+     - ``fill_stall`` rises once the write side counts four of the eight
+       beats, and the interface allows two more beats after it rises
+       (*Pungwe-NNE interface*, Fill port). The write side counts against a
+       read pointer that lags, so the queue holds six beats at most and
+       ``full`` is never set by a master that follows the rule.
+   * - 98
+     - the split-node unit writes the cached entry to the stack RAMs in every
+       slot with a valid cache, not only when it pushes
+     - The extra write lands at the context's own ``depth``, which the
+       operation leaves unchanged, and a pop reads only ``depth - 1`` and
+       ``depth - 2``. The next push writes that word again before raising
+       ``depth``. The cache is never valid in a pop, because a leaf visit
+       clears it and only a push sets it, so the write never meets a pop's
+       read. The mutant also drops an operation when a fill writes a stack RAM
+       in that cycle, and the interface allows those writes only while no
+       segment is open, when no operation runs.
+   * - 108
+     - the point buffer's port reset follows ``rst_n`` alone, without the
+       partition's registered reset
+     - The two differ only in the first cycle after the release, so
+       ``point_ready`` rises one cycle sooner, at the edge that releases the
+       point buffer. A point taken in the next cycle enters logic that is out
+       of reset and is handled as before. At assertion ``rst_n`` clears the
+       port as before, and the top gates ``point_ready`` with its own
+       synchronized reset. The interface gives no cycle count from the release
+       to ``point_ready`` (*Pungwe-NNE interface*, Resets).
+   * - 109
+     - the fill writer's write of stack RAM 1 stuck at 0
+     - No port reads the stack RAMs, and every entry that a pop reads was
+       pushed by the same search, so their fill contents never reach a result
+       (*Pungwe-NNE interface*, Fill port). The same signal drops a search
+       operation that meets a fill of the RAM, and stack RAM fills are allowed
+       only while no segment is open.
+
+Only mutant 27 was injected by hand. The other five were judged from the RTL
+and the interface, and no trace compared them with the committed RTL. The
+sign-off run was not repeated after the change.
