@@ -278,6 +278,32 @@ have no load from the clock tree stage on (in ``4_cts.odb``), most likely
 where the SRAM and port registers were hung elsewhere on the tree, and
 nothing removes them yet.
 
+Tile sign-off
+-------------
+
+``signoff run signoff/search_tile.toml -j 4 --record`` on ``route-2`` took
+69 minutes beside the top's build and ended in SIGNOFF FAIL, with 23 checks
+passed:
+
+::
+
+    FAIL  structure    5 of 6 items passed   (query_data[55] and [56] unread)
+    FAIL  electrical   9 of 13 items passed  (8 pins over 150 ps at SS, worst 172 ps)
+    FAIL  slack        31 of 36 items passed (-13.0 ps at the output result_data[29]; -2.1 ps hold at FF from query_data[1])
+    FAIL  clocks       7 of 10 items passed  (port register skew 96.0 ps at SS, at most 58.8)
+    PASS  ir           2 of 2 items passed   (0.640 % on VDD, 0.527 % on VSS, at most 1)
+    PASS  drc, lvs, equiv, gatesim (12 of 12), coverage (100% and 99.4%)
+    PASS  mutants      2 of 2 items passed   (all 93.3 %, 28 of 30; control 90 %, 18 of 20)
+
+The two query bits are the last-query and outside-the-map flags that only
+the top's router reads; they are now listed with that reason, and the
+structure check alone passes. The slack and skew misses are at the ports.
+The flow's own timing of the same layout read +0.7 ps of setup and +4.7 ps of
+hold, and why sign-off's port paths come out up to 14 ps worse was not
+traced. A lane's port register sits 96 ps ahead of the mean arrival. Those
+three checks have rows in ``signoff/pending``. The figures are in
+``runs/signoff.csv``.
+
 Tile sign-off on RTL
 --------------------
 
