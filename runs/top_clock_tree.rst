@@ -102,3 +102,48 @@ M5. The worst clock pins that remain are single-load wires across a tile,
 which the stage cannot split (up to 116 ps on the global route in
 ``trial-2``). Detailed routing was not reached in these trials, whose
 views were not final.
+
+Top ``route-1``
+---------------
+
+``route-1`` builds the top from synthesis on the partitions' final views
+(tile ``route-2``, transform ``route-4``) with ``make finish views
+LEVEL=pungwe_nne NUM_THREADS=8``. The views put the tile's insertion delay
+at 350.9 ps and the transform's at 176.7 ps at SS. The clock tree stage hung
+the partitions at a top mean of 682.5 ps, split 116 wires on placement
+estimates and 118 along the global routes (21 clock nets still had a pin
+over 60 ps after the fourth round), and then delayed the tiles 0 to 2 and
+the transform by 6 or 7 buffers each to the new mean of 862.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst clock slew (ps)
+     - Hold buffers
+   * - clock tree, before repair
+     - -218.0
+     - -113.8
+     - 110.1
+     - 0
+   * - clock tree, after repair
+     - +4.2
+     - +9.1
+     - 110.6
+     - 924 (3.70%)
+   * - global route, before repair
+     - -68.9
+     - -8.6
+     - 124.4
+     - 924
+
+The clock slews at the clock tree stage are placement estimates with the
+M5 resistance, which overstate a clock wire on M6 and M7. On the global
+route the worst setup paths run from the result merge's occupancy registers
+to the merged result (-68.9 ps) and from ``rst_n`` to the reset
+synchronizers, whose budget is the 194 ps left after the input delay.
+The global route's repair of slew (``repair_design``) was still running
+after 70 minutes, where the trial's had taken about 35, and detailed
+routing was not reached in this pass.
