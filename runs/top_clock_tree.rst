@@ -109,7 +109,7 @@ Top ``route-1``
 ``route-1`` builds the top from synthesis on the partitions' final views
 (tile ``route-2``, transform ``route-4``) with ``make finish views
 LEVEL=pungwe_nne NUM_THREADS=8``. The views put the tile's insertion delay
-at 350.9 ps and the transform's at 176.7 ps at SS. The clock tree stage hung
+at 345.8 ps and the transform's at 176.7 ps at SS. The clock tree stage hung
 the partitions at a top mean of 682.5 ps, split 116 wires on placement
 estimates and 118 along the global routes (21 clock nets still had a pin
 over 60 ps after the fourth round), and then delayed the tiles 0 to 2 and
