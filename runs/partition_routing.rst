@@ -501,5 +501,12 @@ rules, so no test is added for them.
        only while no segment is open.
 
 Only mutant 27 was injected by hand. The other five were judged from the RTL
-and the interface, and no trace compared them with the committed RTL. The
-sign-off run was not repeated after the change.
+and the interface, and no trace compared them with the committed RTL.
+
+The RTL-only sign-off runs were repeated after the change (commit
+``5fb9f69``). The top's mutants caught 100% (30 of 30) and its control
+mutants 75% (15 of 20), with survivors 90, 96, 98, 108 and 109 as above,
+and its bench (16 of 16) and coverage (100% of lines and branches) passed.
+The tile's bench, now without its own slot_timing run, passed 8 of 8 items
+with the same mutant figures as before (93.3% and 90%) and the same four
+survivors.

@@ -55,7 +55,7 @@ typical-only views and are estimates.
 | Scan shift | every chain flushed | transform 2 chains of 1,291 flops (67 s); tile chains of 2,804 and 2,803 flops (93 s) | final netlists of `route-4` and `route-2` | met at the partitions |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% of lines, 98.2% of branches; tile 100% and 99.4%; top 100% and 100% | `route-4` sign-off; RTL-only runs of the tile and the top | met |
-| Mutants | 85% caught, control 70% | transform 100% (30 of 30), control 95% (19 of 20); tile 93.3% (28 of 30), control 90% (18 of 20); top 96.7% (29 of 30), control 75% (15 of 20) | `route-4` sign-off; RTL-only runs of the tile and the top | met |
+| Mutants | 85% caught, control 70% | transform 100% (30 of 30), control 95% (19 of 20); tile 93.3% (28 of 30), control 90% (18 of 20); top 100% (30 of 30), control 75% (15 of 20) | `route-4` sign-off; RTL-only runs of the tile and the top at commit `5fb9f69` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area), `check-clock-slew` (every clock-tree
