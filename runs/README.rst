@@ -233,6 +233,16 @@ means the stage was not reached.
      - -
      - -
      - 2,534
+   * - ``route-1``
+     - ``pungwe_nne``
+     - global route, repair stopped
+     - -68.9
+     - -2,837
+     - -8.6
+     - 0
+     - -
+     - -
+     - 2,512
 
 Records
 -------
@@ -254,4 +264,5 @@ Records
   tile's and the transform's full sign-off runs and the surviving mutants.
 * *Top clock tree* (``top_clock_tree.rst``): ``trial-1`` to ``trial-4`` of the
   top on trial partition views, the balance after the wire splits and the
-  top's clock layers.
+  top's clock layers, and the top's ``route-1`` on the final views up to
+  global routing.

@@ -144,6 +144,8 @@ M5 resistance, which overstate a clock wire on M6 and M7. On the global
 route the worst setup paths run from the result merge's occupancy registers
 to the merged result (-68.9 ps) and from ``rst_n`` to the reset
 synchronizers, whose budget is the 194 ps left after the input delay.
-The global route's repair of slew (``repair_design``) was still running
-after 70 minutes, where the trial's had taken about 35, and detailed
-routing was not reached in this pass.
+The global route's repair of slew (``repair_design``) printed its first
+iteration and one legalization and then nothing more for 106 minutes, where
+the trial's whole global-route stage had taken 45, and the run was stopped
+there at the end of this pass. Its cause was not found, and detailed
+routing was not reached.

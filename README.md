@@ -31,13 +31,13 @@ The **tile is routed to GDS and views** (run `route-2`, commit `ffc09d2`)
 with no router violation and its flow timing met, but its full `signoff run`
 ended in SIGNOFF FAIL on port slack, port register skew and eight slew
 misses, which stay open (23 checks passed, among them DRC, LVS, equivalence,
-gate-level simulation and IR drop). The top is being built on the final
-views (run `route-1` of the top): its clock tree stage ended at +4.2 ps
-setup at SS and +9.1 ps hold at FF on placement estimates, and its global-
-route repair was still running when this pass ended, so the top has no
-routed database, GDS or sign-off run. The figures below come from the runs
-named beside them (records in `runs/`). Slacks that involve an SRAM rest on
-typical-only views and are estimates.
+gate-level simulation and IR drop). The top was built on the final views up
+to global routing (run `route-1` of the top): its clock tree stage ended at
++4.2 ps setup at SS and +9.1 ps hold at FF on placement estimates, and its
+global-route slew repair was stopped unfinished after 106 minutes, so the
+top has no routed database, GDS or sign-off run. The figures below come from
+the runs named beside them (records in `runs/`). Slacks that involve an SRAM
+rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -108,8 +108,9 @@ Open (rows in `signoff/pending`):
 * The top: its global-route repair, detailed routing, ECO, GDS, views and
   full `signoff run` on the final partition views, its IR drop, the
   channels on a routed top, and its project checks on a final layout. At
-  the top the global-route repair takes the longest of the stages (about 35
-  minutes in a trial, over 70 in `route-1`).
+  the top the global-route stage takes the longest (45 minutes in a trial),
+  and in `route-1` its slew repair ran for 106 minutes without finishing and
+  was stopped.
 * Flat timing across the levels, and `make signoff` in full with its run time.
 * Surviving mutants that no port shows: four in the tile (two context write
   mutants acting only on dead state, a reserved bit of the split-node word
