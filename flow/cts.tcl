@@ -585,6 +585,12 @@ proc repair_routed_clock_wires {limit rounds} {
       }
     }
     puts "round $round: [dict size $slow] clock nets with pins over $limit ps on the global route"
+    # At the top, each insertion on global-route parasitics reran the router's maze passes over the
+    # whole die for minutes, since a new buffer stands over a partition until it is legalized. The
+    # midpoints come from this round's guides, so the insertions need no new route until the next round.
+    if {[llength $::env(BLOCKS)] > 0} {
+      estimate_parasitics -placement
+    }
     set added 0
     dict for {name pins} $slow {
       set net [get_nets $name]

@@ -179,6 +179,54 @@ def align_to_partition(partition, patterns, layer):
     print(f"placed {count} pins facing {partition.getName()}")
 
 
+def obstruct_edge_bands(partition):
+    """Obstruct M1 to M5 over the bands of a partition's outline that its abstract leaves open.
+
+    A partition routes to M5, and its abstract obstructs M1 to M5 only over the box of its own shapes,
+    which stops short of the outline by up to 2.16 um. The top's global router ran long nets along those
+    bands on M2 and M3 (140 um across a tile, at up to 314 ps of slew), where no repeater can stand.
+    Closed, they leave a crossing of a partition to M6 and M7, as the plan has it.
+    """
+    master = partition.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    layers = ["M1", "M2", "M3", "M4", "M5"]
+    covered = {}
+    for obstruction in master.getObstructions():
+        name = obstruction.getTechLayer().getName() if obstruction.getTechLayer() else None
+        if name in layers:
+            box = obstruction
+            covered.setdefault(name, []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    pins = []
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                pins.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    orient = partition.getOrient()
+    if orient not in ("R0", "MY"):
+        sys.exit(f"floorplan: {partition.getName()} is placed {orient}, and only R0 and MY are mapped")
+    origin = partition.getBBox()
+    count = 0
+    for name in layers:
+        boxes = covered.get(name, [])
+        if len(boxes) != 1:
+            sys.exit(f"floorplan: {master.getName()} has {len(boxes)} obstructions on {name}, not one")
+        x0, y0, x1, y1 = boxes[0]
+        bands = [(0, 0, x0, height), (x1, 0, width, height), (x0, 0, x1, y0), (x0, y1, x1, height)]
+        for band in bands:
+            if band[2] <= band[0] or band[3] <= band[1]:
+                continue
+            for pin in pins:
+                if pin[0] < band[2] and pin[2] > band[0] and pin[1] < band[3] and pin[3] > band[1]:
+                    sys.exit(f"floorplan: a pin of {master.getName()} lies in its open band {band}")
+            bx0, by0, bx1, by1 = band
+            if orient == "MY":
+                bx0, bx1 = width - bx1, width - bx0
+            odb.dbObstruction_create(block, block.getTech().findLayer(name),
+                                     origin.xMin() + bx0, origin.yMin() + by0, origin.xMin() + bx1, origin.yMin() + by1)
+            count += 1
+    print(f"obstructed {count} edge bands of {partition.getName()} on M1 to M5")
+
+
 def floorplan_top():
     die = block.getDieArea()
     channel = um(float(os.environ["CHANNEL_UM"]))
@@ -190,13 +238,20 @@ def floorplan_top():
 
     # Place the south row: transform, tiles 2 and 3, then the hub
     # Tiles keep their link pins on the east edge, so each faces a channel or the hub.
-    transform_box = place_macro(transform, die.xMin(), die.yMin(), "R0")
+    # The transform stands a port strip east of the west edge: the points' port buffers need sites
+    # between the pins and the transform, whose own point pins face the west edge.
+    strip = um(float(os.environ["PORT_STRIP_UM"]))
+    transform_box = place_macro(transform, die.xMin() + strip, die.yMin(), "R0")
     tile2 = place_macro(tiles[2], transform_box.xMax() + channel, die.yMin(), "R0")
     tile3 = place_macro(tiles[3], tile2.xMax() + channel, die.yMin(), "R0")
 
     # Place the north row, tile 1 mirrored so that both pin edges face the channel between them
     tile0 = place_macro(tiles[0], die.xMin(), north, "R0")
     place_macro(tiles[1], tile0.xMax() + channel, north, "MY")
+
+    # Close the partitions' edge bands to the top's lower layers
+    for partition in [transform] + tiles:
+        obstruct_edge_bands(partition)
 
     # Put the likelihood table at the hub's east edge, pins toward the hub logic
     table = find_instance("*u_likelihood_ram*", "fakeregfile_64x64")

@@ -13,6 +13,7 @@ read_sdc $::env(FUNC_SDC)
 
 # Size the die
 # The top is an L around the partitions' own outlines, with the notch for the CPU cluster's L2 at the northeast.
+# The south row starts a port strip east of the west edge, where the points' port buffers stand.
 if {[llength $::env(BLOCKS)] > 0} {
   set db [ord::get_db]
   set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -22,7 +23,7 @@ if {[llength $::env(BLOCKS)] > 0} {
   set row [expr {max([$tile getHeight], [$transform getHeight]) / double($dbu)}]
   set channel $::env(CHANNEL_UM)
   set north_width [expr {2 * $tile_width + $channel}]
-  set south_width [expr {[$transform getWidth] / double($dbu) + 2 * $tile_width + 2 * $channel + $::env(HUB_WIDTH_UM)}]
+  set south_width [expr {$::env(PORT_STRIP_UM) + [$transform getWidth] / double($dbu) + 2 * $tile_width + 2 * $channel + $::env(HUB_WIDTH_UM)}]
   set height [expr {2 * $row + $channel}]
   set outline [list 0 0 $south_width 0 $south_width [expr {$row + $channel}] \
     $north_width [expr {$row + $channel}] $north_width $height 0 $height]

@@ -15,6 +15,8 @@ SYNTH_DONT_USE_CELLS := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_CELLS))
 # floorplan
 CHANNEL_UM := 10.8
 HUB_WIDTH_UM := 30.24
+# West of the transform, the core margin, 3.4 um of rows for the points' port buffers, and the halo
+PORT_STRIP_UM := 7.56
 MACRO_HALO := 2.0
 
 # power grid and routing
