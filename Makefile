@@ -143,7 +143,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/routing_layer
 
 # routing
 ROUTE_ADJUSTMENT ?= 0.25
-export ROUTE_ADJUSTMENT
+ECO_ROUNDS ?= 1
+export ROUTE_ADJUSTMENT ECO_ROUNDS
 
 route: $(BUILD_DIR)/5_route.odb
 

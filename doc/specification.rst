@@ -558,34 +558,42 @@ limit. The sizes below were derived from the first synthesis and placement
      - 144.72 to 278.64
      - 133.92 x 133.92
      - MY
+   * - port strip
+     - 0 to 7.56
+     - 0 to 133.92
+     - 7.56 wide
+     -
    * - transform
-     - 0 to 90.72
+     - 7.56 to 98.28
      - 0 to 133.92
      - 90.72 x 133.92
      - R0
    * - tile 2
-     - 101.52 to 235.44
+     - 109.08 to 243.00
      - 0 to 133.92
      - 133.92 x 133.92
      - R0
    * - tile 3
-     - 246.24 to 380.16
+     - 253.80 to 387.72
      - 0 to 133.92
      - 133.92 x 133.92
      - R0
    * - hub
-     - 380.16 to 410.40
+     - 387.72 to 417.96
      - 0 to 144.72
      - 30.24 wide
      -
    * - notch (L2)
-     - 278.64 to 410.40
+     - 278.64 to 417.96
      - 144.72 to 278.64
-     - 131.76 x 133.92
+     - 139.32 x 133.92
      -
 
-The die is 410.40 x 278.64 um less the notch, 96,709 um2. Points enter on
-the west edge level with the transform's point pins. The fabric port, the
+The die is 417.96 x 278.64 um less the notch, 97,803 um2. Points enter on
+the west edge level with the transform's point pins, and their port buffers
+stand in the port strip between the edge and the transform: with the
+transform on the edge itself, the buffers were legalized 93 um east of their
+pins, past the transform, and each point net crossed it twice. The fabric port, the
 AHB-Lite slave and ``fabric_clk`` sit on the south edge under the hub, and
 ``clk``, the resets and the scan ports at the foot of the channel between the
 transform and tile 2. Scores leave on the notch's inner edge above the hub.
@@ -601,7 +609,11 @@ The split-node and stack RAMs stand between the lanes and the context logic.
 The transform's pose RAM is mirrored on its west edge.
 
 Partitions route signals to M5 and carry their supply pins on M5. The top adds
-M6 and M7 straps over the whole outline and routes to M7.
+M6 and M7 straps over the whole outline and routes to M7. A partition's
+abstract obstructs M1 to M5 only over the box of its own shapes, which leaves
+bands up to 2.16 um wide open at its outline; the top obstructs them as well,
+so that a net crossing a partition runs on M6 and M7, where its slew holds,
+and not on M2 and M3 along a band, where no repeater can stand.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

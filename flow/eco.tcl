@@ -14,6 +14,21 @@ source flow/routing_layers.tcl
 read_spef -corner slow $::env(BUILD_DIR)/5_route.spef
 read_spef -corner fast $::env(BUILD_DIR)/5_route.spef
 
+# Rounds of repair and routing
+# Each round repairs on the last routing's extracted parasitics and routes again. A partition takes
+# one round. At the top, whose clock wires run long over the partitions, routing every net again
+# moved the clock's arrivals by up to 30 ps, so a second round repairs what the first one's routing left.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    lappend partitions [$inst getBBox]
+  }
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+puts "ECO round $round of $rounds"
+set tag [expr {$round == 1 ? "" : "${round}_"}]
+
 # Note each cell's master and place before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -51,10 +66,24 @@ dict for {name pins} $slow {
     set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
     set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
   }
-  set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+  set middle_x [expr {($x + $load_x) / 2.0}]
+  set middle_y [expr {($y + $load_y) / 2.0}]
+  # No buffer can stand over a partition: the legalizer took such splits at the top up to 54 um away
+  # into a channel, where they only delayed their branch.
+  set over {}
+  foreach box $partitions {
+    if {$middle_x > [$box xMin] && $middle_x < [$box xMax] && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
+      set over $box
+    }
+  }
+  if {$over ne ""} {
+    puts "leaving clock net $name: its midpoint lies over a partition"
+    continue
+  }
+  set location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]]
   puts "splitting clock net $name for [llength $pins] loads at $location"
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -net $name -load_pins $pins -location $location \
-    -buffer_name clkbuf_eco_$split -net_name clknet_eco_$split
+    -buffer_name clkbuf_eco_$tag$split -net_name clknet_eco_$tag$split
   incr split
 }
 puts "clock wires split: $split"
@@ -139,11 +168,21 @@ if {[dict size $nets] > 0} {
 puts "ECO: $violations violations"
 
 # Save before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/5_2_eco.odb
+# A round that changed nothing keeps the last round's database, which has them.
+if {$round == 1 || [dict size $nets] > 0} {
+  write_db $::env(BUILD_DIR)/5_2_eco.odb
+}
 
 # Report on extracted parasitics
+if {$round > 1 && [dict size $nets] == 0} {
+  puts "ECO round $round changed no cell"
+  report_stage 5_2_eco
+  break
+}
 read_extracted_parasitics $::env(BUILD_DIR)/5_2_eco.spef
-report_stage 5_2_eco
-set summary [open $reports/5_2_eco_summary.rpt a]
-puts $summary "ECO cells $split clock buffers, [llength $changed] added or resized, [dict size $nets] nets routed again, $violations violations"
+set stage [expr {$round == $rounds ? "5_2_eco" : "5_2_eco_round_$round"}]
+report_stage $stage
+set summary [open $reports/${stage}_summary.rpt a]
+puts $summary "ECO cells $split clock buffers, [llength $changed] added or resized, [dict size $nets] nets routed again, $violations violations[expr {$rounds > 1 ? " (round $round)" : ""}]"
 close $summary
+}

@@ -31,3 +31,7 @@ SCAN_CHAINS := clk:10 fabric_clk:11
 SCAN_SKIP := *first_stage*
 # The reset synchronizers' cleared second stages join the chains after stitching.
 SCAN_EXTRA := flow/reset_scan.py
+
+# ECO
+# Rounds of repair and routing on the routed database; the partitions take one.
+ECO_ROUNDS := 3
