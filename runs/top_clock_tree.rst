@@ -149,3 +149,121 @@ iteration and one legalization and then nothing more for 106 minutes, where
 the trial's whole global-route stage had taken 45, and the run was stopped
 there at the end of this pass. Its cause was not found, and detailed
 routing was not reached.
+
+Its cause was found in ``route-2``, below.
+
+Top ``route-2``
+---------------
+
+``route-2`` builds the top again from the floorplan on the same partition
+views (tile ``route-2``, transform ``route-4``), at flow commits ``c300db0``
+(floorplan, clock tree, global and detailed routing) and ``78d7398`` (ECO and
+after), with ``make views LEVEL=pungwe_nne NUM_THREADS=8``.
+
+Cause of ``route-1``'s stall. A stack sample of the stalled repair showed
+every repeater's insertion rerouting its nets through the global router's
+maze passes (``FastRouteCore::mazeRouteMSMD`` under
+``updateDirtyRoutes``), each taking minutes, and the congestion report of a
+global route without congestion iterations showed 2,684 overflows, 399 of
+them in one row of gcells with no capacity. Two faults of the floorplan lay
+behind it:
+
+* The transform stood on the west edge, so its point pins and the top's
+  point ports shared the edge and the ports' buffers had no site beside
+  them; they were legalized 93 um east, past the transform, and each point
+  net crossed the transform twice.
+* A partition's abstract obstructs M1 to M5 only over the box of its own
+  shapes, which stops up to 2.16 um short of its outline. The router ran
+  cross-partition nets along those open bands on M2 and M3: 140 um across a
+  tile at up to 314 ps of slew, where no repeater can stand.
+
+The south row now starts 7.56 um east of the west edge (3.4 um of rows for
+the port buffers), and the top obstructs M1 to M5 over each partition's
+open bands, so that a crossing runs on M6 and M7. The clock wire splits of
+the clock tree stage are inserted on placement parasitics, since their
+midpoints come from the round's guides. The global route then had no
+overflow before any congestion iteration, and the whole global-route stage
+with its repair took about one minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Worst clock slew (ps)
+     - Slew misses
+     - Hold buffers
+   * - clock tree, after repair
+     - +0.9
+     - +9.6
+     - 132.2
+     - 83
+     - 814 (3.26%)
+   * - global route, before repair
+     - -19.3
+     - -9.3
+     - 130.0
+     - 71
+     - 814
+   * - global route, after repair
+     - -16.2
+     - +9.4
+     - 130.0
+     - 16
+     - 861 (3.42%)
+   * - detailed route, 0 violations
+     - +42.6
+     - -21.1
+     - 152.9
+     - 31
+     - 861
+   * - ECO, first version (one round)
+     - -14.2
+     - -32.6
+     - 102.7
+     - 40
+     - 994 (3.92%)
+   * - ECO round 1
+     - -36.7
+     - -0.2
+     - 152.9
+     - 40
+     - 973 (3.85%)
+   * - ECO round 2
+     - -31.1
+     - +4.3
+     - 152.8
+     - 16
+     - 976
+   * - ECO round 3 (final)
+     - -18.8
+     - +5.4
+     - 152.8
+     - 4
+     - 979 (3.86%)
+
+Figures are the flow's own (``report_stage``), on extracted parasitics from
+detailed routing on. The ECO's first version split 13 clock wires at the
+straight midpoint between driver and loads; every one lay over tile 3, and
+the legalizer moved them up to 54 um into the row channel, where they only
+delayed their branches (hold -32.6 ps at FF on tile 3 to its result buffer).
+That version's run was stopped there and the ECO changed: a split point
+over a partition is left alone, and the top's ECO runs in three rounds, each
+repairing on the last routing's extraction, since routing every net again
+moved setup and hold by 20 to 60 ps a round.
+
+What limits the top's timing is its clock tree. On ECO round 1 the top's
+register clock pins arrive between 708 and 994 ps at SS (result merge 708
+to 983, query router 708 to 990), against 464 to 498 ps at the tiles' clock
+pins and 695 ps at the transform's. The tree builder's H-tree spans the
+sinks in the channels and the hub (230 by 146 um) with wires across the
+partitions, and the wire splits after it add buffers to some branches and
+not others. The worst setup paths run between registers of one unit
+clocked up to 300 ps apart (the result merge's occupancy to its merged
+result, the router's credit counts to its tile query data), where hold
+repair and setup repair pull against each other. Clock pins over 80 ps sit
+on wires across tile 2 and tile 3 (152.8 ps worst), whose split points lie
+over the partitions. A trunk that runs along the channels, as the plan
+draws it, with its branches balanced after the splits, is the next step;
+it was not tried in this run.
