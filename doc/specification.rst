@@ -499,7 +499,8 @@ Clocks, resets and modes
      - 10 ns
 
 In ``func`` both ``scan_enable`` and ``test_mode`` are 0. In ``shift`` both
-are 1. Only the top has ``fabric_clk``, which clocks the AHB slave and the
+are 1, and the tester holds ``rst_n`` and ``fabric_rst_n`` high for the whole
+shift, since in ``test_mode`` they clear the flops directly. Only the top has ``fabric_clk``, which clocks the AHB slave and the
 write side of the fill FIFO.
 
 ``rst_n`` resets the core domain and ``fabric_rst_n`` the fabric domain. Each
