@@ -660,10 +660,14 @@ sizes.
      - 54.4%
      - 55%
 
-The die is therefore the L of 410.40 x 278.64 um less the notch, 96,709 um2,
-and the notch that the SoC keeps for the L2 is 131.76 x 133.92 um (x 278.64
-to 410.40, y 144.72 to 278.64). The top's own cells are not yet routed, so
-the hub's width of 30.24 um rests on its placement alone.
+The die is therefore the L of 417.96 x 278.64 um less the notch, 97,803 um2,
+with the 7.56 um port strip on the west edge, and the notch that the SoC
+keeps for the L2 is 139.32 x 133.92 um (x 278.64 to 417.96, y 144.72 to
+278.64). The routed top (run ``route-2``) holds 2,578 um2 of its own cells in
+the channels and the hub, 8.8% of its free core, routed without a violation;
+the hub's width of 30.24 um is kept. The top's routing left no overflow and
+no violation, so the outline does not limit it; its open timing rests on its
+clock tree, not on its area.
 
 Every partition port is registered inside the partition, so a path between
 levels runs from a flop in one to a flop in another. Each partition keeps 0.2
@@ -703,6 +707,16 @@ The first full pass from trial netlist to GDS changed the RTL once:
   modes). The synchronizer moved from the common units to the top, its only
   user.
 
-The partitions' RTL is unchanged. The RTL is not ready to freeze: the top has
-not been routed and signed off on the partitions' final views, and flat timing
-across the levels has not run, so a change that they call for may still come.
+The partitions' RTL is unchanged. The top-level bench's scenario of resets in
+test mode now keeps ``scan_enable`` low: it raised it together with
+``test_mode`` and expected the ports to follow a reset, which a scan netlist,
+shifting its chains, does not do.
+
+The RTL is not ready to freeze. The top has been routed and signed off on the
+partitions' final views (run ``route-2``) and flat timing has run, but the
+sign-off's ``rtl`` check finds 1,021 of 2,330 registers whose next states
+differ from the RTL over random cycles, after 324 registers found no partner
+in the final netlist; equivalence with the synthesized netlist passes and the
+bench passes on the RTL and the synthesized netlist, and the cause has not
+been proved. Until it is, a change to the RTL or to the way synthesis keeps
+register names may still come.

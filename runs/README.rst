@@ -243,6 +243,16 @@ means the stage was not reached.
      - -
      - -
      - 2,512
+   * - ``route-2``
+     - ``pungwe_nne``
+     - GDS, views, sign-off
+     - -18.8
+     - -18.8
+     - +5.4
+     - 0
+     - 0
+     - 16,912
+     - 2,578
 
 Records
 -------
@@ -264,5 +274,7 @@ Records
   tile's and the transform's full sign-off runs and the surviving mutants.
 * *Top clock tree* (``top_clock_tree.rst``): ``trial-1`` to ``trial-4`` of the
   top on trial partition views, the balance after the wire splits and the
-  top's clock layers, and the top's ``route-1`` on the final views up to
-  global routing.
+  top's clock layers, the top's ``route-1`` on the final views up to
+  global routing, and ``route-2`` of the top: the cause of ``route-1``'s
+  stall, the port strip and closed edge bands, the ECO in rounds, and the
+  top's full sign-off run.

@@ -267,3 +267,76 @@ on wires across tile 2 and tile 3 (152.8 ps worst), whose split points lie
 over the partitions. A trunk that runs along the channels, as the plan
 draws it, with its branches balanced after the splits, is the next step;
 it was not tried in this run.
+
+Sign-off of the top's ``route-2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pungwe_nne.toml -j 7 --record`` at commit ``78d7398``
+took 75 minutes (DRC 72 of them) and ended in SIGNOFF FAIL with 21 checks
+passed: lock, design, size, equiv, crossings, placement, parasitics,
+corners, LVS, grid, constrained, sdc, exceptions, bench, coverage, routing,
+power, macros, mutants, DRC and goals. Its report's lines for the misses:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 4 unread inputs not listed under [[allow]]
+                      what = "unread_input": ahb_hsize[0], ahb_hsize[1], ahb_hsize[2], ahb_htrans[0]
+   FAIL  electrical   fail slew/func/SS: 4 pins over; worst wire6952/A 0.1838 ns (at most 0.15)
+   FAIL  slack        fail setup/func/SS: -0.018837 ns, u_result_merge/g_tile[3].u_result_buffer/
+                        occupancy[1]$_SDFF_PN0_/QN to u_result_merge/merged_result[13]$_DFF_P_/D
+                      fail output_setup/shift/SS: -1.174 ns, rst_n to fill_stall
+                      fail setup/shift/SS: -0.32161 ns, rst_n to u_query_router/u_input_buffer/occupancy[2]
+                        (323 of 5455 endpoints)
+                      fail hold/shift/FF: -0.007572 ns, scan_in[10] to u_core_reset/second_stage$_DFF_PN0_/D
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.078428 ns (at most 0.0588), u_core_reset/
+                        second_stage$_DFF_PN0_/CLK at 0.8956, mean 0.8172; 5 of 297 port registers over
+                      fail slew/func/TT: 99.206 ps (at most 60), u_result_merge/g_tile[2].
+                        u_result_buffer/read_pointer$_SDFFE_PN0P_/CLK; 1 of 2325 pins over
+   FAIL  gatesim      fail final/test=register_reset,seed=7 and seed=11: fails from seed1, seed2,
+                        seed3, ones
+   FAIL  ir           fail drop/VDD: 6.2039 % (at most 2), 43.4 mV at u_tile1 (213.888, 211.68)
+                      fail drop/VSS: 6.1049 % (at most 2), 42.7 mV at u_tile1 (214.08, 211.683)
+   FAIL  rtl          fail registers: 1021 of 2330 registers' next states differ from the RTL
+   FAIL  levels       fail search_tile: build/signoff/search_tile/report.json says FAIL
+   PASS  drc          3 of 3 items passed, 4323 s
+                      note: the deck ran on 244 of the die's 1218 windows
+
+What each miss was traced to, and what followed:
+
+* structure: the AHB-Lite slave takes every transfer as 32 bits and reads
+  only ``htrans[1]`` (interface, Registers). The four inputs are now listed
+  under ``[[allow]]`` with that reason, and ``--only structure`` passes
+  (commit ``3463d8f``).
+* slack in ``shift``: the reset pins were timed as inputs whose input delay
+  counted from the core tree's mean arrival (868 ps) inside a 1,176 ps bound,
+  and in ``test_mode`` they reach flops deep in the tiles through the
+  synchronizers' bypass. The tester holds them high for the whole shift, so
+  the shift SDC now sets them to 1 by case analysis (commit ``09a1fad``).
+  ``--only slack,sdc,constrained,exceptions,clocks,electrical`` then passes
+  sdc, constrained and exceptions and leaves the two other slack misses: -18.8
+  ps of setup at SS in ``func`` (one endpoint) and -7.6 ps of hold at FF in
+  ``shift`` from ``scan_in[10]`` into the core reset synchronizer's scan
+  multiplexer, a path the flow's hold repair, which reads the ``func`` SDC,
+  does not see. The run's figures in ``runs/signoff.csv`` still hold its
+  -1.174 ns.
+* gatesim: the bench's scenario of resets in shift mode raised
+  ``scan_enable`` and ``test_mode`` together and expected the ports to follow
+  a reset. On the final netlist, whose flops shift their chains while
+  ``scan_enable`` is high, scores left and the AHB slave answered wrongly, from
+  every start; the synthesized netlist, which has no scan yet, passed. The
+  scenario now keeps ``scan_enable`` low and raises ``test_mode`` alone (see
+  below).
+* rtl: 324 registers found no partner between the RTL and the final netlist
+  (the AHB slave's state and some write data bits renamed or merged by
+  synthesis, the router's ``outside_result``, the result merge's merged
+  result), and 697 registers whose next states read them differ over random
+  cycles. equiv, which proves the final netlist equal to the synthesized one,
+  passes, and the bench passes on the RTL and on the synthesized netlist. The
+  cause was not proved in this run.
+* ir: 34 feed points, one on every fifth M7 strap of each supply every 54 um,
+  as the plan feeds the top from the SoC grid's via stacks. The worst drop is
+  in tile 1, at the middle of a square of four feed points. Not changed in
+  this run.
+* clocks, electrical: the top's clock tree (above); the slew pins are on the
+  long wires of the result merge and the router in the channels.
+* levels: the tile's own full run failed (its rows in ``signoff/pending``).
