@@ -1572,11 +1572,13 @@ module pungwe_nne_tb;
     end_scenario();
   endtask
 
-  // In the shift mode the reset pins reach the flops without a synchronizer.
-  task automatic run_shift_mode_resets(string case_label);
-    begin_scenario("resets in shift mode");
+  // In test_mode the reset pins reach the flops without a synchronizer.
+  // scan_enable stays low: with it high a scan netlist's flops take their chain inputs, so no port
+  // follows a reset during a shift (the interface's scan ports).
+  task automatic run_test_mode_resets(string case_label);
+    begin_scenario("resets in test mode");
     @(negedge clk);
-    scan_enable = 1'b1;
+    scan_enable = 1'b0;
     test_mode = 1'b1;
     for (int domain = 0; domain < 3; domain++) begin
       #($urandom_range(999, 0) * fabric_period / 1000.0);
@@ -1588,13 +1590,13 @@ module pungwe_nne_tb;
         repeat (2) @(posedge clk);
         #(core_period / 4.0);
         if (point_ready || score_valid)
-          report_error("point_ready or score_valid is high two core cycles into a core reset in shift mode");
+          report_error("point_ready or score_valid is high two core cycles into a core reset in test mode");
       end
       if (domain != 0) begin
         repeat (2) @(posedge fabric_clk);
         #(fabric_period / 4.0);
         if (!fill_stall || !ahb_hreadyout || ahb_hresp)
-          report_error("fill_stall or the AHB response is wrong two fabric cycles into a fabric reset in shift mode");
+          report_error("fill_stall or the AHB response is wrong two fabric cycles into a fabric reset in test mode");
       end
       wait (rst_n && fabric_rst_n);
       repeat (4) @(posedge fabric_clk);
@@ -1675,7 +1677,7 @@ module pungwe_nne_tb;
       "register_reset": begin
         run_register_map();
         run_register_resets();
-        run_shift_mode_resets("small");
+        run_test_mode_resets("small");
       end
       "traffic_reset": run_traffic_resets("backtrack", 2);
       "extremes": run_case("lane_extremes", 20, 80);
