@@ -340,3 +340,37 @@ What each miss was traced to, and what followed:
 * clocks, electrical: the top's clock tree (above); the slew pins are on the
   long wires of the result merge and the router in the channels.
 * levels: the tile's own full run failed (its rows in ``signoff/pending``).
+
+Trial of the top's wire splits without a split over a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of ``cts.tcl`` (not committed) left every clock wire split
+of the clock tree stage whose split point lay over a partition, on
+placement estimates and along the global routes, and ran on ``route-2``'s
+placed database. The top's register clock pins on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Splits on estimates
+     - Splits on global routes
+     - Top registers at SS (ps)
+     - Tiles' clock pins (ps)
+   * - ``route-2`` as built
+     - 120
+     - 121
+     - 760 to 1,036
+     - 511 to 529
+   * - splits over partitions left
+     - 6
+     - 74
+     - 677 to 924
+     - 389 to 393
+
+The spread fell from 276 to 247 ps and the insertion delay by about 100 ps,
+while 48 clock nets still had a pin over 60 ps after the fourth round on the
+global routes. Leaving the splits does not balance the tree: the tree
+builder's own branches cross the partitions, so the top's registers in the
+channels stay up to a quarter of the period apart. It was not adopted; a
+trunk along the channels is the step these figures point to.
