@@ -332,7 +332,14 @@ What each miss was traced to, and what followed:
   result), and 697 registers whose next states read them differ over random
   cycles. equiv, which proves the final netlist equal to the synthesized one,
   passes, and the bench passes on the RTL and on the synthesized netlist. The
-  cause was not proved in this run.
+  check's points list suggests name matching, which was not proved: the
+  registers that drive a child's output port are named after the parent's
+  net on the RTL side (``tile_query_valid``, ``outside_result``, 28 bits) and
+  after the child's in the netlist (``u_query_router.tile_query_valid``); the
+  fill FIFO's binary read pointer lost its top bit to the Gray code's in
+  synthesis; and the 228 bits of the router's ``tile_query_data`` found no
+  partner. A register without a partner is a free value to its readers, so
+  their next states differ over random cycles.
 * ir: 34 feed points, one on every fifth M7 strap of each supply every 54 um,
   as the plan feeds the top from the SoC grid's via stacks. The worst drop is
   in tile 1, at the middle of a square of four feed points. Not changed in
