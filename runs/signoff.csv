@@ -17,15 +17,15 @@ pungwe_nne,bench_segment_cycles,33500
 pungwe_nne,cell_area_um2,2419.89
 pungwe_nne,core_area_um2,113470
 pungwe_nne,die_area_um2,116460
-pungwe_nne,excepted_endpoints,1468
-pungwe_nne,exceptions,16
+pungwe_nne,excepted_endpoints,684
+pungwe_nne,exceptions,15
 pungwe_nne,hold_slack_ns,-0.007572
 pungwe_nne,max_delays_ns,1.176
 pungwe_nne,period_ns,1.176
 pungwe_nne,power_mw,127.27
-pungwe_nne,setup_slack_ns,-1.17404
+pungwe_nne,setup_slack_ns,-0.018837
 pungwe_nne,synth_cells,12200
-pungwe_nne,timed_endpoints,11084
+pungwe_nne,timed_endpoints,11068
 pungwe_nne,wire_length_um,195219
 search_tile,bench_segment_cycles,33500
 search_tile,cell_area_um2,6866.23

@@ -317,8 +317,11 @@ What each miss was traced to, and what followed:
   ps of setup at SS in ``func`` (one endpoint) and -7.6 ps of hold at FF in
   ``shift`` from ``scan_in[10]`` into the core reset synchronizer's scan
   multiplexer, a path the flow's hold repair, which reads the ``func`` SDC,
-  does not see. The run's figures in ``runs/signoff.csv`` still hold its
-  -1.174 ns.
+  does not see. ``signoff run --only slack,sdc,constrained,exceptions
+  --record`` at commit ``1ec6365`` then wrote its seven timing figures over
+  the full run's in ``runs/signoff.csv`` (setup -0.018837 ns in place of
+  -1.174, 15 exceptions in place of 16); the other figures there are the
+  full run's.
 * gatesim: the bench's scenario of resets in shift mode raised
   ``scan_enable`` and ``test_mode`` together and expected the ports to follow
   a reset. On the final netlist, whose flops shift their chains while
