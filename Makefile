@@ -1,7 +1,11 @@
 # Pungwe-NNE implementation flow
 
 LEVEL ?= search_tile
-NUM_THREADS ?= 4
+# Each level builds at a fixed thread count, so that a rebuild repeats its recorded results.
+THREADS_search_tile := 8
+THREADS_pose_transform := 4
+THREADS_pungwe_nne := 8
+NUM_THREADS ?= $(THREADS_$(LEVEL))
 RTL_DIR ?= rtl
 
 BUILD_DIR := build/$(LEVEL)
@@ -188,29 +192,55 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(GD
 	  -r $(FLOW_HOME)/util/def2stream.py $(call run_log,6_gds)
 
 # hand-off views of every level
+# Under make -j the partitions build side by side, and the top follows on their views.
 PARTITIONS := search_tile pose_transform
 LEVELS := $(PARTITIONS) pungwe_nne
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LOG := build/make_signoff
 
-.PHONY: handoff signoff
-handoff:
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views &&) true
+.PHONY: handoff handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
+handoff: handoff-pungwe_nne
+
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: handoff-kit
+	$(MAKE) LEVEL=$* views
+
+# The kit's views are unpacked once, before the levels that share them build side by side.
+handoff-kit:
+	$(MAKE) kit
+
+handoff-pungwe_nne: $(addprefix handoff-,$(PARTITIONS))
+	$(MAKE) LEVEL=pungwe_nne views
 
 # sign-off of every level and the project's own checks
-# Every step runs even after one fails, so that one run lists all the misses.
-signoff: handoff
-	@status=0; start=$$(date +%s); \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) LEVEL=$$level check-targets || status=1; \
-	  $(MAKE) LEVEL=$$level check-clock-slew || status=1; \
-	  $(MAKE) LEVEL=$$level scan-shift || status=1; \
-	done; \
-	$(MAKE) LEVEL=pungwe_nne flat-timing || status=1; \
-	bash tests/four_state/run.sh || status=1; \
-	echo "signoff: took $$(( $$(date +%s) - start )) s, status $$status"; \
+# Every step runs even after one fails, so that one run lists all the misses. A level's sign-off
+# run and checks start once its views are built, beside the levels still building. Each step
+# writes its outcome to $(SIGNOFF_LOG)/outcomes and its log beside it; a step that leaves no
+# outcome (its level's build failed) counts as failed.
+SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(level).signoff $(level).check-targets $(level).check-clock-slew $(level).scan-shift) \
+  pungwe_nne.flat-timing four-state
+record_step = if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then echo "$(1) PASS" >> $(SIGNOFF_LOG)/outcomes; \
+  else echo "$(1) FAIL" >> $(SIGNOFF_LOG)/outcomes; fi
+
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%: handoff-%
+	@$(call record_step,$*.signoff,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS))
+	@$(call record_step,$*.check-targets,$(MAKE) LEVEL=$* check-targets)
+	@$(call record_step,$*.check-clock-slew,$(MAKE) LEVEL=$* check-clock-slew)
+	@$(call record_step,$*.scan-shift,$(MAKE) LEVEL=$* scan-shift)
+
+signoff-levels: $(addprefix signoff-level-,$(LEVELS))
+	@$(call record_step,pungwe_nne.flat-timing,$(MAKE) LEVEL=pungwe_nne flat-timing)
+	@$(call record_step,four-state,bash tests/four_state/run.sh)
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
+	$(MAKE) -k -j $(words $(LEVELS)) signoff-levels || true; \
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  outcome=$$(awk -v s=$$step '$$1 == s {print $$2}' $(SIGNOFF_LOG)/outcomes 2>/dev/null || true); \
+	  printf '%-32s %s\n' $$step "$${outcome:-FAIL (not run)}"; \
+	done | tee $(SIGNOFF_LOG)/summary; \
+	grep -qv ' PASS$$' $(SIGNOFF_LOG)/summary && status=1; \
+	echo "signoff: took $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(SIGNOFF_LOG)/summary; \
 	exit $$status
 
 # the project's own checks

@@ -178,7 +178,7 @@ its floorplan check, and the early sign-off of every level.
 The flow, one level at a time (`LEVEL` is `search_tile`, `pose_transform` or
 `pungwe_nne`; the top builds the partitions' `views` first):
 
-    make finish views LEVEL=search_tile NUM_THREADS=8
+    make finish views LEVEL=search_tile
     signoff run signoff/search_tile.toml
     make check-targets check-clock-slew scan-shift LEVEL=search_tile
 
@@ -189,6 +189,13 @@ netlist, SPEF, SDCs) into `build/LEVEL/views/`. Every level, its sign-off
 and the project's own checks:
 
     make signoff
+
+It builds the two partitions side by side and the top on their views, starts
+each level's sign-off run and checks once its views are built, and writes
+each step's outcome and log to `build/make_signoff/` (`summary` lists them
+with the run time). Each level builds at a fixed thread count (8 for the tile
+and the top, 4 for the transform), so that a rebuild repeats its recorded
+results.
 
 The reference model and the test cases it writes:
 
