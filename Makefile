@@ -142,7 +142,7 @@ check-floorplan-on:
 .PHONY: cts route finish
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(if $(BLOCKS),flow/top_clock.tcl) flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl $(call run_log,4_cts)
 
 # routing
@@ -153,7 +153,9 @@ export ROUTE_ADJUSTMENT ECO_ROUNDS
 route: $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
-	$(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt)
+	$(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt) || \
+	  { grep -q "GRT-0183" $(LOG_DIR)/5_1_grt.log && \
+	    GRT_REPAIR_STATIC=1 $(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt_static); }
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
 	$(OPENROAD) flow/route.tcl $(call run_log,5_route)
@@ -195,10 +197,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt $(GD
 # Under make -j the partitions build side by side, and the top follows on their views.
 PARTITIONS := search_tile pose_transform
 LEVELS := $(PARTITIONS) pungwe_nne
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+# Steps that run side by side: two partitions building, then sign-off runs beside checks and the top's build
+SIGNOFF_LANES ?= 6
 SIGNOFF_LOG := build/make_signoff
 
-.PHONY: handoff handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels $(addprefix signoff-level-,$(LEVELS))
+.PHONY: handoff handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels signoff-flat-timing signoff-four-state \
+  $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS))
 handoff: handoff-pungwe_nne
 
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: handoff-kit
@@ -221,19 +226,27 @@ SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(level).signoff $(level).check-target
 record_step = if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then echo "$(1) PASS" >> $(SIGNOFF_LOG)/outcomes; \
   else echo "$(1) FAIL" >> $(SIGNOFF_LOG)/outcomes; fi
 
-$(addprefix signoff-level-,$(LEVELS)): signoff-level-%: handoff-%
+# A level's sign-off run and each of its checks are targets of their own, so that under make -j they run
+# side by side once the level's views stand.
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%: handoff-%
 	@$(call record_step,$*.signoff,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS))
+
+$(addprefix signoff-checks-,$(LEVELS)): signoff-checks-%: handoff-%
 	@$(call record_step,$*.check-targets,$(MAKE) LEVEL=$* check-targets)
 	@$(call record_step,$*.check-clock-slew,$(MAKE) LEVEL=$* check-clock-slew)
 	@$(call record_step,$*.scan-shift,$(MAKE) LEVEL=$* scan-shift)
 
-signoff-levels: $(addprefix signoff-level-,$(LEVELS))
+signoff-flat-timing: handoff-pungwe_nne
 	@$(call record_step,pungwe_nne.flat-timing,$(MAKE) LEVEL=pungwe_nne flat-timing)
+
+signoff-four-state:
 	@$(call record_step,four-state,bash tests/four_state/run.sh)
+
+signoff-levels: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS)) signoff-flat-timing signoff-four-state
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
-	$(MAKE) -k -j $(words $(LEVELS)) signoff-levels || true; \
+	$(MAKE) -k -j $(SIGNOFF_LANES) signoff-levels || true; \
 	status=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  outcome=$$(awk -v s=$$step '$$1 == s {print $$2}' $(SIGNOFF_LOG)/outcomes 2>/dev/null || true); \

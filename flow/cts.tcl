@@ -4,6 +4,7 @@ source flow/report.tcl
 load_design $::env(BUILD_DIR)/3_place.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::hang_limit ""
 
 # Split the tie cells
 # One tie cell drove 631 multiplier inputs across the transform, with 2.9 ns of slew, while one
@@ -62,10 +63,23 @@ foreach inst [$block getInsts] {
 set vt $::env(FLOP_VT_TAG)
 # The gated branches of the contexts, lanes and queue are balanced by level against the free registers,
 # and buffers stand at most 40 um apart so that no tree net passes 80 ps of slew at the slow corner.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$vt \
+# At the top, each channel's registers get a tap and a tree of their own (flow/top_clock.tcl).
+# The tree builder's dummy loads, leaf buffers that drive nothing to balance light branches, have no
+# wire to extract, so the clock slew check could not read them; they are left out.
+set tree_nets {}
+if {[llength $partitions] > 0} {
+  source flow/top_clock.tcl
+  set tree_nets [make_channel_taps $clock_net BUFx12_ASAP7_75t_$vt]
+  lappend tree_nets [[[$block findBTerm fabric_clk] getNet] getName]
+  set tree_nets [list -clk_nets [join $tree_nets " "]]
+}
+clock_tree_synthesis {*}$tree_nets -dont_use_dummy_load -root_buf BUFx12_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -distance_between_buffers 40 -balance_levels -repair_clock_nets
+if {[llength $partitions] > 0} {
+  restore_tap_inputs $clock_net
+}
 
 # Buffer the clock port
 # The port's driver otherwise drives the long wire to the root buffer, which broke the clock slew limit.
@@ -148,6 +162,8 @@ balance_clock_gates $free_pins BUFx4_ASAP7_75t_$vt
 # beside the driver of the net that feeds it, so that the tree net gets no long stub, and the second
 # beside the sinks, so that the long wire between them carries one load.
 # Only the nets that change are estimated again, because a full estimate takes half a minute.
+# At the top, the climb stops at the channel's tap (::hang_limit, set in flow/top_clock.tcl), so that no
+# pair draws a wire from the trunk across the partitions.
 proc hang_on_tree {name sinks branch_pin target} {
   set branch {}
   set pin $branch_pin
@@ -158,6 +174,9 @@ proc hang_on_tree {name sinks branch_pin target} {
       break
     }
     lappend branch $net
+    if {$::hang_limit ne "" && [string match $::hang_limit [get_full_name [$driver instance]]]} {
+      break
+    }
     set pin [sta::find_pin [get_full_name [$driver instance]]/A]
   }
 
@@ -298,58 +317,9 @@ proc delay_sink {name pin location target offset} {
   return $added
 }
 
-# Clock the partitions ahead of the top's registers
-# A partition's timing view folds its own tree into its arcs, so its clock pin must arrive its insertion
-# delay, which its views give, before the top's mean arrival. Each pin hangs on the port's net through a
-# buffered trunk, the top's registers are delayed at their root until the latest partition is met, and
-# the earlier partitions are delayed to the same mean.
+# Clock the partitions ahead of the top's registers (flow/top_clock.tcl)
 if {[llength $partitions] > 0} {
-  # insert_buffer may number the buffer's name, so the buffer is found from the port
-  set port_buffer [get_cells [[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] getName]]
-  set port_net [get_nets -of_objects [get_pins [get_full_name $port_buffer]/Y]]
-  set register_loads [get_pins -of_objects $port_net -filter "direction==input"]
-  set port_location [[sta::sta_to_db_inst $port_buffer] getLocation]
-  set port_location [list [expr {[lindex $port_location 0] / double($dbu)}] [expr {[lindex $port_location 1] / double($dbu)}]]
-  foreach name $partitions {
-    set pin [get_pins $name/clk]
-    set label clkbuf_block_[string map {/ _} $name]
-    hang_on_tree $label [list $pin] [lindex $register_loads 0] 0.0
-    set repeaters [buffer_wire ${label}_trunk $label [get_pins ${label}_near/A]]
-    dict set latency $name [partition_latency [[[$block findInst $name] getMaster] getName]]
-    puts "$name: trunk of $repeaters repeaters, insertion delay [dict get $latency $name] ps in its view"
-  }
-  estimate_parasitics -placement
-
-  # Delay the top's registers at their root
-  set needed 0.0
-  foreach name $partitions {
-    set needed [expr {max($needed, [get_property [get_pins $name/clk] arrival_max_rise] + [dict get $latency $name])}]
-  }
-  set mean [mean_clock_arrival clk slow]
-  set register_net $port_net
-  set added 0
-  while {$added < 24 && $mean < $needed - 10.0} {
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -net [get_full_name $register_net] -load_pins $register_loads \
-      -location $port_location -buffer_name clkbuf_delay_$added -net_name clknet_delay_$added
-    est::estimate_parasitic_net $register_net
-    set register_net [get_nets -of_objects [lindex $register_loads 0]]
-    est::estimate_parasitic_net $register_net
-    set mean [mean_clock_arrival clk slow]
-    incr added
-  }
-  puts [format "top registers delayed by %d buffers to a mean of %.1f ps, partitions need %.1f ps" $added $mean $needed]
-
-  # Delay the earlier partitions
-  foreach name $partitions {
-    set pin [get_pins $name/clk]
-    set label clkbuf_block_[string map {/ _} $name]
-    lassign [[sta::sta_to_db_inst [get_cells ${label}_near]] getLocation] x y
-    set added [delay_sink ${label}_delay $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      $mean [dict get $latency $name]]
-    puts [format "%s: clock pin at %.1f ps with %d delay buffers, registers at %.1f ps against the top's %.1f ps" \
-      $name [get_property $pin arrival_max_rise] $added \
-      [expr {[get_property $pin arrival_max_rise] + [dict get $latency $name]}] $mean]
-  }
+  build_top_trunks $partitions
 }
 
 # Hang each SRAM on the register tree beside its nearest free register
@@ -382,15 +352,20 @@ foreach port [all_inputs -no_clocks] {
     lappend inputs $port
   }
 }
+# The registers are sorted by name: sorted as objects, they came in the order of their addresses, which
+# changes from run to run, and the groups below with it.
 set port_registers {}
 foreach path_end [find_timing_paths -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
-  lappend port_registers [[$path_end pin] instance]
+  set register [[$path_end pin] instance]
+  dict set port_registers [get_full_name $register] $register
 }
 foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1] {
-  lappend port_registers [[lindex [[$path_end path] pins] end] instance]
+  set register [[lindex [[$path_end path] pins] end] instance]
+  dict set port_registers [get_full_name $register] $register
 }
 set late {}
-foreach register [lsort -unique $port_registers] {
+foreach name [lsort [dict keys $port_registers]] {
+  set register [dict get $port_registers $name]
   if {![string match SDFH* [get_property $register ref_name]]} {
     continue
   }
@@ -677,21 +652,7 @@ proc delay_branch {name sink offset target} {
     $name $before [expr {[get_property $sink arrival_max_rise] + $offset}] $added $target]
 }
 if {[llength $partitions] > 0} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
-  foreach name $partitions {
-    delay_branch clkbuf_block_[string map {/ _} $name] [get_pins $name/clk] [dict get $latency $name] $mean
-  }
-  foreach name $srams {
-    delay_branch clkbuf_sram_[string map {/ _} $name] [lindex [get_pins [dict get $clock_pins $name]] 0] 0.0 $mean
-  }
-  set index 0
-  dict for {leaf pins} $late {
-    delay_branch clkbuf_port_$index [lindex $pins 0] 0.0 $mean
-    incr index
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
+  rebalance_top_branches $partitions $srams $clock_pins $late
 }
 
 # Time the ports from the built tree

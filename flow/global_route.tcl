@@ -20,7 +20,15 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
 # Repair on global-route parasitics
-global_route -start_incremental
+# In incremental mode the router reroutes each repaired net as it goes. That stopped once on the tile with
+# GRT-0183 (heap underflow during 3D maze routing) on a signal net, in a rebuild whose tree differed from
+# a passing one only in the order of its port branches. The Makefile then runs this stage again with
+# GRT_REPAIR_STATIC set: the repairs read the first route's parasitics, and the design is routed again
+# as a whole afterwards.
+set static_repair [expr {[info exists ::env(GRT_REPAIR_STATIC)] && $::env(GRT_REPAIR_STATIC)}]
+if {!$static_repair} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -37,7 +45,12 @@ if {[catch {detailed_placement} message]} {
   set_placement_padding -global -left 0 -right 0
   detailed_placement
 }
-global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+if {$static_repair} {
+  puts "Routing the repaired design again as a whole"
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_route_congestion_repair.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 report_stage 5_2_global_repair
 
