@@ -4,7 +4,10 @@ source flow/report.tcl
 load_design $::env(BUILD_DIR)/3_place.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Settings that flow/top_clock.tcl changes at the top
 set ::hang_limit ""
+# Port registers later than the mean by more than this (ps) get a branch of their own
+set ::port_register_margin 15.0
 
 # Split the tie cells
 # One tie cell drove 631 multiplier inputs across the transform, with 2.9 ns of slew, while one
@@ -304,12 +307,20 @@ proc buffer_wire {name driver load_pin} {
 }
 
 # Delay a clock sink with buffers in front of its pin
+# A chain of delay buffers stands where delay_location puts each one: by default all at one place, and at
+# the top stepped along the channel (flow/top_clock.tcl), since the legalizer took a chain of 16 stacked
+# in a full channel up to 68 um apart.
+if {[info procs delay_location] eq ""} {
+  proc delay_location {location index} {
+    return $location
+  }
+}
 proc delay_sink {name pin location target offset} {
   set added 0
-  while {$added < 16 && [get_property $pin arrival_max_rise] + $offset < $target - 10.0} {
+  while {$added < 24 && [get_property $pin arrival_max_rise] + $offset < $target - 10.0} {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
-      -load_pins [list $pin] -location $location -buffer_name ${name}_$added -net_name ${name}_net_$added
+      -load_pins [list $pin] -location [delay_location $location $added] -buffer_name ${name}_$added -net_name ${name}_net_$added
     est::estimate_parasitic_net $net
     est::estimate_parasitic_net [get_nets -of_objects $pin]
     incr added
@@ -370,7 +381,7 @@ foreach name [lsort [dict keys $port_registers]] {
     continue
   }
   set clock_pin [sta::find_pin [get_full_name $register]/CLK]
-  if {[get_property $clock_pin arrival_max_rise] > $mean + 15.0} {
+  if {[get_property $clock_pin arrival_max_rise] > $mean + $::port_register_margin} {
     dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
 }
@@ -643,7 +654,8 @@ proc delay_branch {name sink offset target} {
   while {$added < 24 && [get_property $sink arrival_max_rise] + $offset < $target - 10.0} {
     set net [get_nets -of_objects $input]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
-      -load_pins [list $input] -location $location -buffer_name ${name}_late_$added -net_name ${name}_late_net_$added
+      -load_pins [list $input] -location [delay_location $location $added] -buffer_name ${name}_late_$added \
+      -net_name ${name}_late_net_$added
     est::estimate_parasitic_net $net
     est::estimate_parasitic_net [get_nets -of_objects $input]
     incr added

@@ -23,10 +23,14 @@ report_stage 5_1_global_route
 # In incremental mode the router reroutes each repaired net as it goes. That stopped once on the tile with
 # GRT-0183 (heap underflow during 3D maze routing) on a signal net, in a rebuild whose tree differed from
 # a passing one only in the order of its port branches. The Makefile then runs this stage again with
-# GRT_REPAIR_STATIC set: the repairs read the first route's parasitics, and the design is routed again
-# as a whole afterwards.
+# GRT_REPAIR_STATIC set. The resizer reroutes the nets it changes whenever it reads global-route
+# parasitics (the same stop came again without incremental mode), so then the repairs read placement
+# estimates, and the design is routed again as a whole afterwards.
 set static_repair [expr {[info exists ::env(GRT_REPAIR_STATIC)] && $::env(GRT_REPAIR_STATIC)}]
-if {!$static_repair} {
+if {$static_repair} {
+  puts "Repairing on placement estimates"
+  estimate_parasitics -placement
+} else {
   global_route -start_incremental
 }
 repair_design

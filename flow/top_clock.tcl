@@ -20,6 +20,25 @@ set ::trunk_spacing 90.0
 # The SRAM's and the port registers' pairs of buffers hang from their channel's tree, at its tap at most
 set ::hang_limit clkbuf_tap_*
 
+# Port registers get a branch of their own only when later than the mean by more than this (ps): the
+# taps' trees keep their registers close, and each such branch hangs on its tap's net and slows it.
+set ::port_register_margin 30.0
+
+# Step a chain of delay buffers along its channel, one on each side in turn, two rows apart in the
+# vertical channels and 1 um apart in the row channel
+proc delay_location {location index} {
+  if {![info exists ::channel_lines]} {
+    set ::channel_lines [channel_lines]
+  }
+  lassign $location x y
+  set side [expr {$index % 2 ? 1 : -1}]
+  set step [expr {(($index + 1) / 2) * $side}]
+  if {[string match row_* [channel_of $::channel_lines $x $y]]} {
+    return [list [expr {$x + 1.0 * $step}] $y]
+  }
+  return [list $x [expr {$y + 0.54 * $step}]]
+}
+
 # Channel centre lines, from the partitions' outlines
 # The south row holds the transform, tiles 2 and 3 and the hub; the north row tiles 0 and 1. The row
 # channel runs between the rows, and vertical channels run between the transform and tile 2 (west),
@@ -281,7 +300,7 @@ proc balance_channel_taps {buffer_cell {target ""}} {
       set net [get_nets -of_objects $input]
       set label ${name}_delay_[incr ::tap_delay_count]
       insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $input] \
-        -location $location -buffer_name $label -net_name ${label}_net
+        -location [delay_location $location $added] -buffer_name $label -net_name ${label}_net
       est::estimate_parasitic_net $net
       est::estimate_parasitic_net [get_nets -of_objects $input]
       incr added
@@ -425,7 +444,7 @@ proc build_top_trunks {partitions} {
   while {$added < 24 && $mean < $needed - 10.0} {
     set register_net [get_nets -of_objects [lindex $register_loads 0]]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_$vt -net [get_full_name $register_net] -load_pins $register_loads \
-      -location $port_location -buffer_name clkbuf_delay_$added -net_name clknet_delay_$added
+      -location [delay_location $port_location $added] -buffer_name clkbuf_delay_$added -net_name clknet_delay_$added
     est::estimate_parasitic_net $register_net
     est::estimate_parasitic_net [get_nets -of_objects [lindex $register_loads 0]]
     set mean [mean_clock_arrival clk slow]
@@ -461,7 +480,8 @@ proc rebalance_top_branches {partitions srams clock_pins late} {
   while {$added < 24 && $mean < $needed - 10.0} {
     set register_net [get_nets -of_objects [lindex $register_loads 0]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -net [get_full_name $register_net] -load_pins $register_loads \
-      -location $port_location -buffer_name clkbuf_later_$added -net_name clknet_later_$added
+      -location [delay_location $port_location [expr {$added + 24}]] -buffer_name clkbuf_later_$added \
+      -net_name clknet_later_$added
     est::estimate_parasitic_net $register_net
     est::estimate_parasitic_net [get_nets -of_objects [lindex $register_loads 0]]
     set mean [mean_clock_arrival clk slow]
