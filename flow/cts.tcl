@@ -4,6 +4,20 @@ source flow/report.tcl
 load_design $::env(BUILD_DIR)/3_place.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# A clock pin's slow-corner arrival midway between early and late, as sign-off measures its mean
+# (mean_clock_arrival). Read late alone, with the SDC's 5% derate, a register at the mean looked 35 ps
+# late at the top, and every branch balanced to the mean came that much early.
+proc mid_arrival {pin} {
+  # Reading the property brings the pin's arrivals up to date, which the path walk below does not
+  get_property $pin arrival_max_rise
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {[dict exists $corners slow]} {
+      return [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  error "mid_arrival: no clock reaches [get_full_name $pin] at the slow corner"
+}
+
 # Settings that flow/top_clock.tcl changes at the top
 set ::hang_limit ""
 # Port registers later than the mean by more than this (ps) get a branch of their own
@@ -233,7 +247,7 @@ proc hang_on_tree {name sinks branch_pin target} {
     est::estimate_parasitic_net $net
     est::estimate_parasitic_net $wire_net
     est::estimate_parasitic_net $sink_net
-    set arrival [get_property [lindex $sinks 0] arrival_max_rise]
+    set arrival [mid_arrival [lindex $sinks 0]]
     if {$arrival <= $target || $level == [llength $branch] - 1} {
       break
     }
@@ -317,7 +331,7 @@ if {[info procs delay_location] eq ""} {
 }
 proc delay_sink {name pin location target offset} {
   set added 0
-  while {$added < 24 && [get_property $pin arrival_max_rise] + $offset < $target - 10.0} {
+  while {$added < 24 && [mid_arrival $pin] + $offset < $target - 10.0} {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
       -load_pins [list $pin] -location [delay_location $location $added] -buffer_name ${name}_$added -net_name ${name}_net_$added
@@ -381,7 +395,7 @@ foreach name [lsort [dict keys $port_registers]] {
     continue
   }
   set clock_pin [sta::find_pin [get_full_name $register]/CLK]
-  if {[get_property $clock_pin arrival_max_rise] > $mean + $::port_register_margin} {
+  if {[mid_arrival $clock_pin] > $mean + $::port_register_margin} {
     dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
 }
@@ -649,9 +663,9 @@ proc delay_branch {name sink offset target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_inst [get_cells ${name}_near]] getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set before [expr {[get_property $sink arrival_max_rise] + $offset}]
+  set before [expr {[mid_arrival $sink] + $offset}]
   set added 0
-  while {$added < 24 && [get_property $sink arrival_max_rise] + $offset < $target - 10.0} {
+  while {$added < 24 && [mid_arrival $sink] + $offset < $target - 10.0} {
     set net [get_nets -of_objects $input]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] \
       -load_pins [list $input] -location [delay_location $location $added] -buffer_name ${name}_late_$added \
@@ -661,7 +675,7 @@ proc delay_branch {name sink offset target} {
     incr added
   }
   puts [format "%s: sinks from %.1f to %.1f ps with %d buffers, target %.1f ps" \
-    $name $before [expr {[get_property $sink arrival_max_rise] + $offset}] $added $target]
+    $name $before [expr {[mid_arrival $sink] + $offset}] $added $target]
 }
 if {[llength $partitions] > 0} {
   rebalance_top_branches $partitions $srams $clock_pins $late

@@ -22,7 +22,7 @@ set ::hang_limit clkbuf_tap_*
 
 # Port registers get a branch of their own only when later than the mean by more than this (ps): the
 # taps' trees keep their registers close, and each such branch hangs on its tap's net and slows it.
-set ::port_register_margin 30.0
+set ::port_register_margin 20.0
 
 # Step a chain of delay buffers along its channel, one on each side in turn, two rows apart in the
 # vertical channels and 1 um apart in the row channel
@@ -266,7 +266,7 @@ proc build_channel_trunk {name driver_pin loads spacing buffer_cell} {
 proc pins_mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [mid_arrival $pin]}]
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
@@ -435,9 +435,9 @@ proc build_top_trunks {partitions} {
   balance_channel_taps BUFx4_ASAP7_75t_$vt
   set needed 0.0
   foreach name $partitions {
-    set needed [expr {max($needed, [get_property [get_pins $name/clk] arrival_max_rise] + [dict get $latency $name])}]
+    set needed [expr {max($needed, [mid_arrival [get_pins $name/clk]] + [dict get $latency $name])}]
     puts [format "%s: clock pin at %.1f ps, insertion delay %.1f ps in its view" $name \
-      [get_property [get_pins $name/clk] arrival_max_rise] [dict get $latency $name]]
+      [mid_arrival [get_pins $name/clk]] [dict get $latency $name]]
   }
   set mean [mean_clock_arrival clk slow]
   set added 0
@@ -460,8 +460,8 @@ proc build_top_trunks {partitions} {
     set added [delay_sink ${label}_delay $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       $mean [dict get $latency $name]]
     puts [format "%s: clock pin at %.1f ps with %d delay buffers, registers at %.1f ps against the top's %.1f ps" \
-      $name [get_property $pin arrival_max_rise] $added \
-      [expr {[get_property $pin arrival_max_rise] + [dict get $latency $name]}] $mean]
+      $name [mid_arrival $pin] $added \
+      [expr {[mid_arrival $pin] + [dict get $latency $name]}] $mean]
   }
 }
 
@@ -474,7 +474,7 @@ proc rebalance_top_branches {partitions srams clock_pins late} {
   set mean [mean_clock_arrival clk slow]
   set needed 0.0
   foreach name $partitions {
-    set needed [expr {max($needed, [get_property [get_pins $name/clk] arrival_max_rise] + [dict get $latency $name])}]
+    set needed [expr {max($needed, [mid_arrival [get_pins $name/clk]] + [dict get $latency $name])}]
   }
   set added 0
   while {$added < 24 && $mean < $needed - 10.0} {
