@@ -616,6 +616,20 @@ bands up to 2.16 um wide open at its outline; the top obstructs them as well,
 so that a net crossing a partition runs on M6 and M7, where its slew holds,
 and not on M2 and M3 along a band, where no repeater can stand.
 
+The top's clock runs along the channels. ``clk`` enters at the foot of the
+channel between the transform and tile 2, and two trunks of repeaters, 90 um
+apart on the channels' centre lines, carry it from the port's buffer: one to
+a buffer beside each partition's clock pin, and one, behind a root buffer of
+its own, to a tap in each channel that holds the top's registers (the west,
+middle and north channels, the west half of the row channel, and the hub).
+Each tap drives a tree of its own over its channel's registers. The taps are
+delayed to the latest tap, and the taps' root until the top's registers
+arrive at least as late as the latest partition's registers, that is its
+pin's arrival plus the insertion delay that its timing view states; the
+earlier partitions are then delayed to the same mean. The SRAM of the
+likelihood table hangs on the hub's tree. The top routes its clock on M6 and
+M7.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

@@ -253,6 +253,16 @@ means the stage was not reached.
      - 0
      - 16,912
      - 2,578
+   * - ``trunk-4``
+     - ``pungwe_nne``
+     - clock tree
+     - -22.8
+     - -83.4
+     - +9.1
+     - -
+     - -
+     - -
+     - 2,383
 
 Records
 -------
@@ -278,3 +288,6 @@ Records
   global routing, and ``route-2`` of the top: the cause of ``route-1``'s
   stall, the port strip and closed edge bands, the ECO in rounds, and the
   top's full sign-off run.
+* *Top clock trunk* (``top_clock_trunk.rst``): ``trunk-1`` to ``trunk-4``,
+  the top's clock trunks along the channels at the clock tree stage, and the
+  balance on the mid arrival that sign-off's mean uses.
