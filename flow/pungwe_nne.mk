@@ -33,5 +33,9 @@ SCAN_SKIP := *first_stage*
 SCAN_EXTRA := flow/reset_scan.py
 
 # ECO
-# Rounds of repair and routing on the routed database; the partitions take one.
-ECO_ROUNDS := 3
+# Rounds of repair and routing on the routed database. With the tree builder's tree over the whole die,
+# each reroute moved the clock's arrivals and a second and third round repaired what the first left.
+# With the trunk along the channels no clock wire is split in a later round, and on trunk-4 the later
+# rounds took the result merge's worst path from -6.9 to -72.2 and -134.8 ps of setup at SS while
+# cutting the flow's slew misses from 51 to 22 and 11, so the top takes one round, as the partitions do.
+ECO_ROUNDS := 1
