@@ -264,6 +264,37 @@ means the stage was not reached.
      - -
      - 2,383
 
+   * - ``route-5``
+     - ``pose_transform``
+     - GDS, views, sign-off
+     - +15.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - -
+     - 5,227
+   * - ``route-3``
+     - ``search_tile``
+     - GDS, views, sign-off
+     - +5.5
+     - 0
+     - -29.6
+     - 0
+     - 0
+     - -
+     - 6,910
+   * - ``route-3``
+     - ``pungwe_nne``
+     - GDS, views, sign-off
+     - -134.3
+     - -346
+     - +2.6
+     - 0
+     - 0
+     - -
+     - 2,438
+
 Records
 -------
 
@@ -291,3 +322,8 @@ Records
 * *Top clock trunk* (``top_clock_trunk.rst``): ``trunk-1`` to ``trunk-4``,
   the top's clock trunks along the channels at the clock tree stage, and the
   balance on the mid arrival that sign-off's mean uses.
+* *make signoff from a clean checkout* (``make_signoff.rst``): the runs of
+  ``make signoff`` in fresh clones, the first stopped by GRT-0183 and a
+  clock tree that changed from run to run, and the fourth, which built the
+  tile's and the top's ``route-3`` and the transform's ``route-5`` and took
+  16,113 s.

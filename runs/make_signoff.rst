@@ -41,8 +41,151 @@ stale.
 Fourth run, at commit ``f223b33``
 ---------------------------------
 
-Started at 14:34:40. It builds the tile's ``route-3``, the transform's
-``route-5`` and the top's ``route-3``, the first builds of each level with
-the port registers sorted by name, the tree builder's dummy loads left out,
-branches balanced on the mid arrival, and the top's clock trunk along the
-channels (``top_clock_trunk.rst``).
+Started at 14:34:40 and ended at 19:03:13: **16,113 s** (4 h 29 min), exit
+status 1. It built the tile's ``route-3``, the transform's ``route-5`` and the
+top's ``route-3``: the first builds with the port registers sorted by name,
+no dummy loads in the clock trees, branches balanced on the mid arrival, and
+the top's clock trunk along the channels (``top_clock_trunk.rst``).
+
+At 17:17:52, before the top's build began, the clone was brought forward to
+commit ``0900008`` (``git pull``). The commits between touched only records,
+the specification and ``flow/pungwe_nne.mk``, which the top's first stage
+reads; the one change to the flow is the top's ECO in one round instead of
+three. No stage that had run by then reads a changed file; the transform's
+sign-off run read the old ``runs/signoff.csv``.
+
+Times, from ``build/`` in the clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis done
+     - Clock tree
+     - Detailed route
+     - Views
+     - Sign-off run
+   * - ``pose_transform``
+     - 14:35:16
+     - 14:39:46
+     - 14:47:58
+     - 14:51:57
+     - to 15:28:47
+   * - ``search_tile``
+     - 14:35:39
+     - 15:02:33
+     - 16:07:46
+     - 17:18:24
+     - to 17:57:55
+   * - ``pungwe_nne``
+     - 17:18:38
+     - 17:23:49
+     - 17:40:22
+     - 17:57:05
+     - to 19:03
+
+The tile's build took 2 h 44 min, an hour of it the ECO's detailed route,
+beside scratch trials of the top at 3 and 4 threads; the top took 39
+minutes from synthesis to views, and its sign-off run 66 minutes, most of
+it DRC.
+
+``build/make_signoff/summary``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - ``search_tile.signoff``
+     - FAIL
+   * - ``search_tile.check-targets``
+     - PASS
+   * - ``search_tile.check-clock-slew``
+     - FAIL
+   * - ``search_tile.scan-shift``
+     - PASS
+   * - ``pose_transform.signoff``
+     - FAIL (record alone)
+   * - ``pose_transform.check-targets``
+     - PASS
+   * - ``pose_transform.check-clock-slew``
+     - PASS
+   * - ``pose_transform.scan-shift``
+     - PASS
+   * - ``pungwe_nne.signoff``
+     - FAIL
+   * - ``pungwe_nne.check-targets``
+     - PASS
+   * - ``pungwe_nne.check-clock-slew``
+     - PASS
+   * - ``pungwe_nne.scan-shift``
+     - PASS
+   * - ``pungwe_nne.flat-timing``
+     - FAIL
+   * - ``four-state``
+     - PASS
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+* Transform ``route-5``: every check passed but ``record``, whose figures
+  were ``route-4``'s (power 8.94 mW against 9.32 recorded). A second full run
+  on the same build, from the main checkout with ``--record`` (``--out
+  build/signoff/pose_transform_record``), ended in SIGNOFF PASS with 27
+  checks passed and wrote ``route-5``'s figures: +15.8 ps setup at SS, +6.3 ps
+  hold, 8.94 mW.
+* Tile ``route-3``: SIGNOFF FAIL, 23 passed (DRC, LVS, equiv, rtl, gatesim,
+  coverage, mutants and IR among them). Setup passes (+5.5 ps, where
+  ``route-2`` missed -13.0 ps), but hold misses at the inputs by -40.7 ps at
+  SS (``query_data[42]`` to ``query_q[42]``, 94 endpoints) and -29.6 ps at FF;
+  port register skew 95.9 ps against 58.8 ps, one clock pin at 61.7 ps at TT
+  against 60 ps, and 36 pins over the 150 ps slew limit at SS. The flow's
+  final report had read -13.9 ps of hold at SS and -4.6 ps at FF.
+* Top ``route-3``: SIGNOFF FAIL, 20 passed, DRC and LVS among them.
+  ``clocks`` and ``gatesim`` passed every item of their own and failed only
+  on their pending rows, which said they miss; the rows are removed.
+  ``crossings`` failed on the configuration's entry for the reset pins in
+  ``shift``: since the shift SDC holds the reset pins high, the crossing
+  search leaves ``shift`` out, and the entry matched nothing. With it
+  removed, ``signoff run --only crossings`` passed (7 of 7, ``--out
+  build/signoff/top_crossings``). Misses: setup -134.3 ps at SS in ``func``
+  (7 of 5,459 endpoints, 346 ps in all, the result merge's tile 3 occupancy
+  to its merged result), 87 slew pins at SS up to 299.9 ps, IR drop 6.10% on
+  VDD and 6.01% on VSS, ``rtl`` (1,021 of 2,330 registers, as in
+  ``route-2``), ``levels`` (the tile) and ``record``. Hold passes in both
+  modes at both corners (+2.6 ps), so ``route-2``'s -7.6 ps in ``shift`` is
+  gone. Coverage 100% of lines and branches; mutants 100% and 75% in control
+  logic, with the same five survivors as ``route-2``.
+
+The top's setup miss
+~~~~~~~~~~~~~~~~~~~~
+
+The top's flow report read -38.6 ps after detailed routing and -134.3 ps
+after the ECO. The worst path from tile 3's result buffer to the merged
+result runs through three BUFx2 buffers (``u_result_merge/wire8694``,
+``wire8679`` and ``wire8638``) that the ECO added on long channel wires:
+``5_route.odb`` does not hold them and ``6_final.odb`` does. Each drives 18
+to 23 fF with up to 148 ps of slew, and the ECO's setup repair did not
+resize them. In ``trunk-4`` the same stage took the path from +36.8 to
+-6.9 ps in its first round and to -72.2 and -134.8 ps in its second and
+third, while the slew misses fell. The ECO's buffering of long wires, not
+the clock tree, is the next thing to change there; it was not changed in
+this run.
+
+Project checks
+~~~~~~~~~~~~~~
+
+* ``check-targets``: transform 54.22% utilization, 0.24% SLVT, 0.65% hold
+  buffers; tile 51.37%, 0.62%, 4.74%; top channels 10.80 um (7 facing
+  pairs), 0.78% SLVT, 1.43% hold buffers. All pass.
+* ``check-clock-slew``: transform 48.2 ps at SS and 34.1 ps at FF, top 64.4
+  and 40.7 ps (3,018 clock tree pins), both pass; the tile read 67.4 and
+  60.3 ps but fails on one leaf clock buffer (net
+  ``clknet_leaf_82_clk_regs``) that drives no load and has no parasitics,
+  left when its registers moved to a branch of their own.
+* ``scan-shift``: transform 2 chains of 1,291 flops (60 s), tile 2,804 and
+  2,803 (67 s), top 12 chains with 27,321 scan flops (262 s); all pass.
+* ``flat-timing``: ``func`` -134.3 ps setup at SS and -8.3 ps hold at FF (the
+  fill distributor to tile 3's ``fill_data_q``, 92.5 ps in all); ``shift``
+  +731.0 ps setup at SS and -8.3 ps hold at FF.
+* Four-state check: passes.
