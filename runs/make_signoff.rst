@@ -140,7 +140,11 @@ Sign-off runs
   SS (``query_data[42]`` to ``query_q[42]``, 94 endpoints) and -29.6 ps at FF;
   port register skew 95.9 ps against 58.8 ps, one clock pin at 61.7 ps at TT
   against 60 ps, and 36 pins over the 150 ps slew limit at SS. The flow's
-  final report had read -13.9 ps of hold at SS and -4.6 ps at FF.
+  final report had read -13.9 ps of hold at SS and -4.6 ps at FF. ``record``
+  failed on ``route-2``'s hold figure; a second full run on the same build
+  with ``--record`` (``--out build/signoff/search_tile_record``) wrote
+  ``route-3``'s figures and ended in SIGNOFF OPEN, 24 passed, with slack,
+  clocks and electrical open on their pending rows.
 * Top ``route-3``: SIGNOFF FAIL, 20 passed, DRC and LVS among them.
   ``clocks`` and ``gatesim`` passed every item of their own and failed only
   on their pending rows, which said they miss; the rows are removed.

@@ -35,9 +35,11 @@ another. The design is **not signed off**:
 * The **transform** (`route-5`) passed every check of its full run but the
   record of its figures; a second full run on the same build with
   `--record` ended in **SIGNOFF PASS** (27 passed).
-* The **tile** (`route-3`) ended in SIGNOFF FAIL with 23 checks passed; it
-  misses hold at its inputs (-40.7 ps at SS), port register skew, one clock
-  pin's slew at TT and 36 slew pins.
+* The **tile** (`route-3`) ended in SIGNOFF FAIL with 23 checks passed and
+  `record` failed on `route-2`'s figures; a second full run on the same
+  build with `--record` ended in SIGNOFF OPEN (24 passed). It misses hold at
+  its inputs (-40.7 ps at SS), port register skew, one clock pin's slew at
+  TT and 36 slew pins.
 * The **top** (`route-3`) ended in SIGNOFF FAIL with 20 checks passed,
   DRC and LVS among them. Its new clock trunk along
   the channels closed the clock checks: sign-off's `clocks` (port register
