@@ -152,7 +152,7 @@ export ROUTE_ADJUSTMENT ECO_ROUNDS
 
 route: $(BUILD_DIR)/5_route.odb
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/hold.tcl flow/repeaters.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt) || \
 	  { grep -q "GRT-0183" $(LOG_DIR)/5_1_grt.log && \
 	    GRT_REPAIR_STATIC=1 $(OPENROAD) flow/global_route.tcl $(call run_log,5_1_grt_static); }
@@ -171,7 +171,7 @@ BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
 finish: $(BUILD_DIR)/6_final.gds
 
 # Repair the last slew, setup and hold misses on the routed parasitics
-$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/hold.tcl flow/repeaters.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/eco.tcl $(call run_log,5_2_eco)
 
 # Route again the nets that detailed routing left in violation

@@ -369,32 +369,75 @@ foreach name $srams {
     [sta::find_pin [$nearest getName]/CLK] $mean
 }
 
+# Find the port registers
+# Every port of a partition is registered inside, behind buffers and inverters alone. The netlist is
+# walked as well as timed, so that the scan chains' ends count too: the functional mode holds the scan
+# enable, so no timed path reaches them, and sign-off counts them among the port registers (the tile's
+# route-3 missed port skew on a chain end, u_leaf_unit/g_lane[1].u_lane/stage2_magnitude[0][32], 96 ps
+# early). The registers are sorted by name: sorted as objects, they came in the order of their addresses,
+# which changes from run to run, and the groups below with it.
+proc port_registers {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {clk scan_enable test_mode} || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $todo] > 0} {
+      set todo [lassign $todo net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend todo [$other getNet]
+            }
+          }
+        } elseif {[string match SDFH* $master]} {
+          dict set found [$inst getName] 1
+        }
+      }
+    }
+  }
+  # and those that the timed paths from and to the ports reach, through logic too
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_enable test_mode}} {
+      lappend inputs $port
+    }
+  }
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
+    set register [[$path_end pin] instance]
+    if {[string match SDFH* [get_property $register ref_name]]} {
+      dict set found [get_full_name $register] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1] {
+    set register [[lindex [[$path_end path] pins] end] instance]
+    if {[string match SDFH* [get_property $register ref_name]]} {
+      dict set found [get_full_name $register] 1
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
 # Bring late port registers to the mean arrival
 # Port budgets count from the mean, and sign-off holds the port registers to it.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_enable test_mode}} {
-    lappend inputs $port
-  }
-}
-# The registers are sorted by name: sorted as objects, they came in the order of their addresses, which
-# changes from run to run, and the groups below with it.
-set port_registers {}
-foreach path_end [find_timing_paths -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
-  set register [[$path_end pin] instance]
-  dict set port_registers [get_full_name $register] $register
-}
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1] {
-  set register [[lindex [[$path_end path] pins] end] instance]
-  dict set port_registers [get_full_name $register] $register
-}
+set port_register_names [port_registers]
+puts "port registers: [llength $port_register_names]"
 set late {}
-foreach name [lsort [dict keys $port_registers]] {
-  set register [dict get $port_registers $name]
-  if {![string match SDFH* [get_property $register ref_name]]} {
-    continue
-  }
-  set clock_pin [sta::find_pin [get_full_name $register]/CLK]
+foreach name $port_register_names {
+  set clock_pin [sta::find_pin $name/CLK]
   if {[mid_arrival $clock_pin] > $mean + $::port_register_margin} {
     dict lappend late [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
@@ -408,7 +451,7 @@ dict for {leaf pins} $late {
 # The tree builder's upper levels and the rehung sinks leave wires of 60 to 120 um, at up to 104 ps of
 # slew at the slow corner. A buffer halfway along each such wire brings it under 60 ps, which leaves
 # room for the routed wires' detours under the 80 ps limit.
-proc repair_clock_wires {limit} {
+proc repair_clock_wires {limit {tag wire}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   for {set round 0} {$round < 4} {incr round} {
@@ -438,7 +481,7 @@ proc repair_clock_wires {limit} {
       }
       set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $loads \
-        -location $location -buffer_name clkbuf_wire_$count -net_name clknet_wire_$count
+        -location $location -buffer_name clkbuf_${tag}_$count -net_name clknet_${tag}_$count
       est::estimate_parasitic_net $net
       est::estimate_parasitic_net [get_nets -of_objects [lindex $loads 0]]
       incr count
@@ -680,6 +723,109 @@ proc delay_branch {name sink offset target} {
 if {[llength $partitions] > 0} {
   rebalance_top_branches $partitions $srams $clock_pins $late
 }
+
+# Clock the partition's port registers at the mean once more
+# The wire splits above come after the first pass and add up to 60 ps to some branches: on the tile's
+# route-3 the query registers behind clkbuf_wire_06593 and clkbuf_route_46633 were clocked 57 ps after
+# the mean, and missed hold from query_data by 40.7 ps at SS. Late registers climb the tree again, and
+# early ones get buffers in front of their leaf's pins, until each is within the margin of the mean.
+proc delay_group {name pins target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins] / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins] / $dbu}]
+  }
+  set before [mid_arrival [lindex $pins 0]]
+  set added 0
+  while {$added < 12 && [mid_arrival [lindex $pins 0]] < $target - 10.0} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] -load_pins $pins \
+      -location [list $x $y] -buffer_name ${name}_$added -net_name ${name}_net_$added
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+    incr added
+  }
+  puts [format "%s: %d sinks from %.1f to %.1f ps with %d buffers, target %.1f ps" \
+    $name [llength $pins] $before [mid_arrival [lindex $pins 0]] $added $target]
+}
+proc settle_port_registers {names margin} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set late [dict create]
+  set early [dict create]
+  foreach name $names {
+    set pin [sta::find_pin $name/CLK]
+    set arrival [mid_arrival $pin]
+    set leaf [get_full_name [get_nets -of_objects $pin]]
+    if {$arrival > $mean + $margin} {
+      dict lappend late $leaf $pin
+    } elseif {$arrival < $mean - $margin} {
+      dict lappend early $leaf $pin
+    }
+  }
+  puts [format "port registers against the mean of %.1f ps: %d leaves late, %d early" $mean [dict size $late] [dict size $early]]
+  set group 0
+  dict for {leaf pins} $late {
+    hang_on_tree clkbuf_port_settle_$group $pins [lindex $pins 0] $mean
+    incr group
+  }
+  dict for {leaf pins} $early {
+    delay_group clkbuf_port_early_$group $pins $mean
+    incr group
+  }
+}
+if {[llength $partitions] == 0} {
+  settle_port_registers $port_register_names $::port_register_margin
+  estimate_parasitics -placement
+  repair_clock_wires 60.0 settle_wire
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+
+# Remove clock buffers that drive nothing
+# A rehang can take every sink off a leaf: route-3's tile kept clkbuf_leaf_82_clk_regs without a load,
+# whose net has no wire, and the clock slew check could not read it. A buffer whose only loads were such
+# buffers goes in the next sweep.
+proc remove_loadless_clock_buffers {} {
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      if {![sta::is_clock [sta::find_pin [$inst getName]/A]]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend idle [list [$inst getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+      }
+    }
+    if {[llength $idle] == 0} {
+      break
+    }
+    foreach entry $idle {
+      lassign $entry name net
+      puts "removing clock buffer $name, which drives nothing"
+      delete_instance [get_cells $name]
+      if {$net ne ""} {
+        delete_net [get_nets $net]
+      }
+      incr removed
+    }
+  }
+  puts "clock buffers removed for driving nothing: $removed"
+}
+remove_loadless_clock_buffers
 
 # Time the ports from the built tree
 set ::clock_tree_built 1

@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 source flow/load.tcl
 source flow/report.tcl
+source flow/hold.tcl
+source flow/repeaters.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/5_route.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -44,8 +46,9 @@ global_route -start_incremental
 
 # Split the clock wires over the limit
 # Routed detours leave a few clock wires over 80 ps; a buffer halfway between the driver and the
-# slow loads' centre splits each one.
-set clock_limit 70.0
+# slow loads' centre splits each one. The limit leaves room for the typical corner's 60 ps on clock
+# pins, which the tile's route-3 missed at 61.7 ps on a wire read at 67 ps at SS.
+set clock_limit 60.0
 set slow [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $clock_limit} {
@@ -89,12 +92,17 @@ dict for {name pins} $slow {
 puts "clock wires split: $split"
 
 # Repair slew, setup and hold
-repair_design
+# Slew is repaired to 20% under the limit, because every net is routed again below and a repaired net's
+# new route can run longer: the tile's route-3 ECO found 29 nets over 150 ps and left 36 after routing.
+set repeaters [cell_names]
+repair_design -slew_margin 20
+size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
+mend_hold 5 20 eco$tag
 global_connect
 
 # Legalize the new and resized cells alone

@@ -1,6 +1,8 @@
 # Global routing
 source flow/load.tcl
 source flow/report.tcl
+source flow/hold.tcl
+source flow/repeaters.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/4_cts.odb $::env(FUNC_SDC)
 set reports $::env(BUILD_DIR)/reports
@@ -33,12 +35,15 @@ if {$static_repair} {
 } else {
   global_route -start_incremental
 }
-repair_design
+set repeaters [cell_names]
+repair_design -slew_margin 20
+size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+mend_hold 10 25 grt
 global_connect
 
 # Legalize the repairs
