@@ -772,6 +772,8 @@ proc settle_port_registers {names margin} {
     hang_on_tree clkbuf_port_settle_$group $pins [lindex $pins 0] $mean
     incr group
   }
+  # insert_buffer refuses the incremental estimates that hang_on_tree leaves (EST-0104)
+  estimate_parasitics -placement
   dict for {leaf pins} $early {
     delay_group clkbuf_port_early_$group $pins $mean
     incr group

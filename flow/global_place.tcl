@@ -8,13 +8,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # Connect the supplies of the buffers that timing-driven placement added
 global_connect
 
-# Fence the result merge into the hub's north end
+# Gather the result merge at the hub's north end
 # The merge grants, selects and pops its four result buffers in one cycle. Left to the placer, each buffer
 # stood beside its tile's pins and the arbiter between them, and the loop ran over the channels (route-3:
-# -134 ps at SS from tile 3's occupancy to the merged result). In the fence only the tiles' registered
-# results and the buffers' registered credits cross the channels. The fence is set after global placement,
-# whose region mode counted every partition as fixed area inside the fence and diverged (GPL-0304); the
-# merge's cells keep their relative order, scaled into the fence, and the detailed placer legalizes them.
+# -134 ps at SS from tile 3's occupancy to the merged result). Gathered in the hub, only the tiles'
+# registered results and the buffers' registered credits cross the channels. The merge's cells keep their
+# relative order, scaled into a box of twice their area, and the detailed placer legalizes them there.
+# A fence (an exclusive region and group) failed twice: global placement counted every partition as
+# fixed area inside it and diverged (GPL-0304), and the detailed placer crashed in its group placement.
 if {[llength $::env(BLOCKS)] > 0} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +25,7 @@ if {[llength $::env(BLOCKS)] > 0} {
   set top [[[$block findInst u_tile0] getBBox] yMin]
   set right [$core xMax]
 
-  # Size the fence for half the merge's cell area
+  # Size the box for twice the merge's cell area
   set members {}
   set area 0
   foreach inst [$block getInsts] {
@@ -37,12 +38,8 @@ if {[llength $::env(BLOCKS)] > 0} {
   set row [expr {round(0.27 * $dbu)}]
   set height [expr {(int(2.0 * $area / ($right - $left)) / $row + 1) * $row}]
   set bottom [expr {$top - $height}]
-  set region [odb::dbRegion_create $block result_merge]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $left $bottom $right $top
-  set group [odb::dbGroup_create $region result_merge]
 
-  # Scale the merge's placement into the fence
+  # Scale the merge's placement into the box
   set x0 inf
   set y0 inf
   set x1 -inf
@@ -57,13 +54,12 @@ if {[llength $::env(BLOCKS)] > 0} {
   set width [expr {$right - $left - 2 * $dbu}]
   set span [expr {$height - $row}]
   foreach inst $members {
-    $group addInst $inst
     lassign [$inst getLocation] x y
     set x [expr {$left + int(($x - $x0) / double(max(1, $x1 - $x0)) * $width)}]
     set y [expr {$bottom + int(($y - $y0) / double(max(1, $y1 - $y0)) * $span)}]
     $inst setLocation $x $y
   }
-  puts [format "fenced %d cells of the result merge (%.1f um2) in %.3f %.3f %.3f %.3f" [llength $members] \
+  puts [format "gathered %d cells of the result merge (%.1f um2) in %.3f %.3f %.3f %.3f" [llength $members] \
     [expr {$area / $dbu / $dbu}] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
     [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
 }

@@ -38,6 +38,8 @@ if {$static_repair} {
 set repeaters [cell_names]
 repair_design -slew_margin 20
 size_repeaters $repeaters 90.0
+repair_design -slew_margin 20
+size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells

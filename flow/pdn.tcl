@@ -26,9 +26,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Add the top's straps over the whole outline
+# The drop analysis puts each partition's current into the middle of its M5 pins, so the M6 pairs are
+# offset to centre 0.54 um from the mid-height of both partition rows (y 66.96 and 211.68). The SoC
+# feeds every M7 strap (Pungwe-NNE integration notes, Power).
 if {$::env(TOP_LAYER) eq "M7"} {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 4.668
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
   add_pdn_connect -grid core -layers {M5 M6}
 
   # Space the V6 cuts wider than pdngen's default, which breaks the cut spacing rule.
@@ -45,6 +48,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Strap the likelihood table's RAM on M5
+# Its 8 mA enter on M4 rails 8.36 um long, and with only the two core straps across them, the rails
+# and their vias dropped 5.4 mV.
+if {$::env(TOP_LAYER) eq "M7"} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 
 # Join the partitions' M5 pins from the top's M6 straps
 if {[llength $::env(BLOCKS)] > 0} {

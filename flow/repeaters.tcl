@@ -31,6 +31,12 @@ proc size_repeaters {before limit} {
     if {$output eq "NULL" || [sta::is_clock $output]} {
       continue
     }
+
+    # Estimate both nets from placement
+    # On a routed database the split net keeps the whole old wire's parasitics and the new net has none
+    # (EST-0027), so the ECO read every repeater it added as driving no wire at all.
+    est::estimate_parasitic_net [get_nets -of_objects $output]
+    est::estimate_parasitic_net [get_nets -of_objects [sta::find_pin $name/A]]
     set index [lsearch $sizes $size]
     while {$index >= 0 && $index < [llength $sizes] - 1 && [net_slew $output] > $limit} {
       incr index

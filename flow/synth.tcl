@@ -30,7 +30,19 @@ hierarchy -check -top $design
 
 # Elaborate to fine-grained logic, keeping every module
 keep_hierarchy
-synth -top $design -noabc -booth -extra-map +/choices/kogge-stone.v
+set synth_args [list -top $design -noabc -booth -extra-map +/choices/kogge-stone.v]
+
+# Keep the top's registers as the RTL writes them
+# The top's netlist is compared with its RTL register by register, so at the top the state machine keeps
+# its encoding and no register is merged into a RAM read port. The router's outside-map result has no reset
+# and loads only ones into its upper bits, which synthesis would take as constant and remove, so those
+# flops start at zero until they are mapped.
+if {[llength $::env(BLOCKS)] > 0} {
+  lappend synth_args -nofsm -nordff
+  yosys proc
+  setundef -zero -init query_router*/w:outside_result
+}
+synth {*}$synth_args
 opt -purge
 
 # Name registers after their outputs
@@ -43,6 +55,7 @@ foreach pattern $::env(SYNTH_DONT_USE_CELLS) {
   lappend dont_use -dont_use $pattern
 }
 techmap -map $::env(LATCH_MAP)
+setattr -unset init
 dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
 opt
 
