@@ -95,9 +95,9 @@ puts "clock wires split: $split"
 # Slew is repaired to 20% under the limit, because every net is routed again below and a repaired net's
 # new route can run longer: the tile's route-3 ECO found 29 nets over 150 ps and left 36 after routing.
 set repeaters [cell_names]
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

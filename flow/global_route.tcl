@@ -36,9 +36,9 @@ if {$static_repair} {
   global_route -start_incremental
 }
 set repeaters [cell_names]
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

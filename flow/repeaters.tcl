@@ -1,5 +1,11 @@
 # Repeater sizing
 
+# Longest wire between repeaters (um)
+# On M4 (20.3 ohm/um, 0.19 fF/um in the platform's wire estimates) a BUFx4f driving 80 um into one
+# register comes to an estimated 75 ps of slew at SS, which leaves room under the 150 ps limit for a route
+# that runs half as long again round a macro or along a channel (specification, Sizes and margins).
+set ::repeater_spacing_um 80
+
 # Note the cell names before a repair
 proc cell_names {} {
   set names [dict create]

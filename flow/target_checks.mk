@@ -24,25 +24,28 @@ define clock_slew
 	exit $$status
 endef
 
-# Check utilization, channels, SLVT share and hold buffers of a database
-# Arguments: database, log file.
+# Check utilization, channels, SLVT share and hold buffers of a database, and the revision's hold
+# uncertainty and max transition in each mode's constraints
+# Arguments: database, log file, revision, constraints of every mode.
 define layout_targets
 	@mkdir -p $(dir $(2))
-	$(OPENROAD_PYTHON) scripts/check_targets.py $(1) 2>&1 | tee $(2)
+	$(OPENROAD_PYTHON) scripts/check_targets.py $(1) --revision $(3) $(4) 2>&1 | tee $(2)
 	grep -qx "Layout targets of $(DESIGN): PASS" $(2)
 endef
 
 # final layout
-check-targets: $(BUILD_DIR)/6_final.odb scripts/check_targets.py | $(LOG_DIR)
-	$(call layout_targets,$<,$(LOG_DIR)/check_targets.log)
+check-targets: $(BUILD_DIR)/6_final.odb scripts/check_targets.py $(FUNC_SDC) $(SHIFT_SDC) | $(LOG_DIR)
+	$(call layout_targets,$<,$(LOG_DIR)/check_targets.log,A,$(FUNC_SDC) $(SHIFT_SDC))
 
 check-clock-slew: $(BUILD_DIR)/6_final.odb scripts/check_clock_slew.tcl flow/load.tcl $(FUNC_SDC) $(SHIFT_SDC) | $(LOG_DIR)
 	$(call clock_slew,$<,$(BUILD_DIR)/6_final.spef,0,$(LOG_DIR))
 
-# Run the checks on a given database, for development
+# Run the checks on a given database and constraints, for development
+CHECK_REVISION ?= A
+CHECK_SDC ?= $(FUNC_SDC) $(SHIFT_SDC)
 check-targets-on:
 	$(if $(CHECK_DB),,$(error CHECK_DB names no database))
-	$(call layout_targets,$(CHECK_DB),$(CHECK_OUT)/check_targets_$(notdir $(basename $(CHECK_DB))).log)
+	$(call layout_targets,$(CHECK_DB),$(CHECK_OUT)/check_targets_$(notdir $(basename $(CHECK_DB))).log,$(CHECK_REVISION),$(CHECK_SDC))
 
 check-clock-slew-on:
 	$(if $(CHECK_DB),,$(error CHECK_DB names no database))
