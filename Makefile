@@ -260,3 +260,4 @@ signoff:
 include flow/scan_check.mk
 include flow/target_checks.mk
 include flow/flat_timing.mk
+include eco/revb.mk

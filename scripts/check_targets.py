@@ -1,6 +1,9 @@
 # Final layout target check
+import argparse
+import os
 import re
 import sys
+import tempfile
 
 from openroad import Design, Tech
 
@@ -9,6 +12,12 @@ LIMITS = {
     "search_tile": {"utilization_pct": 52.0, "slvt_pct": 35.0, "hold_area_pct": 8.0},
     "pose_transform": {"utilization_pct": 55.0, "slvt_pct": 35.0, "hold_area_pct": 8.0},
     "pungwe_nne": {"channel_um": 12.0, "slvt_pct": 35.0, "hold_area_pct": 8.0},
+}
+# Timing targets of each revision's constraints
+# Revision B, the automotive stepping, raises the hold uncertainty and tightens the transition on signal nets.
+REVISIONS = {
+    "A": {"hold_uncertainty_ps": 5.0, "max_transition_ps": 150.0},
+    "B": {"hold_uncertainty_ps": 10.0, "max_transition_ps": 110.0},
 }
 PARTITION_MASTERS = {"search_tile": 4, "pose_transform": 1}
 # Partition outlines are sized in steps of 2.16 um, the pitch common to the 0.27 um rows and the 0.048 um M4 tracks.
@@ -22,13 +31,18 @@ HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 HOLD_DELAY_CELL = re.compile(r"HB\d+xp67_ASAP7_75t_")
 BUFFER_MASTER = re.compile(r"(BUFx|HB)\d")
 
-if len(sys.argv) != 2:
-    sys.exit("usage: openroad -python scripts/check_targets.py DATABASE")
+parser = argparse.ArgumentParser(usage="openroad -python scripts/check_targets.py DATABASE [--revision R SDC ...]")
+parser.add_argument("database")
+parser.add_argument("--revision", choices=sorted(REVISIONS))
+parser.add_argument("sdc", nargs="*", help="each mode's constraints")
+arguments = parser.parse_args()
+if bool(arguments.revision) != bool(arguments.sdc):
+    sys.exit("check_targets: --revision and the mode constraints go together")
 
 # Keep the Tech object alive for the whole run, because the database is freed with it.
 tech = Tech()
 design = Design(tech)
-design.readDb(sys.argv[1])
+design.readDb(arguments.database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 level = block.getName()
@@ -206,7 +220,43 @@ def check_hold(limit):
           f"under {limit}%")
 
 
-print(f"Checking the layout targets of {level} in {sys.argv[1]}")
+def sdc_figures(path):
+    """The hold uncertainty of each clock and the design's max transition, as the timer reads them from one mode's file."""
+    # Clear both figures first, so that a mode that leaves one out does not inherit the last mode's value.
+    design.evalTclString("if {[llength [all_clocks]]} {unset_clock_uncertainty -hold [all_clocks]}")
+    design.evalTclString("set_max_transition 1e9 [current_design]")
+    design.evalTclString(f"read_sdc {path}")
+    with tempfile.NamedTemporaryFile(suffix=".sdc") as written:
+        design.evalTclString(f"write_sdc -no_timestamp {written.name}")
+        text = open(written.name).read()
+    clocks = design.evalTclString("join [lmap clock [all_clocks] {get_name $clock}]").split()
+    hold = {clock: 0.0 for clock in clocks}
+    for value, clock in re.findall(r"^set_clock_uncertainty -hold (\S+) (?:\[get_clocks \{)?([^\s}\]]+)", text, re.M):
+        hold[clock] = float(value)
+    transition = [float(value) for value in re.findall(r"^set_max_transition (\S+) \[current_design\]", text, re.M)]
+    return hold, transition[-1] if transition and transition[-1] < 1e9 else None
+
+
+def check_sdc(revision, paths):
+    targets = REVISIONS[revision]
+    for lib in os.environ.get("SLOW_LIBS", "").split() + os.environ.get("MACRO_LIBS", "").split():
+        design.evalTclString(f"read_liberty {lib}")
+    for path in paths:
+        name = os.path.basename(path)
+        if not os.path.exists(path):
+            check(f"constraints {name}", False, "no such file")
+            continue
+        hold, transition = sdc_figures(path)
+        least = min(hold.values()) if hold else 0.0
+        values = ", ".join(f"{clock} {value:g} ps" for clock, value in hold.items()) or "no clock"
+        check(f"hold uncertainty in {name}", bool(hold) and least >= targets["hold_uncertainty_ps"],
+              f"{values}, at least {targets['hold_uncertainty_ps']:g} ps for revision {revision}")
+        check(f"max transition in {name}", transition is not None and transition <= targets["max_transition_ps"],
+              f"{'not set' if transition is None else f'{transition:g} ps'}, at most {targets['max_transition_ps']:g} ps "
+              f"for revision {revision}")
+
+
+print(f"Checking the layout targets of {level} in {arguments.database}")
 if level not in LIMITS:
     check("level", False, f"no limits for {level}")
 else:
@@ -218,6 +268,8 @@ else:
         check_channels(limits["channel_um"])
     check_slvt(limits["slvt_pct"])
     check_hold(limits["hold_area_pct"])
+    if arguments.revision:
+        check_sdc(arguments.revision, arguments.sdc)
 
 print(f"Layout targets of {level}: {'FAIL, ' + ', '.join(failures) if failures else 'PASS'}")
 sys.exit(1 if failures else 0)

@@ -1,0 +1,72 @@
+# Revision B
+
+# Revision B is an ECO on revision A's routed database of the same level. The partitions build first,
+# and the top follows on their revision B views.
+REVB_DIR := build/$(LEVEL)_revb
+REVB_FUNC_SDC := eco/constraints/$(DESIGN)_func.sdc
+REVB_SHIFT_SDC := eco/constraints/$(DESIGN)_shift.sdc
+REVB_LOG_DIR := $(REVB_DIR)/logs
+
+# partitions' revision B views seen from the top
+revb_block_libs = $(foreach b,$(BLOCKS),build/$(b)_revb/views/$(b)_$(1).lib)
+REVB_BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)_revb/views/$(b).lef)
+REVB_BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)_revb/6_final.gds)
+
+# Point the flow's scripts at revision B's folder, constraints and partition views
+REVB_ENV = BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
+  BLOCK_LIBS="$(call revb_block_libs,slow)" BLOCK_FAST_LIBS="$(call revb_block_libs,fast)"
+
+.PHONY: revb revb-views check-targets-revb check-clock-slew-revb
+
+revb: $(REVB_DIR)/6_final.gds
+
+revb-views: $(REVB_DIR)/views/$(DESIGN).lef
+
+$(REVB_LOG_DIR):
+	mkdir -p $@
+
+# ECO on revision A's routed database
+$(REVB_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl flow/hold.tcl flow/load.tcl flow/report.tcl flow/routing_layers.tcl \
+  $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) $(call revb_block_libs,slow) $(call revb_block_libs,fast) | $(REVB_LOG_DIR)
+	$(REVB_ENV) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
+
+# GDS
+$(REVB_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(REVB_BLOCK_LEFS) | $(REVB_LOG_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(REVB_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(REVB_BLOCK_LEFS)
+
+$(REVB_DIR)/6_final.gds: $(REVB_DIR)/6_final.odb $(REVB_DIR)/klayout.lyt $(GDS_FILES) $(REVB_BLOCK_GDS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(REVB_DIR)/6_final.def -rd in_files="$(GDS_FILES) $(REVB_BLOCK_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(REVB_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(REVB_LOG_DIR)/revb_gds.log
+
+# Timing views, one corner a session
+# views.tcl finds partition views under revision A's folders, so at the top the partitions' revision B
+# views are read as macros of the corner instead.
+$(REVB_DIR)/views/$(DESIGN).lef: $(REVB_DIR)/6_final.gds flow/views.tcl $(TYPICAL_LIBS) $(REVB_BLOCK_LEFS)
+	@mkdir -p $(REVB_DIR)/views
+	for corner in fast typical slow; do \
+	  $(REVB_ENV) BLOCKS= MACRO_LIBS="$(MACRO_LIBS) $(call revb_block_libs,$$corner)" \
+	    VIEW_SOURCE=final VIEW_DIR=$(REVB_DIR)/views VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(REVB_LOG_DIR)/views_$$corner.log; \
+	done
+	cp $(REVB_DIR)/6_final.gds $(REVB_DIR)/views/$(DESIGN).gds
+	cp $(REVB_DIR)/6_final.spef $(REVB_DIR)/views/$(DESIGN).spef
+	cp $(DRIVER_SDC) $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(REVB_DIR)/views/
+
+# Build a partition's revision B views from the top's make
+define revb_block_views
+build/$(1)_revb/views/$(1).lef build/$(1)_revb/views/$(1)_slow.lib build/$(1)_revb/views/$(1)_fast.lib build/$(1)_revb/views/$(1)_typical.lib:
+	$$(MAKE) LEVEL=$(1) revb-views
+endef
+$(foreach block,$(BLOCKS),$(eval $(call revb_block_views,$(block))))
+
+# checks
+check-targets-revb: $(REVB_DIR)/6_final.odb scripts/check_targets.py $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) | $(REVB_LOG_DIR)
+	$(call layout_targets,$<,$(REVB_LOG_DIR)/check_targets.log,B,$(REVB_FUNC_SDC) $(REVB_SHIFT_SDC))
+
+check-clock-slew-revb: $(REVB_DIR)/6_final.odb scripts/check_clock_slew.tcl flow/load.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) | $(REVB_LOG_DIR)
+	$(MAKE) check-clock-slew-on CHECK_DB=$< CHECK_SPEF=$(REVB_DIR)/6_final.spef CHECK_OUT=$(REVB_LOG_DIR) \
+	  FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
+	  BLOCK_LIBS="$(call revb_block_libs,slow)" BLOCK_FAST_LIBS="$(call revb_block_libs,fast)"

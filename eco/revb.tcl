@@ -1,0 +1,267 @@
+# Revision B ECO
+source flow/load.tcl
+source flow/report.tcl
+source flow/hold.tcl
+source flow/repeaters.tcl
+set ::clock_tree_built 1
+set start $::env(REVB_START)
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set vt $::env(FLOP_VT_TAG)
+
+# Read revision A's routed database and parasitics
+read_db $start/6_final.odb
+read_spef -corner slow $start/6_final.spef
+read_spef -corner fast $start/6_final.spef
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/routing_layers.tcl
+
+# Read one mode's constraints over the other's
+# Both modes' files set the same clocks, delays and limits, so each read replaces the last one's values.
+# Case analysis is cleared first, because the top's shift file holds the reset pins, which the
+# functional file leaves free.
+proc read_mode {mode} {
+  unset_case_analysis [all_inputs]
+  read_sdc $::env(DRIVER_SDC)
+  read_sdc $::env([string toupper $mode]_SDC)
+  set_propagated_clock [all_clocks]
+  puts "constraints of mode $mode"
+}
+
+# Print the worst slack of the mode at both corners
+proc report_mode {mode} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup %.1f ps, hold %.1f ps (tns %.1f ps)" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  puts "$mode: [sta::max_slew_violation_count] pins over the slew limit"
+}
+
+read_mode shift
+report_mode shift
+read_mode func
+report_mode func
+
+# Repair setup to a little above revision A's worst slack
+# Rerouting the changed nets took 0.6 ps from the transform's worst path, so setup is repaired to
+# 5 ps over revision A's figure, and to 5 ps where revision A met it by less.
+set setup_margin [expr {max([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]], 0.0) + 5.0}]
+puts [format "setup repaired to %.1f ps" $setup_margin]
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Clear the fill
+# Fill goes back in after routing, so that new cells find free sites.
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and setup
+# Slew is repaired to 15% under the limit, and new repeaters are sized to 80 ps on their own estimates,
+# because a repaired net's new route can run longer than its estimate.
+set repeaters [cell_names]
+repair_design -slew_margin 15 -max_wire_length $::repeater_spacing_um
+size_repeaters $repeaters 80.0
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+
+# Repair hold in functional mode
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+set_dont_use $delay_cells
+mend_hold 5 20 revb_func
+report_mode func
+
+# Mend hold in shift mode
+# Scan inputs and the input ports' registers miss hold in shift alone. The delay cells go in front of
+# the register pins, so the shift setup reserve that mend_hold reads is no guide: functional setup
+# is repaired again below.
+read_mode shift
+report_mode shift
+mend_hold 5 20 revb_shift 100.0
+report_mode shift
+
+# Recover functional setup, then hold and slew once more
+# Setup repair on the tile took back 149 buffers and left one hold miss and 27 slew misses.
+read_mode func
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+mend_hold 5 20 revb_final
+repair_design -slew_margin 15 -max_wire_length $::repeater_spacing_um
+size_repeaters $repeaters 80.0
+report_mode func
+global_connect
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked, so that their wires stay valid and they count as unmoved.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+puts "cells added or resized: [llength $changed]"
+# Keep a site free beside each new cell, as the earlier stages do, so that the router reaches its neighbours' pins.
+set_placement_padding -global -left 1 -right 1
+if {[catch {detailed_placement} message]} {
+  puts "Legalizing without padding: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+}
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the cells against revision A
+set added 0
+set resized 0
+set moved 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] old_master x y
+    if {$old_master eq $master && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
+    if {$old_master ne $master} {
+      incr resized
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+set instances 0
+dict for {name value} $before {
+  if {[string match FILLER* [lindex $value 0]]} {
+    continue
+  }
+  incr instances
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set counts [format "cells added %d, resized %d, moved %d (%.2f%% of %d cells other than fill), removed %d" \
+  $added $resized $moved [expr {100.0 * $moved / $instances}] $instances $removed]
+puts $counts
+
+# Route the changed nets
+# A net whose pins changed loses its wires, and the router draws it again among the wires left in place.
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets to route again: [dict size $nets]"
+global_route -end_incremental
+
+# Route them, again where a pin has no access point
+# The router stops on DRT-1231 at a pin without an access point, on nets that the ECO did not touch,
+# and names the pin only in its output. That pin's net loses its wires too, and routing starts again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/revb_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output]
+  if {[llength $pins] == 0 || $attempt == 4} {
+    error "detailed routing failed: $message"
+  }
+  foreach {match inst_name term_name} $pins {
+    set inst_name [string map {"\\" ""} $inst_name]
+    set inst [$block findInst $inst_name]
+    set net [[$inst findITerm $term_name] getNet]
+    puts "routing $inst_name/$term_name again: net [$net getName] has no access point"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+# Route again the nets left in violation
+if {$violations > 0} {
+  set report [open $reports/revb_drc.rpt]
+  set again [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet [string map {"\\" ""} $name]]
+    if {$net ne "NULL"} {
+      dict set again [$net getName] $net
+    }
+  }
+  close $report
+  puts "nets left in violation: [dict size $again]"
+  dict for {name net} $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $reports/revb_drc_repair.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "route repair: $violations violations"
+}
+
+# Fill the rows
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/6_final.v
+
+# Report both modes on extracted parasitics
+# The constraints are read again after the parasitics, so that the port budgets count from this layout's registers.
+read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
+read_mode shift
+report_mode shift
+set shift_figures [list]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  lappend shift_figures [format "shift  %-5s setup %9.1f ps  hold %9.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+read_mode func
+report_stage revb
+set summary [open $reports/revb_summary.rpt a]
+puts $summary [join $shift_figures "\n"]
+puts $summary "ECO $counts, [dict size $nets] nets routed again, $violations violations"
+close $summary
