@@ -42,8 +42,9 @@ quick_checks() {
 }
 
 # function sign-off at every level
+# Give the top the most jobs, since its mutant runs are the longest chain in CI.
 top_function() {
-  step signoff_pungwe_nne signoff run signoff/pungwe_nne.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pungwe_nne -j 4
+  step signoff_pungwe_nne signoff run signoff/pungwe_nne.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pungwe_nne -j 6
 }
 
 partition_function() {
@@ -69,9 +70,8 @@ transform_flow() {
 # Unpack the kit views first, since the parallel groups read them
 step kit make kit
 
-quick_checks &
 top_function &
-partition_function &
+(quick_checks; partition_function) &
 tile_flow &
 tile_job=$!
 transform_flow &
@@ -89,5 +89,5 @@ for name in $(grep -l fail "$results"/* | xargs -r -n1 basename); do
   echo "ci: failed step $name; last lines of build/ci/$name.log:"
   tail -n 20 "build/ci/$name.log"
 done
-echo "$passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]

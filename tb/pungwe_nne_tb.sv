@@ -143,7 +143,12 @@ module pungwe_nne_tb;
                scenario, core_cycle, fabric_cycle, $realtime, message);
   endfunction
 
-  task automatic finish_run();
+  // Tasks marked no_inline_task are called rather than copied into every caller
+  // by Verilator, which keeps the bench quick to compile. Mark only tasks that
+  // drive no signal, because Verilator does not schedule the logic that reads
+  // what such a task writes.
+  // verilator lint_off IMPURE
+  task automatic finish_run(); /*verilator no_inline_task*/
     if (error_count == 0) begin
       $display("bench: %s finished at core cycle %0d", test_name, core_cycle);
       $display("BENCH PASS");
@@ -155,7 +160,7 @@ module pungwe_nne_tb;
   endtask
 
   // Stop the run, and this process with it.
-  task automatic give_up(string message);
+  task automatic give_up(string message); /*verilator no_inline_task*/
     report_error(message);
     finish_run();
     wait (1'b0);
@@ -170,12 +175,12 @@ module pungwe_nne_tb;
     endcase
   endfunction
 
-  task automatic begin_scenario(string name);
+  task automatic begin_scenario(string name); /*verilator no_inline_task*/
     scenario = name;
     $display("bench: [%s] starts at core cycle %0d", name, core_cycle);
   endtask
 
-  task automatic end_scenario();
+  task automatic end_scenario(); /*verilator no_inline_task*/
     $display("bench: [%s] ends at core cycle %0d, %0d errors so far", scenario, core_cycle, error_count);
   endtask
 
@@ -195,7 +200,7 @@ module pungwe_nne_tb;
   logic [255:0] case_poses [0:HYPOTHESES-1];
   logic [31:0] slot_image [0:SCORE_LIMIT-1];
 
-  task automatic load_case(string name);
+  task automatic load_case(string name); /*verilator no_inline_task*/
     string directory = {"tests/cases/", name, "/"};
     int segment = 0;
 
@@ -360,7 +365,7 @@ module pungwe_nne_tb;
     segments_expected++;
   endfunction
 
-  task automatic wait_for_scores();
+  task automatic wait_for_scores(); /*verilator no_inline_task*/
     int idle = 0;
     int left = expected.size();
     while (expected.size() > 0) begin
