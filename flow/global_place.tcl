@@ -13,7 +13,7 @@ global_connect
 # stood beside its tile's pins and the arbiter between them, and the loop ran over the channels (route-3:
 # -134 ps at SS from tile 3's occupancy to the merged result). Gathered in the hub, only the tiles'
 # registered results and the buffers' registered credits cross the channels. The merge's cells keep their
-# relative order, scaled into a box of twice their area, and the detailed placer legalizes them there.
+# relative order, scaled into a box of three times their area, and the detailed placer legalizes them there.
 # A fence (an exclusive region and group) failed twice: global placement counted every partition as
 # fixed area inside it and diverged (GPL-0304), and the detailed placer crashed in its group placement.
 if {[llength $::env(BLOCKS)] > 0} {
@@ -22,10 +22,46 @@ if {[llength $::env(BLOCKS)] > 0} {
   set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
   set core [$block getCoreArea]
   set left [expr {[[[$block findInst u_tile3] getBBox] xMax] + $halo}]
-  set top [[[$block findInst u_tile0] getBBox] yMin]
   set right [$core xMax]
+  # Leave the hub's north end, where the row channel's buses turn into the hub, to their wires: with the
+  # merge packed against it, global routing overflowed at the channel's mouth.
+  set top [expr {[[[$block findInst u_tile3] getBBox] yMax] - 12 * $dbu}]
 
-  # Size the box for twice the merge's cell area
+  # Remove the buffers that placement added on the merge's nets
+  # Timing-driven placement buffers long nets at the top level, and such buffers left behind would draw
+  # the gathered merge's nets back to where its cells stood (a chain out to tile 2's channel and back
+  # on the merged result's path). Placement's repair buffers them again from the new places.
+  set stranded [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first / $name] >= 0 || ![string match place* $name] || [dict exists $stranded $name]
+          || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [[$other getInst] getName]
+          if {[string match u_result_merge/* $neighbour] || [dict exists $stranded $neighbour]} {
+            dict set stranded $name 1
+            set grown 1
+          }
+        }
+      }
+    }
+  }
+  puts "removing [dict size $stranded] placement buffers on the result merge's nets"
+  if {[dict size $stranded] > 0} {
+    remove_buffers {*}[dict keys $stranded]
+  }
+
+  # Size the box for three times the merge's cell area
   set members {}
   set area 0
   foreach inst [$block getInsts] {
@@ -36,7 +72,7 @@ if {[llength $::env(BLOCKS)] > 0} {
     }
   }
   set row [expr {round(0.27 * $dbu)}]
-  set height [expr {(int(2.0 * $area / ($right - $left)) / $row + 1) * $row}]
+  set height [expr {(int(3.0 * $area / ($right - $left)) / $row + 1) * $row}]
   set bottom [expr {$top - $height}]
 
   # Scale the merge's placement into the box

@@ -78,7 +78,7 @@ proc mend_hold {margin port_margin tag {setup_reserve 20.0}} {
         replace_cell [get_cells $name] [lindex $cells $size]
       }
       if {[get_property $pin slack_max] < $setup_reserve} {
-        remove_buffers [list [get_cells $name]]
+        remove_buffers $name
         puts [format "hold: %s at %.1f ps left, with %.1f ps of setup slack" $name $slack $setup]
         incr left
         continue
