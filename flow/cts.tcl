@@ -827,7 +827,6 @@ proc remove_loadless_clock_buffers {} {
   }
   puts "clock buffers removed for driving nothing: $removed"
 }
-remove_loadless_clock_buffers
 
 # Time the ports from the built tree
 set ::clock_tree_built 1
@@ -858,4 +857,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_cts
+
+# Remove the idle clock buffers last
+# Removed before the repairs, they left the resizer holding pins of deleted cells, and repair_design
+# crashed (signal 11 in isTopLevelPort) on the tile.
+remove_loadless_clock_buffers
 write_db $::env(BUILD_DIR)/4_cts.odb
