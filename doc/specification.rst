@@ -598,9 +598,15 @@ pins, past the transform, and each point net crossed it twice. The fabric port, 
 AHB-Lite slave and ``fabric_clk`` sit on the south edge under the hub, and
 ``clk``, the resets and the scan ports at the foot of the channel between the
 transform and tile 2. Scores leave on the notch's inner edge above the hub.
-The router and result merge are placed in the channels where the transform's
-corner meets the row channel, and the hub holds the likelihood table and the
-top's own logic. Each tile keeps its link pins on its east edge and its clock
+The router is placed in the channels where the transform's corner meets the
+row channel, and the hub holds the likelihood table and the top's own logic.
+The result merge is gathered at the hub's north end, where the row channel
+meets the hub. Its arbiter grants, selects and pops its four result buffers in
+one cycle, so the buffers must stand beside the arbiter and not beside their
+tiles: then only the tiles' registered results and the buffers' registered
+credits cross the channels, each a flop-to-flop path of up to about 330 um.
+The flow moves the merge's cells there, in their placed order, after global
+placement. Each tile keeps its link pins on its east edge and its clock
 pin at the middle of that edge, so every pin edge faces a channel or the hub.
 
 Inside a tile the two leaf RAMs face each other across the distance lanes:
@@ -610,7 +616,13 @@ The split-node and stack RAMs stand between the lanes and the context logic.
 The transform's pose RAM is mirrored on its west edge.
 
 Partitions route signals to M5 and carry their supply pins on M5. The top adds
-M6 and M7 straps over the whole outline and routes to M7. A partition's
+M6 pairs (0.288 um) and M7 pairs (0.544 um) every 5.4 um over the whole
+outline, joins the partitions' M5 pins from M6, and routes to M7. One M6 pair
+centres 0.54 um from the mid-height of each partition row, because the drop
+analysis draws a partition's current from the middle of its pins, and the
+likelihood table's RAM gets M5 straps of its own every 1.08 um. The SoC must
+feed every M7 strap from M8 pairs every 18.09 um (Pungwe-NNE integration
+notes, Power); sparser feeds miss the top's 2% of static drop. A partition's
 abstract obstructs M1 to M5 only over the box of its own shapes, which leaves
 bands up to 2.16 um wide open at its outline; the top obstructs them as well,
 so that a net crossing a partition runs on M6 and M7, where its slew holds,
@@ -639,6 +651,15 @@ footprints. A tile's core of 129.6 x 129.6 um less its five macros (3,346 um2)
 leaves 13,450 um2, so 52% allows 6,994 um2 of cells. The transform's core of
 86.4 x 129.6 um less its pose RAM (1,556 um2) leaves 9,641 um2, so 55% allows
 5,303 um2.
+
+Long wires are repeated at most every 80 um. On M4 (20.3 ohm/um and
+0.19 fF/um in the platform's wire estimates) a BUFx4f that drives 80 um
+into one flop comes to an estimated 75 ps of slew at SS, which leaves room
+under the 150 ps limit for a route that runs half as long again round a
+macro or along a channel. Repeaters that the repairs add are sized for the
+slew of their own net, at most 90 ps on the estimate, from BUFx2 up to
+BUFx12f. Revision B's tighter 110 ps limit reuses the same spacing and
+sizing with a lower target.
 
 Outline for the freeze
 ~~~~~~~~~~~~~~~~~~~~~~
