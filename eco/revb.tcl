@@ -43,16 +43,21 @@ proc report_mode {mode} {
   puts "$mode: [sta::max_slew_violation_count] pins over the slew limit"
 }
 
-read_mode shift
-report_mode shift
-read_mode func
-report_mode func
-
-# Repair setup to a little above revision A's worst slack
+# Give the setup target of the mode read last
 # Rerouting the changed nets took 0.6 ps from the transform's worst path, so setup is repaired to
 # 5 ps over revision A's figure, and to 5 ps where revision A met it by less.
-set setup_margin [expr {max([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]], 0.0) + 5.0}]
-puts [format "setup repaired to %.1f ps" $setup_margin]
+proc setup_target {} {
+  set target [expr {max([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]], 0.0) + 5.0}]
+  puts [format "setup repaired to %.1f ps" $target]
+  return $target
+}
+
+read_mode shift
+report_mode shift
+set shift_margin [setup_target]
+read_mode func
+report_mode func
+set setup_margin [setup_target]
 
 # Note each cell's master and place
 set before [dict create]
@@ -74,19 +79,23 @@ size_repeaters $repeaters 80.0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Repair hold in functional mode
+# Delay cells may take a path's setup slack down to the setup target. A fixed reserve of 20 ps left
+# 78 of the tile's endpoints under the hold margin, most of them with 20 to 40 ps of setup slack.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 set_dont_use $delay_cells
-mend_hold 5 20 revb_func
+mend_hold 5 20 revb_func $setup_margin
 report_mode func
 
-# Mend hold in shift mode
-# Scan inputs and the input ports' registers miss hold in shift alone. The delay cells go in front of
-# the register pins, so the shift setup reserve that mend_hold reads is no guide: functional setup
-# is repaired again below.
+# Repair setup and mend hold in shift mode
+# Shift setup has a target of its own, because the transform's first trial ended 95 ps under revision
+# A's figure in shift mode (1424.7 against 1519.3 ps) with functional setup met. Scan inputs and the
+# input ports' registers miss hold in shift alone. The delay cells go in front of the register pins,
+# so the shift setup reserve that mend_hold reads is no guide: functional setup is repaired again below.
 read_mode shift
 report_mode shift
+repair_timing -setup -setup_margin $shift_margin -repair_tns 100 -skip_buffer_removal
 mend_hold 5 20 revb_shift 100.0
 report_mode shift
 
@@ -94,7 +103,7 @@ report_mode shift
 # Setup repair on the tile took back 149 buffers and left one hold miss and 27 slew misses.
 read_mode func
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-mend_hold 5 20 revb_final
+mend_hold 5 20 revb_final $setup_margin
 repair_design -slew_margin 15 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 80.0
 report_mode func
@@ -183,30 +192,27 @@ dict for {name net} $nets {
 puts "nets to route again: [dict size $nets]"
 global_route -end_incremental
 
-# Route them, again where a pin has no access point
-# The router stops on DRT-1231 at a pin without an access point, on nets that the ECO did not touch,
-# and names the pin only in its output. That pin's net loses its wires too, and routing starts again.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/revb_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output]
-  if {[llength $pins] == 0 || $attempt == 4} {
-    error "detailed routing failed: $message"
-  }
-  foreach {match inst_name term_name} $pins {
-    set inst_name [string map {"\\" ""} $inst_name]
-    set inst [$block findInst $inst_name]
-    set net [[$inst findITerm $term_name] getNet]
-    puts "routing $inst_name/$term_name again: net [$net getName] has no access point"
+# Route them, or every signal net where that stops
+# Among the wires left in place, the tile's router stopped twice on DRT-1231 in its 2nd optimization
+# iteration, at the scan enable pin of a flop that neither moved nor got a new neighbour, although pin
+# access had found a point on every pin. Revision A's ECO routed the whole block clean, so then every
+# signal net but the clock tree's loses its wires and the router draws them again on the global routes
+# it has.
+if {[catch {detailed_route -output_drc $reports/revb_drc.rpt -verbose 1} message]} {
+  puts "routing every signal net again: $message"
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [$net getName] $net
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "nets to route again: [dict size $nets]"
+  detailed_route -output_drc $reports/revb_drc.rpt -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"

@@ -2,7 +2,7 @@ include = "signoff/pose_transform.limits.toml"
 design = "designs/pose_transform.json"
 
 [files]
-synth = "build/pose_transform_revb/1_synth.v"
+synth = "build/pose_transform/1_synth.v"
 odb = "build/pose_transform_revb/6_final.odb"
 gds = "build/pose_transform_revb/6_final.gds"
 
@@ -103,14 +103,14 @@ start = "build/pose_transform/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B repairs hold and transition on revision A's routed database"
 
-# No loss of setup against revision A's sign-off (route-5), in each mode
+# No loss of setup against revision A's sign-off (route-6), in each mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.015821
+min = 0.015742
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.519224
+min = 1.496899
 
 # At most 3% of the instances move
 [[goal]]

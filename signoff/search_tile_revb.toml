@@ -2,7 +2,7 @@ include = "signoff/search_tile.limits.toml"
 design = "designs/search_tile.json"
 
 [files]
-synth = "build/search_tile_revb/1_synth.v"
+synth = "build/search_tile/1_synth.v"
 odb = "build/search_tile_revb/6_final.odb"
 gds = "build/search_tile_revb/6_final.gds"
 
