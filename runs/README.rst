@@ -295,6 +295,37 @@ means the stage was not reached.
      - -
      - 2,438
 
+   * - ``route-6``
+     - ``pose_transform``
+     - GDS, views, sign-off
+     - +15.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - -
+     - 5,239
+   * - ``route-4``
+     - ``search_tile``
+     - GDS, views, sign-off
+     - -37.0
+     - -392
+     - -16.3
+     - 0
+     - 0
+     - -
+     - 6,957
+   * - ``gather-4``
+     - ``pungwe_nne``
+     - ECO, congestion allowed
+     - -148.3
+     - -3,182
+     - -3.4
+     - 0
+     - 1
+     - -
+     - 2,625
+
 Records
 -------
 
@@ -327,3 +358,12 @@ Records
   clock tree that changed from run to run, and the fourth, which built the
   tile's and the top's ``route-3`` and the transform's ``route-5`` and took
   16,113 s.
+* *Partition hold, port registers and slew* (``partition_hold_slew.rst``):
+  the transform's ``route-6`` and the tile's ``route-4``, port registers at
+  the mean after the wire splits, delay cells where hold repair leaves
+  endpoints, repeaters estimated and sized on a routed database.
+* *Top result merge in the hub* (``top_result_merge.rst``): ``gather-1`` to
+  ``gather-4``, the result merge gathered in the hub on the partitions'
+  ``route-3`` views.
+* *Top power grid and feed* (``top_power_grid.rst``): the top's IR drop, its
+  causes, the new grid and the SoC feed.
