@@ -37,8 +37,8 @@ rebuild the top.
   8.94 mW. Its project checks pass.
 * The **tile** (`route-4`) ended its full sign-off run in SIGNOFF FAIL with 25 checks passed: `slack` and `clocks` miss, `electrical` failed only on its stale pending row (no pin is over the slew limit now), and `record` on `route-3`'s figures. It closed the slew pins (0 over
   150 ps in the flow, was 36) and the input hold at SS, but misses setup on
-  its query inputs and result outputs, hold at FF on one context-to-stack
-  path, and clock slew (91.0 ps at SS at one ECO clock buffer), because the
+  its query inputs and result outputs, hold at FF on its fill inputs
+  (`fill_data[16]`, 44 endpoints), port register skew, and clock slew (91.0 ps at SS at one ECO clock buffer), because the
   new port-register pass adds clock wires that are split only on placement
   estimates (`runs/partition_hold_slew.rst`).
 * The **top** was not rebuilt: its last full run is `route-3` (SIGNOFF FAIL,
@@ -51,8 +51,8 @@ rebuild the top.
   synthesis passes the `rtl` check and the new grid reads 1.01% of IR drop
   against 2% (`runs/top_power_grid.rst`).
 * **Revision B** (10 ps hold uncertainty, 110 ps transition) is an ECO on
-  revision A's routed database (`eco/`). On the transform's `route-6` it
-  passed every sign-off check but `record` (+20.0 ps setup, +4.9 ps hold at
+  revision A's routed database (`eco/`). On the transform's `route-6`, in a
+  scratch tree, it passed every sign-off check but `record` (+20.0 ps setup, +4.9 ps hold at
   FF, no pin over 110 ps, 14 cells moved); the tile's and the top's are not
   done.
 
