@@ -606,7 +606,11 @@ one cycle, so the buffers must stand beside the arbiter and not beside their
 tiles: then only the tiles' registered results and the buffers' registered
 credits cross the channels, each a flop-to-flop path of up to about 330 um.
 The flow moves the merge's cells there, in their placed order, after global
-placement. Each tile keeps its link pins on its east edge and its clock
+placement. The fill distributor's address and data and the core reset reach
+several partitions on one net each. After global placement the flow gives each
+partition a branch of its own, behind a buffer beside the driver, so that each
+branch is buffered along a straight route to its partition and the hold delay
+for the nearest tile stays on that tile's branch. Each tile keeps its link pins on its east edge and its clock
 pin at the middle of that edge, so every pin edge faces a channel or the hub.
 
 Inside a tile the two leaf RAMs face each other across the distance lanes:

@@ -751,40 +751,126 @@ proc delay_group {name pins target} {
   puts [format "%s: %d sinks from %.1f to %.1f ps with %d buffers, target %.1f ps" \
     $name [llength $pins] $before [mid_arrival [lindex $pins 0]] $added $target]
 }
-proc settle_port_registers {names margin} {
+# Take a delay buffer of an earlier settle pass out of a leaf: its loads go back onto its input net
+proc remove_clock_buffer {name} {
+  set input_net [get_nets -of_objects [get_pins $name/A]]
+  set output_net [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $output_net -filter "direction==input"]
+  foreach load $loads {
+    disconnect_pin $output_net $load
+    connect_pin $input_net $load
+  }
+  delete_instance [get_cells $name]
+  delete_net $output_net
+  est::estimate_parasitic_net $input_net
+}
+
+# Settle the port registers on the global route
+# On the tile's route-4 this pass read placement estimates, and the result registers behind a rehung
+# pair (clkbuf_port_6, whose wire runs round a RAM) looked 67 ps early there: three delay buffers went
+# in, and the routed registers came 80.5 ps after the mean. Read on the global route at the clock stage,
+# the same registers arrived at 433.1 ps against 432.6 ps after routing, so the arrivals are read there.
+# The mean is read on placement estimates: the global route's estimates put it at 372.5 ps, the
+# placement's at 356.9 ps and sign-off's routed extraction at 352.4 ps, since the router draws the
+# leaf nets shorter than their global routes. Each leaf's edits are judged on placement estimates with
+# the leaf's own offset between the two readings. A late leaf first loses the delay buffers of an
+# earlier pass. Where it has none, and rehang is set, it climbs the tree to a target the more early by
+# pair_allowance (ps), because a rehung pair's long wire read 29 to 62 ps later on the global route
+# than on placement estimates (route-5's first try, which aimed at the mean and left such leaves up to
+# 58 ps late); the next pass then delays it to the mean with buffers beside its sinks.
+proc settle_port_registers {names margin tag rehang {pair_allowance 40.0}} {
+  # The netlist walk gives a register's name as the database writes it, and the path search as the
+  # timer does (with escaped brackets), so each register is taken once, by its clock pin's name
+  set unique [dict create]
+  foreach name $names {
+    dict set unique [get_full_name [sta::find_pin $name/CLK]] [string range [get_full_name [sta::find_pin $name/CLK]] 0 end-4]
+  }
+  set names [dict values $unique]
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
-  set late [dict create]
-  set early [dict create]
+  set placed [dict create]
+  foreach name $names {
+    dict set placed $name [mid_arrival [sta::find_pin $name/CLK]]
+  }
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  set leaves [dict create]
+  set offsets [dict create]
+  set arrivals [dict create]
   foreach name $names {
     set pin [sta::find_pin $name/CLK]
-    set arrival [mid_arrival $pin]
+    set routed [mid_arrival $pin]
     set leaf [get_full_name [get_nets -of_objects $pin]]
-    if {$arrival > $mean + $margin} {
-      dict lappend late $leaf $pin
-    } elseif {$arrival < $mean - $margin} {
-      dict lappend early $leaf $pin
-    }
+    dict lappend leaves $leaf $pin
+    dict lappend offsets $leaf [expr {$routed - [dict get $placed $name]}]
+    dict lappend arrivals $leaf $routed
   }
-  puts [format "port registers against the mean of %.1f ps: %d leaves late, %d early" $mean [dict size $late] [dict size $early]]
+  estimate_parasitics -placement
+  set late 0
+  set early 0
   set group 0
-  dict for {leaf pins} $late {
-    hang_on_tree clkbuf_port_settle_$group $pins [lindex $pins 0] $mean
+  dict for {leaf pins} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}[dict get $offsets $leaf]] / [llength $pins]}]
+    set routed [expr {[tcl::mathop::+ {*}[dict get $arrivals $leaf]] / [llength $pins]}]
+    set first [lindex $pins 0]
+    if {$routed > $mean + $margin} {
+      incr late
+      set removed 0
+      while {[mid_arrival $first] + $offset > $mean + $margin} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $first] -filter "direction==output"]
+        if {[llength $driver] != 1 || ![string match clkbuf_port_*early_* [get_full_name [$driver instance]]]} {
+          break
+        }
+        remove_clock_buffer [get_full_name [$driver instance]]
+        incr removed
+      }
+      set now [expr {[mid_arrival $first] + $offset}]
+      if {$rehang && $now > $mean + $margin} {
+        hang_on_tree ${tag}_late_$group $pins $first [expr {$mean - $offset - $pair_allowance}]
+        estimate_parasitics -placement
+        set now [expr {[mid_arrival $first] + $offset}]
+      }
+      puts [format "%s: %d sinks late at %.1f ps on the global route, %d delay buffers removed, now %.1f ps, mean %.1f ps" \
+        $leaf [llength $pins] $routed $removed $now $mean]
+    } elseif {$routed < $mean - $margin} {
+      incr early
+      delay_group ${tag}_early_$group $pins [expr {$mean - $offset}]
+    }
     incr group
   }
-  # insert_buffer refuses the incremental estimates that hang_on_tree leaves (EST-0104)
-  estimate_parasitics -placement
-  dict for {leaf pins} $early {
-    delay_group clkbuf_port_early_$group $pins $mean
-    incr group
-  }
+  puts [format "port registers against the mean of %.1f ps on the global route: %d leaves late, %d early" $mean $late $early]
 }
-if {[llength $partitions] == 0} {
-  settle_port_registers $port_register_names $::port_register_margin
+
+# Report the port registers' spread on the global route
+proc report_port_spread {names} {
   estimate_parasitics -placement
-  repair_clock_wires 60.0 settle_wire
+  set mean [mean_clock_arrival clk slow]
+  global_route -congestion_iterations 100
+  estimate_parasitics -global_routing
+  set low inf
+  set high -inf
+  foreach name $names {
+    set arrival [mid_arrival [sta::find_pin $name/CLK]]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  puts [format "port registers on the global route: %.1f to %.1f ps against a placement mean of %.1f ps" $low $high $mean]
+  estimate_parasitics -placement
+}
+
+# Settle twice: the first pass may rehang late leaves, whose new wires are split on the global route,
+# and the second only delays or undoes delays, with buffers beside the sinks
+if {[llength $partitions] == 0} {
+  settle_port_registers $port_register_names $::port_register_margin clkbuf_port_settle1 1
+  repair_clock_wires 60.0 settle_wire1
   set_placement_padding -global -left 1 -right 1
   detailed_placement
+  repair_routed_clock_wires 60.0 2
+  settle_port_registers $port_register_names $::port_register_margin clkbuf_port_settle2 0
+  repair_clock_wires 60.0 settle_wire2
+  detailed_placement
+  global_connect
+  report_port_spread $port_register_names
 }
 
 # Remove clock buffers that drive nothing
@@ -839,9 +925,11 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # Free the kit's delay cells for hold repair alone
 # They give about twice a small buffer's delay for its area, so the slow corner loses less setup.
+# Hold repair keeps 20 ps of setup slack: on the tile's route-4 it put an HB4 (129 ps at SS) on every
+# query input, whose setup window is about 160 ps, and routing then took those paths below zero.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 8
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 8
 set_dont_use $delay_cells
 global_connect
 

@@ -40,9 +40,14 @@ foreach inst [$block getInsts] {
 # Repair on the routed parasitics
 # Nets that the edits change are estimated from placement until the router has drawn them.
 # A buffer in front of a single load is legalized on insertion, which needs the legalizer's rows.
+# At the top, the global route is drawn again as a whole after the edits (below), so no incremental
+# route is kept during them.
+set full_reroute [expr {[llength $::env(BLOCKS)] > 0}]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-global_route -start_incremental
+if {!$full_reroute} {
+  global_route -start_incremental
+}
 
 # Split the clock wires over the limit
 # Routed detours leave a few clock wires over 80 ps; a buffer halfway between the driver and the
@@ -102,7 +107,7 @@ size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 10
 set_dont_use $delay_cells
 mend_hold 5 20 eco$tag
 global_connect
@@ -165,7 +170,15 @@ if {$changed_nets > 0} {
   }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental
+# At the top, the incremental global route of every net stopped twice on congestion (GRT-0232, trial
+# gather-4) at the row channel's mouth, where the global route stage's full route with its congestion
+# iterations had left no overflow; so the top's nets are routed globally again as that stage routes them.
+if {$full_reroute} {
+  set_global_routing_layer_adjustment M2 0.45
+  global_route -congestion_iterations 100 -congestion_report_file $reports/5_2_eco_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Route them
 if {[dict size $nets] > 0} {

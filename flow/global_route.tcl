@@ -43,7 +43,9 @@ size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+# Hold repair keeps 20 ps of setup slack, as at the clock stage: without it, route-4's tile got an HB4
+# (129 ps at SS) on every query input and read -27.1 ps of setup here.
+repair_timing -hold -hold_margin 10 -setup_margin 20
 set_dont_use $delay_cells
 mend_hold 10 25 grt
 global_connect
