@@ -107,7 +107,8 @@ if {[llength $::env(BLOCKS)] > 0} {
 # at the south channels' mid-height, about 700 um of wire and 20 buffers against 400 um by the row
 # channel (-8.1 ps at detailed routing, -148.3 ps after the ECO's reroute), and the hold buffer for
 # tile 3's short path stood in the shared stem. A branch of its own for each partition beside the
-# driver took four wires a bit along the row channel, and the global route stalled on its overflow.
+# driver took four wires a bit along the row channel, and the global route still had overflow after
+# 26 of its extra iterations, when it was stopped.
 # Placement's buffers on these nets go first, as on the result merge's nets above.
 if {[llength $::env(BLOCKS)] > 0} {
   # The partition that a pin belongs to, or "" for a top-level cell
