@@ -144,10 +144,16 @@ foreach inst $locked {
 
 # Note the nets at changed cells
 set changed_nets 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     incr changed_nets [llength [$inst getITerms]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
   }
 }
 
@@ -156,10 +162,13 @@ foreach inst [$block getInsts] {
 # in place stopped the tile's router on DRT-1231 or left it 5,490 violations after its passes (shorts and
 # end-of-line keep-outs on M2 to M4, mostly among the query queue's rows), where its full route had left
 # none. So every signal net loses its wires, and the router draws the block again on the repaired cells.
+# Clock nets keep their wires unless a changed cell sits on them: on trial branch-1 at the top, the
+# reroute of every net moved the clock's arrivals after the hold repair, and hold at FF went from -0.2
+# to -19.1 ps (the router's tile 2 query registers to tile 2).
 set nets [dict create]
 if {$changed_nets > 0} {
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]])} {
       continue
     }
     dict set nets [$net getName] $net
