@@ -148,7 +148,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(if $(BLOCKS),flo
 # routing
 ROUTE_ADJUSTMENT ?= 0.25
 ECO_ROUNDS ?= 1
-export ROUTE_ADJUSTMENT ECO_ROUNDS
+ECO_HOLD_MARGIN ?= 5
+export ROUTE_ADJUSTMENT ECO_ROUNDS ECO_HOLD_MARGIN
 
 route: $(BUILD_DIR)/5_route.odb
 

@@ -16,7 +16,7 @@ REVB_BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)_revb/6_final.gds)
 REVB_ENV = BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
   BLOCK_LIBS="$(call revb_block_libs,slow)" BLOCK_FAST_LIBS="$(call revb_block_libs,fast)"
 
-.PHONY: revb revb-views check-targets-revb check-clock-slew-revb
+.PHONY: revb revb-views check-targets-revb check-clock-slew-revb scan-shift-revb
 
 revb: $(REVB_DIR)/6_final.gds
 
@@ -70,3 +70,8 @@ check-clock-slew-revb: $(REVB_DIR)/6_final.odb scripts/check_clock_slew.tcl flow
 	$(MAKE) check-clock-slew-on CHECK_DB=$< CHECK_SPEF=$(REVB_DIR)/6_final.spef CHECK_OUT=$(REVB_LOG_DIR) \
 	  FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
 	  BLOCK_LIBS="$(call revb_block_libs,slow)" BLOCK_FAST_LIBS="$(call revb_block_libs,fast)"
+
+# Shift through every chain of revision B's netlists
+scan-shift-revb: $(REVB_DIR)/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$< SCAN_BLOCK_NETLISTS="$(foreach b,$(BLOCKS),build/$(b)_revb/6_final.v)" \
+	  SCAN_SIM_DIR=build/scan_sim/$(DESIGN)_revb

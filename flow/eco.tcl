@@ -107,39 +107,54 @@ size_repeaters $repeaters 90.0
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 10
+# The top keeps a larger margin (ECO_HOLD_MARGIN): on trial branch-2 its reroute took hold at FF from a
+# repaired +5 ps to -11.0 ps, since a clock split moved tile 2's pin by 6 ps.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10
 set_dont_use $delay_cells
-mend_hold 5 20 eco$tag
+mend_hold $hold_margin 20 eco$tag
 global_connect
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked, so that their routing stays valid.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc legalize_changed_cells {before} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend changed $inst
     }
-  } elseif {![[$inst getMaster] isBlock]} {
-    lappend changed $inst
   }
+  # Keep a site free beside each new cell, as the earlier stages do: the tile's first ECO packed a hold
+  # buffer against a query queue flop, and the router found no access to the flop's D pin (DRT-1231).
+  if {[llength $changed] > 0} {
+    set_placement_padding -global -left 1 -right 1
+    if {[catch {detailed_placement} message]} {
+      puts "Legalizing without padding: $message"
+      set_placement_padding -global -left 0 -right 0
+      detailed_placement
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
 }
+set changed [legalize_changed_cells $before]
 puts "cells added or resized by the ECO: [llength $changed]"
-# Keep a site free beside each new cell, as the earlier stages do: the tile's first ECO packed a hold
-# buffer against a query queue flop, and the router found no access to the flop's D pin (DRT-1231).
-if {[llength $changed] > 0} {
-  set_placement_padding -global -left 1 -right 1
-  if {[catch {detailed_placement} message]} {
-    puts "Legalizing without padding: $message"
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
-  }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Size the new repeaters again where they were legalized
+# At the top, a repeater that repair_design put over a partition is legalized into a channel, up to
+# 70 um away: on trial branch-2, BUFx2 repeaters moved so drove about 96 um and left 12 pins at up to
+# 196 ps after routing.
+if {[size_repeaters $repeaters 90.0] > 0} {
+  set changed [legalize_changed_cells $before]
 }
 
 # Note the nets at changed cells

@@ -39,3 +39,5 @@ SCAN_EXTRA := flow/reset_scan.py
 # rounds took the result merge's worst path from -6.9 to -72.2 and -134.8 ps of setup at SS while
 # cutting the flow's slew misses from 51 to 22 and 11, so the top takes one round, as the partitions do.
 ECO_ROUNDS := 1
+# The top's ECO repairs hold to 15 ps, since its reroute moved hold at FF by up to 16 ps (trial branch-2).
+ECO_HOLD_MARGIN := 15

@@ -51,6 +51,7 @@ proc size_repeaters {before limit} {
     }
   }
   puts "repeaters: $resized steps up over $added new buffers, to $limit ps"
+  return $resized
 }
 
 # The worst slew on a driver's net, at the driver and its loads
