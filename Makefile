@@ -203,9 +203,24 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_LANES ?= 6
 SIGNOFF_LOG := build/make_signoff
 
-.PHONY: handoff handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels signoff-flat-timing signoff-four-state \
-  $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS))
-handoff: handoff-pungwe_nne
+.PHONY: handoff handoff-views handoff-collect handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels \
+  signoff-flat-timing signoff-four-state $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS))
+
+# Collect both revisions' views with the sign-off runs' parasitics and reports
+# The timing and IR reports and the corners' SPEF come from each configuration's sign-off folder,
+# so a level whose sign-off has not run fails the collection. HANDOFF_SIGNOFF names other folders
+# (CONFIG=DIR).
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF_REVISIONS ?= A B
+HANDOFF_SIGNOFF ?=
+handoff: handoff-views
+	$(MAKE) handoff-collect
+
+handoff-views: handoff-pungwe_nne
+	$(MAKE) LEVEL=pungwe_nne revb-views
+
+handoff-collect:
+	python3 scripts/handoff.py --levels $(HANDOFF_LEVELS) --revisions $(HANDOFF_REVISIONS) --signoff $(HANDOFF_SIGNOFF)
 
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: handoff-kit
 	$(MAKE) LEVEL=$* views

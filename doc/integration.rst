@@ -112,11 +112,17 @@ pattern. Sparser feeds were analysed and miss the limit: pairs every
 Views and corners
 -----------------
 
-``make handoff`` builds, for each level, the GDS, the abstract LEF, a Liberty
-view for each of SS (0.63 V, 100 C), TT and FF, the netlist, the extracted
-parasitics and the SDC of each mode (``func`` and ``shift``). Each Liberty
-view is written from the routed database in a session of its own, so the
-fast view carries the fast corner's clock-to-output. Sign-off times setup at
+``make handoff`` builds both revisions of every level and collects, under
+``build/handoff/revision_A`` and ``revision_B``, the GDS, the abstract LEF, a
+Liberty view and the clock insertion delay for each of SS (0.63 V, 100 C), TT
+and FF, the netlist, the SPEF of each corner, the SDC of each mode (``func``
+and ``shift``), the setup and hold reports of each mode and corner, and the
+IR maps and reports. The parasitics and reports come from each
+configuration's sign-off run, so you must run sign-off first; the collection
+fails on any file that is missing. ``build/handoff/MANIFEST.txt`` lists every
+file with its kind, corner or mode, source and SHA-256. Each Liberty view is
+written from the routed database in a session of its own, so the fast view
+carries the fast corner's clock-to-output. Sign-off times setup at
 SS and hold at SS and FF, with 35 ps of setup and 5 ps of hold uncertainty
 and 5% on-chip variation.
 
