@@ -203,8 +203,9 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_LANES ?= 6
 SIGNOFF_LOG := build/make_signoff
 
-.PHONY: handoff handoff-views handoff-collect handoff-kit $(addprefix handoff-,$(LEVELS)) signoff signoff-levels \
-  signoff-flat-timing signoff-four-state $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS))
+.PHONY: handoff handoff-views handoff-collect handoff-kit $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-revb-,$(LEVELS)) \
+  signoff signoff-levels signoff-flat-timing signoff-four-state signoff-handoff $(addprefix signoff-run-,$(LEVELS)) \
+  $(addprefix signoff-checks-,$(LEVELS)) $(addprefix signoff-run-revb-,$(LEVELS)) $(addprefix signoff-checks-revb-,$(LEVELS))
 
 # Collect both revisions' views with the sign-off runs' parasitics and reports
 # The timing and IR reports and the corners' SPEF come from each configuration's sign-off folder,
@@ -216,7 +217,14 @@ HANDOFF_SIGNOFF ?=
 handoff: handoff-views
 	$(MAKE) handoff-collect
 
-handoff-views: handoff-pungwe_nne
+handoff-views: handoff-revb-pungwe_nne
+
+# Revision B of each level starts from its revision A database, and the top's from the partitions'
+# revision B views, which are built first so that the top's make finds them standing.
+$(addprefix handoff-revb-,$(PARTITIONS)): handoff-revb-%: handoff-%
+	$(MAKE) LEVEL=$* revb-views
+
+handoff-revb-pungwe_nne: handoff-pungwe_nne $(addprefix handoff-revb-,$(PARTITIONS))
 	$(MAKE) LEVEL=pungwe_nne revb-views
 
 handoff-collect:
@@ -238,7 +246,9 @@ handoff-pungwe_nne: $(addprefix handoff-,$(PARTITIONS))
 # writes its outcome to $(SIGNOFF_LOG)/outcomes and its log beside it; a step that leaves no
 # outcome (its level's build failed) counts as failed.
 SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(level).signoff $(level).check-targets $(level).check-clock-slew $(level).scan-shift) \
-  pungwe_nne.flat-timing four-state
+  pungwe_nne.flat-timing four-state \
+  $(foreach level,$(LEVELS),$(level)_revb.signoff $(level)_revb.check-targets $(level)_revb.check-clock-slew \
+  $(level)_revb.scan-shift) handoff
 record_step = if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then echo "$(1) PASS" >> $(SIGNOFF_LOG)/outcomes; \
   else echo "$(1) FAIL" >> $(SIGNOFF_LOG)/outcomes; fi
 
@@ -258,7 +268,20 @@ signoff-flat-timing: handoff-pungwe_nne
 signoff-four-state:
 	@$(call record_step,four-state,bash tests/four_state/run.sh)
 
-signoff-levels: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS)) signoff-flat-timing signoff-four-state
+$(addprefix signoff-run-revb-,$(LEVELS)): signoff-run-revb-%: handoff-revb-%
+	@$(call record_step,$*_revb.signoff,signoff run signoff/$*_revb.toml -j $(SIGNOFF_JOBS))
+
+$(addprefix signoff-checks-revb-,$(LEVELS)): signoff-checks-revb-%: handoff-revb-%
+	@$(call record_step,$*_revb.check-targets,$(MAKE) LEVEL=$* check-targets-revb)
+	@$(call record_step,$*_revb.check-clock-slew,$(MAKE) LEVEL=$* check-clock-slew-revb)
+	@$(call record_step,$*_revb.scan-shift,$(MAKE) LEVEL=$* scan-shift-revb)
+
+# The hand-off takes its reports from every sign-off run
+signoff-handoff: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-run-revb-,$(LEVELS))
+	@$(call record_step,handoff,$(MAKE) handoff-collect)
+
+signoff-levels: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS)) signoff-flat-timing signoff-four-state \
+  $(addprefix signoff-run-revb-,$(LEVELS)) $(addprefix signoff-checks-revb-,$(LEVELS)) signoff-handoff
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \
