@@ -326,6 +326,57 @@ means the stage was not reached.
      - -
      - 2,625
 
+   * - ``route-7``
+     - ``pose_transform``
+     - GDS, views, sign-off, revision B
+     - +9.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - -
+     - 5,253
+   * - ``route-5``
+     - ``search_tile``
+     - GDS, views, sign-off
+     - +4.1
+     - 0
+     - -23.8
+     - 0
+     - 0
+     - -
+     - 6,953
+   * - ``branch-1``
+     - ``pungwe_nne``
+     - ECO
+     - -8.6
+     - -15
+     - -19.1
+     - 0
+     - 0
+     - -
+     - 2,574
+   * - ``branch-2``
+     - ``pungwe_nne``
+     - ECO
+     - -2.4
+     - -2
+     - -11.0
+     - 0
+     - 0
+     - -
+     - 2,578
+   * - ``branch-3``
+     - ``pungwe_nne``
+     - ECO
+     - -1.9
+     - -2
+     - -4.0
+     - 0
+     - 0
+     - -
+     - 2,601
+
 Records
 -------
 
@@ -367,3 +418,11 @@ Records
   ``route-3`` views.
 * *Top power grid and feed* (``top_power_grid.rst``): the top's IR drop, its
   causes, the new grid and the SoC feed.
+* *Partition port registers settled on the global route*
+  (``partition_port_settle.rst``): the transform's ``route-7`` and its
+  revision B, and the tile's ``route-5``, port registers settled on their
+  global-route arrivals and hold repair with a setup reserve.
+* *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
+  ``branch-3``, the nets that several partitions read branched from a trunk
+  along the row channel, and the top's ECO routed globally as a whole with
+  its clock nets kept.

@@ -1,0 +1,126 @@
+Partition port registers settled on the global route (transform ``route-7``, tile ``route-5``)
+==============================================================================================
+
+Both partitions were rebuilt in place from their clock stage with the flow of
+commit ``51b1ddd`` (the transform at 4 threads, the tile at 8). The transform's
+ECO changed no cell, so the ECO changes of commits ``d43733b`` and
+``554802a`` leave its result as it is; the tile's ECO ran with them.
+
+Cause
+-----
+
+The tile's ``route-4`` missed port register skew by 21.7 ps (80.5 ps against
+58.8 ps) and setup at its result outputs by 37.0 ps. Its clock stage brought
+the port registers to the mean on placement estimates. The result registers
+hung on a pair of buffers whose wire runs round a RAM (``clkbuf_port_6``),
+and on placement estimates they looked 67 ps early, so three delay buffers
+went in front of them. A reading of ``route-4``'s clock-stage database on the
+global route put the same registers at 433.1 ps, against 432.6 ps after
+routing; the global route predicts the routed arrivals of the port registers
+within a few picoseconds, where placement estimates miss them by up to 70 ps.
+The mean is another matter: the global route's estimate put it at 372.5 ps,
+placement's at 356.9 ps and sign-off's extraction at 352.4 ps.
+
+The global route stage's hold repair also put an HB4 (129 ps at SS) on every
+query input, whose setup window is about 160 ps.
+
+Fix
+---
+
+``flow/cts.tcl`` now settles the port registers on the global route: each
+leaf's arrival is read there, against the mean from placement, and the leaf's
+edits are judged on placement estimates with its own offset between the two
+readings. A late leaf loses the delay buffers of an earlier pass first, and
+climbs the tree only in the first pass. A first try (``route-5a``, not routed)
+aimed the climb at the mean and left the rehung leaves up to 58 ps late on the
+global route, because a rehung pair's long wire read 29 to 62 ps later there
+than on placement estimates. The climb now aims 40 ps early, and the second
+pass only delays early leaves with buffers beside their sinks or removes
+delays. Hold repair keeps a setup margin (20 ps at the clock and global
+route stages, 10 ps at the ECO).
+
+Figures
+-------
+
+The flow's own reports: setup and slew at SS, hold at SS and FF, port
+register spread read on the global route at the end of the clock stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - transform ``route-6``
+     - transform ``route-7``
+     - tile ``route-4``
+     - tile ``route-5``
+   * - port registers on the global route
+     - -
+     - 195.7 to 221.7 ps, mean 206.0 ps
+     - 365.1 to 433.3 ps, mean 356.9 ps
+     - 348.3 to 401.8 ps, mean 359.7 ps
+   * - clock tree
+     - -
+     - +2.7 setup, +9.7 / +8.8 hold
+     - -46.9, -6.4 / -7.7
+     - +18.2, -15.7 / -4.1
+   * - global route, repaired
+     - -
+     - +0.6, +27.7 / +10.0, 0 slew pins
+     - -27.1, -9.3 FF, 0 pins
+     - -26.3, +20.9 / -1.6, 2 pins
+   * - detailed route
+     - -
+     - +11.2, +21.5 / +7.0, 0 pins
+     - -35.9, +13.2 / -6.2, 2 pins
+     - -20.6, +10.7 / -4.0, 3 pins
+   * - ECO
+     - +13.5, +7.0 FF
+     - +11.2, +21.5 / +7.0 (no cell changed)
+     - -21.4, +7.1 / -12.6, 0 pins
+     - -4.2, -21.7 / -16.7, 0 pins, clock 97.8 ps
+
+The transform's full sign-off run with ``--record`` passed (28 checks):
++9.8 ps setup at SS, +7.0 ps hold at FF, 9.23 mW; ``check-targets``
+(54.48%), ``check-clock-slew`` (48.2 ps at SS, 35.2 ps at FF) and
+``scan-shift`` (2 chains, 57 s) pass. Its revision B on ``route-7`` passed
+sign-off with ``--record`` too (29 checks): +14.9 ps setup, +5.0 ps hold at
+10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved; its
+``check-targets``, ``check-clock-slew`` and scan shift pass.
+
+The tile's worst paths at the global route and detailed route stages are its
+query inputs (-20.6 ps at ``query_data[22]``): the global route stage reads
+the inputs against its own mean (406.5 ps), 50 ps later than the query
+registers, and put HB3 cells (82 ps at SS) on them for hold; at detailed
+routing the mean read 384.7 ps and the query registers 338.3 ps.
+
+The tile's ECO split five clock wires over 60 ps before its repairs, and
+rerouted every signal net while keeping the other clock nets' wires. Four of
+the five were the long wires of rehung pairs, which the clock stage could not
+split because their guides gave the walk no route (``no route found`` for
+``clkbuf_port_1_wire6602``, ``clkbuf_port_settle1_late_2_wire6681`` and
+``clkbuf_port_settle1_late_3_wire6683``, among 12 such lines). The ECO split
+them at their straight midpoints, its hold repair then read the new nets on
+placement estimates and found one endpoint, and the fill registers behind
+``clkbuf_port_settle1_late_3`` came about 55 ps after the mean at FF::
+
+  clkbuf_port_settle1_late_3/Y (BUFx12_ASAP7_75t_L)   0.1660
+  clkbuf_eco_310375/Y (BUFx12_ASAP7_75t_L)            0.2196
+  clkbuf_settle_wire1_26672/Y (BUFx12_ASAP7_75t_L)    0.2371
+  clkbuf_port_settle1_late_3_near/Y (BUFx8_ASAP7_75t_L) 0.2632
+  fill_data_q[23]$_DFF_P_/CLK                         0.2641
+  hold/func/FF: -0.023833 ns, fill_data[23] to fill_data_q[23]$_DFF_P_/D; 25 of 11660 endpoints miss
+
+The tile's full sign-off run (not recorded) ended in SIGNOFF FAIL with 26
+checks passed. Setup passes (+4.1 ps at SS), and port register skew passes for
+the first time, so ``clocks`` and ``record`` failed only on their stale
+pending rows, which are removed. Hold misses at every corner (-28.9 ps at SS,
+-23.8 ps at FF, all from ``fill_data``). ``check-targets`` passes (51.69%);
+the project's clock slew check fails at 97.8 ps on ``clkbuf_eco_210374/A``,
+the first half of one of the split wires.
+
+Scan shift passes on the tile's ``route-5`` (2 chains, 77 s). Not run on it: ``--record`` and revision B.
+
+Next: put repeaters on a rehung pair's wire when it is hung, so that no such
+wire is left to the ECO, and split a wire without a followable route at its
+straight midpoint at the clock stage. A trial of both at the clock stage, in a
+scratch tree, is below.

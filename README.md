@@ -20,65 +20,70 @@ northeast. The top's own cells stand in the 10.8 um channels and in the hub
 (the likelihood table's register file is the grey block at the hub's south
 end); red is fill and the top's unassigned buffers, the router is yellow and
 the result merge blue. A port strip of 7.56 um on the west edge holds the
-points' port buffers. `doc/images/` also holds the routed tile (`route-4`)
-and transform (`route-6`) and the placed levels.
+points' port buffers. `doc/images/` also holds the routed tile (`route-5`)
+and transform (`route-7`) and the placed levels.
 
 ## Status
 
-The figures below come from commit `e578997` and later commits of this pass
-unless a row names an older run. The design is **not signed off**, and the
-last `make signoff` from a clean checkout is the one of commit `f223b33`
-(16,113 s, `runs/make_signoff.rst`); this pass rebuilt the partitions in
-place from their clock stage with the flow of commit `2963e72`, and did not
-rebuild the top.
+The figures below come from the partitions' rebuild of this pass: the
+transform's `route-7` and the tile's `route-5`, built in place from their
+clock stage with the flow of commit `51b1ddd` (the tile's ECO with that of
+commit `554802a`; the transform's ECO changed no cell), and the top's trials
+on the flow of commit `d43733b` to `554802a`, unless a row names an older run.
+The design is **not signed off**, and the last `make signoff` from a clean
+checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
 
-* The **transform** (`route-6`) ended its full sign-off run with `--record`
-  in **SIGNOFF PASS** (28 passed): +15.7 ps setup at SS, +7.0 ps hold,
-  8.94 mW. Its project checks pass.
-* The **tile** (`route-4`) ended its full sign-off run in SIGNOFF FAIL with 25 checks passed: `slack` and `clocks` miss, `electrical` failed only on its stale pending row (no pin is over the slew limit now), and `record` on `route-3`'s figures. It closed the slew pins (0 over
-  150 ps in the flow, was 36) and the input hold at SS, but misses setup on
-  its query inputs and result outputs, hold at FF on its fill inputs
-  (`fill_data[16]`, 44 endpoints), port register skew, and clock slew (91.0 ps at SS at one ECO clock buffer), because the
-  new port-register pass adds clock wires that are split only on placement
-  estimates (`runs/partition_hold_slew.rst`).
+* The **transform** (`route-7`) ended its full sign-off run with `--record`
+  in **SIGNOFF PASS** (28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
+  9.23 mW. Its project checks pass. Its **revision B** on `route-7` passed
+  sign-off with `--record` too (29 passed): +14.9 ps setup, +5.0 ps hold at
+  10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved, and
+  its checks and scan shift pass.
+* The **tile** (`route-5`) ended its full sign-off run in SIGNOFF FAIL with 26
+  checks passed. Setup (+4.1 ps), slew and port register skew now pass; hold
+  misses from `fill_data` (-28.9 ps at SS, -23.8 ps at FF, 25 endpoints), and
+  the project's clock slew check fails at 97.8 ps. Both come from rehung clock
+  wires that the clock stage could not split along a global route and that
+  the ECO split after its hold repair (`runs/partition_port_settle.rst`).
 * The **top** was not rebuilt: its last full run is `route-3` (SIGNOFF FAIL,
-  20 passed). Its flow changed since (registers kept as the RTL writes them,
-  the result merge gathered in the hub, a new power grid and SoC feed), and
-  trial `gather-4` on the partitions' `route-3` views read -8.1 ps of setup
-  at detailed routing against `route-3`'s -38.6 ps, but its ECO stopped on
-  GRT-0232, and with congestion allowed read -148.3 ps on the fill
-  distributor's paths to tiles 0 and 1 (`runs/top_result_merge.rst`). On scratch databases the new
-  synthesis passes the `rtl` check and the new grid reads 1.01% of IR drop
-  against 2% (`runs/top_power_grid.rst`).
-* **Revision B** (10 ps hold uncertainty, 110 ps transition) is an ECO on
-  revision A's routed database (`eco/`). On the transform's `route-6`, in a
-  scratch tree, it passed every sign-off check but `record` (+20.0 ps setup, +4.9 ps hold at
-  FF, no pin over 110 ps, 14 cells moved); the tile's and the top's are not
-  done.
+  20 passed), and its build waits for the tiles' final views. Its flow now
+  gathers the result merge in the hub, branches the fill distributor's and
+  the core reset's nets from a trunk along the row channel, and routes its
+  ECO globally as a whole. Trials on the tiles' `route-3` views read -1.2 ps
+  of setup at detailed routing (`route-3`: -38.6 ps) and, after the ECO,
+  -1.9 ps of setup, -4.0 ps of hold at FF and 8 slew pins
+  (`runs/top_fill_trunk.rst`). On scratch databases the top's synthesis
+  passes the `rtl` check and its grid reads 1.01% of IR drop against 2%
+  (`runs/top_power_grid.rst`).
+* **Revision B** is an ECO on revision A's routed database (`eco/`); the
+  transform's passes, and the tile's and the top's wait for their revision A
+  layouts. `make signoff` now builds and signs off both revisions and
+  collects the hand-off (`make handoff`).
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on RTL | met |
-| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +15.7 ps setup at SS, +7.0 ps hold (sign-off) | transform `route-6` | met |
-| Core clock, tile | 1.176 ns, hold at FF | sign-off: -37.0 ps setup at SS from the result registers to `result_data` (19 of 35 output endpoints) and -0.3 ps at `query_data[51]`; hold -11.3 ps at SS and -16.3 ps at FF from `fill_data[16]` (44 endpoints at FF); port register skew 80.5 ps against 58.8 ps | tile `route-4` | open |
+| Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.8 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-7` | met |
+| Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.9 ps setup, +5.0 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7` | met |
+| Core clock, tile | 1.176 ns, hold at FF | sign-off: +4.1 ps setup at SS; hold -28.9 ps at SS and -23.8 ps at FF from `fill_data[23]` (25 endpoints at FF); port register skew passes | tile `route-5` | open |
 | Core clock, top | 1.176 ns, hold at FF | sign-off: -134.3 ps setup at SS in `func` (the result merge across the channels); hold passes | top `route-3` | open |
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: -134.3 ps setup at SS, -8.3 ps hold at FF; `shift`: +731.0 ps setup, -8.3 ps hold at FF | `make flat-timing` on top `route-3` | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.4 ps at SS, 40.7 ps at FF | top `route-3` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.34%, tile 51.73% | transform `route-6`, tile `route-4` | met |
-| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-4`, transform `route-6`, top `route-3` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.69% | transform `route-7`, tile `route-5` | met |
+| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-5`, transform `route-7`, top `route-3` | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-3`, `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25%, tile 0.81%, top 0.78% | `check-targets` on each level | met |
-| Hold buffers | under 8% of cell area | transform 0.78%, tile 4.95%, top 1.43% | `check-targets` on each level | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 33.8 ps at FF; top 64.4 and 40.7 ps; tile 91.0 and 83.2 ps at `clkbuf_eco_310608/A` | `check-clock-slew` on each level | met at the transform and top, tile open |
-| Slew limit (150 ps) | every pin | transform met; tile met (was 36 pins over on `route-3`); top 87 pins over at SS on `route-3` | sign-off of each level | met at the partitions, top open |
-| Static IR drop | top 2%, partitions 1% | partitions pass; top 6.10% on `route-3`, 1.01% with the new grid on a scratch copy | sign-off | met at the partitions, top open |
-| Scan shift | every chain flushed | transform 2 chains (56 s); tile 2 chains (89 s); top 12 chains, 27,321 scan flops (262 s, `route-3`) | `scan-shift` on each level's final netlist | met |
+| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.78% | `check-targets` on each level (top `route-3`) | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.83%, top 1.43% | `check-targets` on each level (top `route-3`) | met |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; top 64.4 and 40.7 ps (`route-3`); tile 97.8 and 91.6 ps at `clkbuf_eco_210374/A` | `check-clock-slew` on each level | met at the transform and top, tile open |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 87 pins over at SS on `route-3`, 8 in trial `branch-3` | sign-off of each level | met at the partitions, top open |
+| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%; top 6.10% on `route-3`, 1.01% with the new grid on a scratch copy | sign-off | met at the partitions, top open |
+| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (77 s); top 12 chains, 27,321 scan flops (262 s, `route-3`) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 499 s, 19 steps passed, in a clean clone of `3a93bab` with the bench change; 602 s at `e578997` beside other runs | `.ci/run` | met |
+| CI time | about 20 minutes | 592 s, 19 steps passed, in a clean clone of `d91788e` beside a sign-off run | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -107,28 +112,35 @@ Closed:
 * Constraints for `func` and `shift` at every level, synthesis, floorplan,
   scan swap and stitch, power grid and placement of every level.
 * The designed clock trees: SRAM clock pins hung on the register tree at the
-  mean arrival, clock gates balanced to it, port registers brought to the
-  mean after the wire splits, long clock wires split on placement estimates
-  and along their global routes, every branch balanced on the mid arrival
-  that sign-off's mean uses, no dummy loads and no idle clock buffers; at the
-  top a trunk along the channels (`flow/top_clock.tcl`).
+  mean arrival, clock gates balanced to it, a partition's port registers
+  settled on their global-route arrivals, long clock wires split on
+  placement estimates and along their global routes, every branch balanced
+  on the mid arrival that sign-off's mean uses, no dummy loads and no idle
+  clock buffers; at the top a trunk along the channels (`flow/top_clock.tcl`).
+* At the top, the result merge gathered in the hub, and the nets that several
+  partitions read branched from a trunk along the row channel.
 * Routing with a route repair stage and an ECO stage on the routed
   parasitics: slew repaired 20% under the limit with repeaters at most 80 um
-  apart and sized for their estimated net, setup, hold with delay cells where
-  repair leaves endpoints, and long clock wires split.
-* The transform: GDS, views, project checks and SIGNOFF PASS with its
-  figures recorded.
-* CI at 499 s.
+  apart and sized for their net before and after legalization, setup, hold
+  with delay cells and a setup reserve, long clock wires split, untouched
+  clock nets kept as routed.
+* The transform: revision A and revision B, each with GDS, views, project
+  checks and SIGNOFF PASS with its figures recorded.
+* The hand-off collection (`make handoff`, manifest in `build/handoff/`),
+  seen complete for the transform's two revisions.
+* CI at 592 s.
 
 Open (rows in `signoff/pending`):
 
-* The tile (`route-4`): setup at its result outputs and one query input, hold at FF on its fill inputs, port register skew and the project's clock slew check, all traced to the clock wires that the port-register pass adds after the routed wire splits and to the hold repair's HB4 cells on the inputs (`runs/partition_hold_slew.rst`); and its `record`.
+* The tile (`route-5`): hold from `fill_data` and the project's clock slew
+  check, both from rehung clock wires that the ECO split after its hold
+  repair (`runs/partition_port_settle.rst`); its `record`.
 * The top: not rebuilt on the new flow; `route-3`'s setup, slew, `rtl`, IR,
-  `levels` and `record` rows stand, each with what the trials showed. Its ECO
-  stopped on GRT-0232 in trial `gather-4`.
+  `levels` and `record` rows stand, each with what the trials showed
+  (`runs/top_fill_trunk.rst`).
 * Flat timing across the levels (figures above, from `route-3`).
-* Revision B at the tile and the top, hand-off of both revisions and release
-  1.0.
+* Revision B at the tile and the top, the hand-off of those levels, and
+  release 1.0.
 * `make signoff` from a clean checkout on this pass's flow.
 
 ## Tools
@@ -145,9 +157,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 499 s (19 passed, 0 failed, in a clean clone of commit `3a93bab` with
-the bench and CI changes of commit `e4513fe`), and 602 s in a clean clone of
-commit `e578997` beside a sign-off run. It runs the model check, the unit
+it took 592 s (19 passed, 0 failed) in a clean clone of commit `d91788e`
+beside a sign-off run. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
@@ -164,6 +175,7 @@ sign-off:
 
     make revb-views LEVEL=pose_transform
     signoff run signoff/pose_transform_revb.toml
+    make check-targets-revb check-clock-slew-revb scan-shift-revb LEVEL=pose_transform
 
 The stages write `build/LEVEL/` databases from `2_floorplan.odb` to
 `6_final.odb`, `6_final.gds` and the extracted `6_final.spef`, and `make
@@ -174,9 +186,11 @@ and the project's own checks:
     make signoff
 
 It builds the two partitions side by side and the top on their views, starts
-each level's sign-off run and checks once its views are built, and writes
-each step's outcome and log to `build/make_signoff/` (`summary` lists them
-with the run time). Each level builds at a fixed thread count (8 for the tile
+each level's sign-off run and checks once its views are built, then builds
+and signs off revision B of each level on revision A's database, collects the
+hand-off, and writes each step's outcome and log to `build/make_signoff/`
+(`summary` lists them with the run time). `make handoff` builds both
+revisions and collects the hand-off from the sign-off runs' folders. Each level builds at a fixed thread count (8 for the tile
 and the top, 4 for the transform), so that a rebuild repeats its recorded
 results.
 
