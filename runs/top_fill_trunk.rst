@@ -2,7 +2,7 @@ Top fill trunk and ECO reroute
 ==============================
 
 Trials ``branch-1`` to ``branch-3`` of ``pungwe_nne`` ran in a scratch tree
-on the flow of commits ``1c7fe66`` to ``d43733b``, with the tiles' ``route-3``
+on the flow of commits ``51b1ddd`` to ``554802a``, with the tiles' ``route-3``
 views and, from ``branch-2`` on, the transform's ``route-7`` views. Each
 started from the top's synthesized netlist of ``gather-4``. None of them was
 signed off, and no views or flat timing were made from them.

@@ -29,7 +29,7 @@ The figures below come from the partitions' rebuild of this pass: the
 transform's `route-7` and the tile's `route-5`, built in place from their
 clock stage with the flow of commit `51b1ddd` (the tile's ECO with that of
 commit `554802a`; the transform's ECO changed no cell), and the top's trials
-on the flow of commit `d43733b` to `554802a`, unless a row names an older run.
+on the flow of commits `51b1ddd` to `554802a`, unless a row names an older run.
 The design is **not signed off**, and the last `make signoff` from a clean
 checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
 
