@@ -124,3 +124,41 @@ Next: put repeaters on a rehung pair's wire when it is hung, so that no such
 wire is left to the ECO, and split a wire without a followable route at its
 straight midpoint at the clock stage. A trial of both at the clock stage, in a
 scratch tree, is below.
+
+Trial ``route-6a`` of both partitions ran in a scratch tree on this pass's flow
+with that change to ``flow/cts.tcl`` (repeaters every 60 um on the wire of
+every pair that the port-register passes hang, and a split at the straight
+midpoint where a wire's guides cannot be followed). It was not committed,
+because the recorded figures and revision B's goals rest on the transform's
+``route-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile ``route-5``
+     - tile ``route-6a``
+     - transform ``route-7``
+     - transform ``route-6a``
+   * - port registers on the global route
+     - 348.3 to 401.8 ps, mean 359.7 ps
+     - 328.7 to 395.7 ps, mean 356.2 ps
+     - 195.7 to 221.7 ps, mean 206.0 ps
+     - 196.7 to 221.5 ps, mean 205.9 ps
+   * - clock tree, setup and hold (SS / FF)
+     - +18.2, -15.7 / -4.1
+     - +32.3, -22.1 / -8.4
+     - +2.7, +9.7 / +8.8
+     - +2.6, +9.2 / +8.8
+   * - wires left with no route to follow
+     - 12 lines, none split
+     - 3, split at their midpoints
+     - 0
+     - 0
+   * - sign-off
+     - SIGNOFF FAIL, 26 passed
+     - not routed
+     - SIGNOFF PASS, +9.8 setup, +7.0 hold
+     - SIGNOFF PASS (28 passed, the lock not compared in the scratch tree), +8.9 setup, +6.3 hold
+
+The tile's ``route-6a`` was not taken past the clock stage.
