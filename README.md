@@ -83,7 +83,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 592 s, 19 steps passed, in a clean clone of `d91788e` beside a sign-off run | `.ci/run` | met |
+| CI time | about 20 minutes | 537 s, 19 steps passed, in a clean clone of `54d96ff` beside a sign-off run | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -128,7 +128,7 @@ Closed:
   checks and SIGNOFF PASS with its figures recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 592 s.
+* CI at 537 s.
 
 Open (rows in `signoff/pending`):
 
@@ -157,7 +157,7 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 592 s (19 passed, 0 failed) in a clean clone of commit `d91788e`
+it took 537 s (19 passed, 0 failed) in a clean clone of commit `54d96ff`
 beside a sign-off run. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
