@@ -142,7 +142,7 @@ check-floorplan-on:
 .PHONY: cts route finish
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(if $(BLOCKS),flow/top_clock.tcl) flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_wires.tcl $(if $(BLOCKS),flow/top_clock.tcl) flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl $(call run_log,4_cts)
 
 # routing
@@ -172,7 +172,7 @@ BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)/6_final.gds)
 finish: $(BUILD_DIR)/6_final.gds
 
 # Repair the last slew, setup and hold misses on the routed parasitics
-$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/hold.tcl flow/repeaters.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/clock_wires.tcl flow/hold.tcl flow/repeaters.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/eco.tcl $(call run_log,5_2_eco)
 
 # Route again the nets that detailed routing left in violation

@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/report.tcl
 source flow/hold.tcl
 source flow/repeaters.tcl
+source flow/clock_wires.tcl
 set ::clock_tree_built 1
 load_design $::env(BUILD_DIR)/5_route.odb $::env(FUNC_SDC)
 set block [ord::get_db_block]
@@ -21,12 +22,6 @@ read_spef -corner fast $::env(BUILD_DIR)/5_route.spef
 # one round. At the top, whose clock wires run long over the partitions, routing every net again
 # moved the clock's arrivals by up to 30 ps, so a second round repairs what the first one's routing left.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
-    lappend partitions [$inst getBBox]
-  }
-}
 for {set round 1} {$round <= $rounds} {incr round} {
 puts "ECO round $round of $rounds"
 set tag [expr {$round == 1 ? "" : "${round}_"}]
@@ -50,10 +45,16 @@ if {!$full_reroute} {
 }
 
 # Split the clock wires over the limit
-# Routed detours leave a few clock wires over 80 ps; a buffer halfway between the driver and the
-# slow loads' centre splits each one. The limit leaves room for the typical corner's 60 ps on clock
-# pins, which the tile's route-3 missed at 61.7 ps on a wire read at 67 ps at SS.
+# Routed detours leave a few clock wires over 80 ps; a buffer halfway along the route to the slow loads
+# splits each one. The limit leaves room for the typical corner's 60 ps on clock pins, which the tile's
+# route-3 missed at 61.7 ps on a wire read at 67 ps at SS. The halfway point is taken on the route stage's
+# guides (flow/clock_wires.tcl) at a place where a buffer can stand: route-5's ECO put its splits at the
+# straight midpoints between a driver and its loads across a RAM, the legalizer took them to the far
+# side, and the first halves, routed round the RAM, stayed at up to 97.8 ps, while the hold repair read
+# them as straight wires and left the fill registers 55 ps late at FF. No buffer can stand over a
+# partition either: the legalizer took such splits at the top up to 54 um away into a channel.
 set clock_limit 60.0
+set areas [placement_areas]
 set slow [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $clock_limit} {
@@ -66,31 +67,43 @@ dict for {name pins} $slow {
   if {[llength $driver] != 1} {
     continue
   }
-  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-  set load_x 0.0
-  set load_y 0.0
+  set load_iterms {}
   foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-    set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+    lappend load_iterms [sta::sta_to_db_pin $pin]
   }
-  set middle_x [expr {($x + $load_x) / 2.0}]
-  set middle_y [expr {($y + $load_y) / 2.0}]
-  # No buffer can stand over a partition: the legalizer took such splits at the top up to 54 um away
-  # into a channel, where they only delayed their branch.
-  set over {}
-  foreach box $partitions {
-    if {$middle_x > [$box xMin] && $middle_x < [$box xMax] && $middle_y > [$box yMin] && $middle_y < [$box yMax]} {
-      set over $box
+  set found [route_midpoint [sta::sta_to_db_net [get_nets $name]] [sta::sta_to_db_pin $driver] $load_iterms $areas]
+  set loads $pins
+  if {[llength $found] > 0 && [lindex $found 0] >= 0} {
+    lassign $found middle middle_x middle_y length path distance parent boxes
+    set loads [loads_behind [get_nets $name] $middle $distance $parent $boxes]
+    set how [format "%.1f um along its route" [expr {[dict get $distance $middle] / double($dbu)}]]
+  } else {
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+      set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
     }
+    set middle_x [expr {($x + $load_x) / 2.0}]
+    set middle_y [expr {($y + $load_y) / 2.0}]
+    set how "at the straight midpoint"
+    set site [nearest_site $areas $middle_x $middle_y $::clock_site_radius]
+    if {[llength $site] == 0} {
+      puts [format "leaving clock net %s: no site on its route, and none near its straight midpoint %.1f %.1f" \
+        $name [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]]
+      continue
+    }
+    lassign $site middle_x middle_y
   }
-  if {$over ne ""} {
-    puts "leaving clock net $name: its midpoint lies over a partition"
+  if {[llength $loads] == 0} {
+    puts "leaving clock net $name: no load behind its midpoint"
     continue
   }
-  set location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]]
-  puts "splitting clock net $name for [llength $pins] loads at $location"
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -net $name -load_pins $pins -location $location \
+  set location [list [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
+  puts "splitting clock net $name for [llength $loads] loads at $location, $how"
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt -net $name -load_pins $loads -location $location \
     -buffer_name clkbuf_eco_$tag$split -net_name clknet_eco_$tag$split
   incr split
 }
