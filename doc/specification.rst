@@ -598,8 +598,15 @@ pins, past the transform, and each point net crossed it twice. The fabric port, 
 AHB-Lite slave and ``fabric_clk`` sit on the south edge under the hub, and
 ``clk``, the resets and the scan ports at the foot of the channel between the
 transform and tile 2. Scores leave on the notch's inner edge above the hub.
-The router is placed in the channels where the transform's corner meets the
-row channel, and the hub holds the likelihood table and the top's own logic.
+The router is gathered where the transform's corner meets the row channel:
+in the channel between the transform and tile 2, and on into the row channel
+over tile 2. It takes a query from its input buffer's head, picks the tile by
+quadrant and credit, pops the buffer and loads the tile's query register in
+one cycle, so its cells stand together beside its input, and only its
+registered queries and the tiles' registered credits cross the channels, each
+with 0.8 of the period between its register and a tile's pin. The flow lays
+the router's cells there, in their placed order, after global placement. The
+hub holds the likelihood table and the top's own logic.
 The result merge is gathered at the hub's north end, where the row channel
 meets the hub. Its arbiter grants, selects and pops its four result buffers in
 one cycle, so the buffers must stand beside the arbiter and not beside their
