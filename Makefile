@@ -142,7 +142,7 @@ check-floorplan-on:
 .PHONY: cts route finish
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_wires.tcl $(if $(BLOCKS),flow/top_clock.tcl) flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(if $(BLOCKS),flow/top_clock.tcl) flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl $(call run_log,4_cts)
 
 # routing

@@ -502,7 +502,113 @@ detailed_placement
 # tree wire drawn straight across one is routed round it, at up to four times its length. Route
 # globally, and put a buffer halfway along the route to each clock pin that is still too slow.
 
-source flow/clock_wires.tcl
+# Find the guides under a pin
+proc pin_guides {boxes iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found {}
+  set index 0
+  foreach b $boxes {
+    lassign $b x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+# Find the guide halfway along the route from a net's driver to its farthest given load
+# The guides are joined where they touch, on one layer or on adjacent ones, and each step counts the
+# distance between the boxes' centres.
+proc route_midpoint {dbnet driver_iterm load_iterms} {
+  set boxes {}
+  foreach guide [$dbnet getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getRoutingLevel]]
+  }
+  set count [llength $boxes]
+  if {$count == 0} {
+    return {}
+  }
+
+  # Join the touching guides
+  set neighbours [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] ax0 ay0 ax1 ay1 alevel
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] bx0 by0 bx1 by1 blevel
+      if {abs($alevel - $blevel) <= 1 && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        set step [expr {abs(($ax0 + $ax1 - $bx0 - $bx1) / 2) + abs(($ay0 + $ay1 - $by0 - $by1) / 2)}]
+        dict lappend neighbours $i [list $j $step]
+        dict lappend neighbours $j [list $i $step]
+      }
+    }
+  }
+
+  # Walk the guides from the driver, nearest first
+  set distance [dict create]
+  set parent [dict create]
+  set open {}
+  foreach index [pin_guides $boxes $driver_iterm] {
+    dict set distance $index 0
+    dict set parent $index -1
+    lappend open $index
+  }
+  while {[llength $open] > 0} {
+    set best 0
+    for {set k 1} {$k < [llength $open]} {incr k} {
+      if {[dict get $distance [lindex $open $k]] < [dict get $distance [lindex $open $best]]} {
+        set best $k
+      }
+    }
+    set node [lindex $open $best]
+    set open [lreplace $open $best $best]
+    if {![dict exists $neighbours $node]} {
+      continue
+    }
+    foreach edge [dict get $neighbours $node] {
+      lassign $edge next step
+      set through [expr {[dict get $distance $node] + $step}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set parent $next $node
+      }
+    }
+  }
+
+  # Take the farthest load and the guide halfway to it
+  set far -1
+  set far_distance -1
+  foreach iterm $load_iterms {
+    foreach index [pin_guides $boxes $iterm] {
+      if {[dict exists $distance $index] && [dict get $distance $index] > $far_distance} {
+        set far $index
+        set far_distance [dict get $distance $index]
+      }
+    }
+  }
+  if {$far < 0} {
+    return {}
+  }
+  set path {}
+  for {set node $far} {$node >= 0} {set node [dict get $parent $node]} {
+    lappend path $node
+  }
+  set middle $far
+  foreach node $path {
+    if {[dict get $distance $node] <= $far_distance / 2} {
+      set middle $node
+      break
+    }
+  }
+  lassign [lindex $boxes $middle] x0 y0 x1 y1
+  return [list $middle [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $far_distance $path $distance $parent $boxes]
+}
 
 proc repair_routed_clock_wires {limit rounds} {
   set block [ord::get_db_block]
@@ -510,7 +616,6 @@ proc repair_routed_clock_wires {limit rounds} {
   set count 0
   # A buffer in front of a single load is legalized on insertion, which needs the legalizer's rows
   detailed_placement
-  set areas [placement_areas]
   for {set round 1} {$round <= $rounds} {incr round} {
     global_route -congestion_iterations 100
     estimate_parasitics -global_routing
@@ -541,54 +646,34 @@ proc repair_routed_clock_wires {limit rounds} {
       foreach pin $pins {
         lappend load_iterms [sta::sta_to_db_pin $pin]
       }
-      set found [route_midpoint $dbnet [sta::sta_to_db_pin $driver] $load_iterms $areas]
-      # A wire whose guides the walk cannot follow is split at the straight midpoint to its slow loads,
-      # where a buffer can stand there
+      set found [route_midpoint $dbnet [sta::sta_to_db_pin $driver] $load_iterms]
       if {[llength $found] == 0} {
-        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x0 y0
-        set x1 0.0
-        set y1 0.0
-        foreach iterm $load_iterms {
-          set box [$iterm getBBox]
-          set x1 [expr {$x1 + ([$box xMin] + [$box xMax]) / 2.0 / [llength $load_iterms]}]
-          set y1 [expr {$y1 + ([$box yMin] + [$box yMax]) / 2.0 / [llength $load_iterms]}]
-        }
-        set x [expr {($x0 + $x1) / 2.0}]
-        set y [expr {($y0 + $y1) / 2.0}]
-        if {abs($x1 - $x0) + abs($y1 - $y0) < 30 * $dbu} {
-          puts "  $name: no route found, left (its loads lie within 30 um)"
-          continue
-        }
-        set site [nearest_site $areas $x $y $::clock_site_radius]
-        if {[llength $site] == 0} {
-          puts [format "  %s: no route found, left (no site near the straight midpoint %.1f %.1f)" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
-          continue
-        }
-        lassign $site x y
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $pins \
-          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_route_$count -net_name clknet_route_$count
-        puts [format "  %s: no route found, buffer at the straight midpoint %.1f %.1f for %d loads" $name \
-          [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins]]
-        incr count
-        incr added
+        puts "  $name: no route found"
         continue
       }
       lassign $found middle x y length path distance parent boxes
-      if {$middle < 0} {
-        puts [format "  %s: %.1f um routed, left (no site for a buffer that leaves both parts under 85%% of its route)" \
-          $name [expr {$length / double($dbu)}]]
-        continue
-      }
       # Leave short wires, which are slow only from the slew that reaches their driver
       if {$length < 30 * $dbu} {
-        puts [format "  %s: %.1f um routed, left (short)" $name [expr {$length / double($dbu)}]]
         continue
       }
 
       # Take every load whose route runs through the midpoint
-      set behind [loads_behind $net $middle $distance $parent $boxes]
+      set behind {}
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set nearest -1
+        foreach index [pin_guides $boxes [sta::sta_to_db_pin $pin]] {
+          if {[dict exists $distance $index] && ($nearest < 0 || [dict get $distance $index] < [dict get $distance $nearest])} {
+            set nearest $index
+          }
+        }
+        for {set node $nearest} {$node >= 0} {set node [dict get $parent $node]} {
+          if {$node == $middle} {
+            lappend behind $pin
+            break
+          }
+        }
+      }
       if {[llength $behind] == 0} {
-        puts "  $name: left (no load behind the midpoint)"
         continue
       }
       set load_count [llength [get_pins -of_objects $net -filter "direction==input"]]
