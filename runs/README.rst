@@ -376,6 +376,36 @@ means the stage was not reached.
      - 0
      - -
      - 2,601
+   * - ``route-6``
+     - ``search_tile``
+     - ECO
+     - -68.2
+     - -585
+     - -1.2
+     - 0
+     - 0
+     - -
+     - 6,902
+   * - ``router-0``
+     - ``pungwe_nne``
+     - global route
+     - -44.8
+     - -1,750
+     - +9.1
+     - 0
+     - -
+     - -
+     - 2,544
+   * - ``router-1``
+     - ``pungwe_nne``
+     - ECO
+     - -48.5
+     - -343
+     - +12.4
+     - 0
+     - 0
+     - -
+     - 2,721
 
 Records
 -------
@@ -426,3 +456,6 @@ Records
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with
   its clock nets kept.
+* *Top query router gathered beside its input* (``top_query_router.rst``):
+  ``router-0`` and ``router-1``, the router's cells laid into the channel
+  between the transform and tile 2 on the tiles' ``route-5`` views.

@@ -162,3 +162,51 @@ because the recorded figures and revision B's goals rest on the transform's
      - SIGNOFF PASS (28 passed, the lock not compared in the scratch tree), +8.9 setup, +6.3 hold
 
 The tile's ``route-6a`` was not taken past the clock stage.
+
+Tile ``route-6``: clock-wire splits only where a buffer can stand
+----------------------------------------------------------------
+
+``route-6`` rebuilt the tile in place from its clock stage on the flow of
+commit ``500e071``, at 8 threads. Its clock stage and ECO split a slow clock
+wire only at a place on its guides that has a row site within 5 um, clear of
+the RAMs and their blockages (``flow/clock_wires.tcl``). The reason is
+route-5's ECO: its five splits stood at the straight midpoints between a
+driver and its loads across leaf RAM B, the legalizer took them to the far
+side, and the first halves, routed round the RAM's foot on M2 and M3, stayed
+at up to 97.8 ps, while its hold repair read them as straight wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``route-5``
+     - ``route-6``
+   * - clock stage: port registers on the global route
+     - 348.3 to 401.8 ps, mean 359.7 ps
+     - 344.3 to 395.3 ps, mean 355.4 ps
+   * - clock stage: setup; hold SS / FF; clock slew
+     - +18.2; -15.7 / -4.1; 52.1 ps
+     - +11.6; -24.8 / -10.8; 53.6 ps
+   * - clock wires left over 60 ps on the global route (settle pass)
+     - 3 with no route found
+     - 25 lines ``left``, no site within 85% of the route
+   * - global route stage
+     - incremental repair: -26.3; +20.9 / -1.6; 2 slew pins
+     - GRT-0183 on ``net9880``, repair on placement estimates: -11.4; +7.3 / -6.4; 234 slew pins
+   * - detailed route
+     - -20.6; +10.7 / -4.0; 3 slew pins
+     - -4.8; -6.8 / -9.5; 255 slew pins
+   * - ECO
+     - +4.1 at sign-off; hold -23.8 at FF
+     - -68.2 (TNS -585); +15.8 / -1.2; 139 slew pins up to 221.3 ps
+
+The wires that the site-aware split left run along the channel between leaf
+RAM B and the stack RAMs, which has no rows below 46.9 um, and along the die
+edge at the RAMs' feet; route-5's splits there had been legalized to usable
+places. The global route stage then stopped on GRT-0183 and repaired on
+placement estimates, and after the ECO ``query_q[39]``'s register was clocked
+at 315.7 ps against a mean of 355.5 ps, so two hold cells (HB2, 71 and
+87 ps) on its input cost 68.2 ps of setup. ``route-6`` was not signed off.
+The clock stage went back to route-5's (commit ``a5ac248``; its database is
+byte for byte route-5's, rebuilt in a scratch tree at 8 threads), and only
+the ECO keeps the site-aware split.
