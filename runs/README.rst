@@ -386,6 +386,16 @@ means the stage was not reached.
      - 0
      - -
      - 6,902
+   * - ``route-7``
+     - ``search_tile``
+     - GDS, views, sign-off (OPEN: hold)
+     - passes
+     - 0
+     - -19.9
+     - 0
+     - 0
+     - -
+     - 6,953
    * - ``router-0``
      - ``pungwe_nne``
      - global route
@@ -450,8 +460,9 @@ Records
   causes, the new grid and the SoC feed.
 * *Partition port registers settled on the global route*
   (``partition_port_settle.rst``): the transform's ``route-7`` and its
-  revision B, and the tile's ``route-5``, port registers settled on their
-  global-route arrivals and hold repair with a setup reserve.
+  revision B, the tile's ``route-5`` to ``route-7``, port registers settled
+  on their global-route arrivals, hold repair with a setup reserve, and the
+  ECO's clock-wire splits at sites along their routes.
 * *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with

@@ -210,3 +210,32 @@ at 315.7 ps against a mean of 355.5 ps, so two hold cells (HB2, 71 and
 The clock stage went back to route-5's (commit ``a5ac248``; its database is
 byte for byte route-5's, rebuilt in a scratch tree at 8 threads), and only
 the ECO keeps the site-aware split.
+
+Tile ``route-7``: route-5's routed database with the site-aware ECO
+--------------------------------------------------------------------
+
+``route-7`` is route-5's clock stage, global route and detailed route (the
+clock stage rebuilt byte for byte, see above) with the ECO of commit
+``a5ac248``, at 8 threads. The ECO split the five slow clock wires at sites
+along their routes: 26.5 to 65.8 um along routes of 87 to 133 um, at the
+corners of leaf RAM B, where route-5's ECO had put them at the straight
+midpoints across the RAM::
+
+  splitting clock net clkbuf_port_settle1_late_2_wire6681 for 1 loads at 76.095 89.775, 57.0 um along its route
+  splitting clock net clkbuf_port_settle1_late_3_wire6683 for 1 loads at 67.26 87.615, 65.8 um along its route
+  clock wires split: 5
+
+The project's clock slew check now passes: 60.4 ps at SS and 55.2 ps at FF
+(``clkbuf_sram_u_stack_ram1_u_macro_near/A``), against 97.8 and 91.6 ps on
+route-5. The fill registers' hold misses are gone. The tile's full sign-off
+run with ``--record`` ended in SIGNOFF OPEN, with every check passing but
+``slack``, whose row is pending: hold misses at every corner in both modes on
+the scan path from ``u_result_sender/result_data[20]`` to
+``result_data[17]/SI`` (-14.6 ps at SS, -18.5 ps at TT, -19.9 ps at FF, 7 to
+9 endpoints), whose capture register is clocked about 58 ps after the launch
+one at FF; setup passes. The ECO's hold repair read the split halves of the
+result registers' clock wire on placement estimates, and the routed halves
+came later. The ECO's hold repair needs the routed arrivals of the wires it
+splits: a second ECO round on the tile, which repairs on the first round's
+extracted parasitics, is the next step. The record was not kept, since the
+run did not pass.

@@ -20,16 +20,16 @@ northeast. The top's own cells stand in the 10.8 um channels and in the hub
 (the likelihood table's register file is the grey block at the hub's south
 end); red is fill and the top's unassigned buffers, the router is yellow and
 the result merge blue. A port strip of 7.56 um on the west edge holds the
-points' port buffers. `doc/images/` also holds the routed tile (`route-5`)
+points' port buffers. `doc/images/` also holds the routed tile (`route-7`)
 and transform (`route-7`) and the placed levels.
 
 ## Status
 
-The figures below come from the partitions' rebuild of this pass: the
-transform's `route-7` and the tile's `route-5`, built in place from their
-clock stage with the flow of commit `51b1ddd` (the tile's ECO with that of
-commit `554802a`; the transform's ECO changed no cell), and the top's trials
-on the flow of commits `51b1ddd` to `554802a`, unless a row names an older run.
+The figures below come from the transform's `route-7` (flow of commit
+`51b1ddd`, rebuilt unchanged from its clock stage on commit `500e071`), the
+tile's `route-7` (route-5's clock stage and routing, flow of `51b1ddd`, with
+the ECO of commit `a5ac248`) and the top's trials on the flow of commits
+`51b1ddd` to `254b9c2`, unless a row names an older run.
 The design is **not signed off**, and the last `make signoff` from a clean
 checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
 
@@ -39,22 +39,28 @@ checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
   sign-off with `--record` too (29 passed): +14.9 ps setup, +5.0 ps hold at
   10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved, and
   its checks and scan shift pass.
-* The **tile** (`route-5`) ended its full sign-off run in SIGNOFF FAIL with 26
-  checks passed. Setup (+4.1 ps), slew and port register skew now pass; hold
-  misses from `fill_data` (-28.9 ps at SS, -23.8 ps at FF, 25 endpoints), and
-  the project's clock slew check fails at 97.8 ps. Both come from rehung clock
-  wires that the clock stage could not split along a global route and that
-  the ECO split after its hold repair (`runs/partition_port_settle.rst`).
+* The **tile** (`route-7`: route-5's clock stage and routing with the ECO of
+  commit `a5ac248`) ended its full sign-off run in SIGNOFF OPEN: every check
+  passes but `slack`. Setup passes; hold misses by 14.6 ps at SS and 19.9 ps
+  at FF (7 to 9 endpoints) on one scan path in the result sender, whose
+  capture register's clock wire the ECO split and read on placement
+  estimates. The project's clock slew check now passes (60.4 ps, was
+  97.8 ps): the ECO splits a slow clock wire at a site along its route
+  (`runs/partition_port_settle.rst`). A rebuild with such splits at the clock
+  stage (`route-6`) failed and was reverted.
 * The **top** was not rebuilt: its last full run is `route-3` (SIGNOFF FAIL,
   20 passed), and its build waits for the tiles' final views. Its flow now
-  gathers the result merge in the hub, branches the fill distributor's and
-  the core reset's nets from a trunk along the row channel, and routes its
-  ECO globally as a whole. Trials on the tiles' `route-3` views read -1.2 ps
-  of setup at detailed routing (`route-3`: -38.6 ps) and, after the ECO,
-  -1.9 ps of setup, -4.0 ps of hold at FF and 8 slew pins
-  (`runs/top_fill_trunk.rst`). On scratch databases the top's synthesis
-  passes the `rtl` check and its grid reads 1.01% of IR drop against 2%
-  (`runs/top_power_grid.rst`).
+  gathers the result merge in the hub and the query router beside its input
+  in the channel between the transform and tile 2, branches the fill
+  distributor's and the core reset's nets from a trunk along the row channel,
+  and routes its ECO globally as a whole. Trial `router-1` on the tiles'
+  `route-5` views (`runs/top_query_router.rst`) read +4.8 ps of setup at
+  global route, where the spread router had read -44.8 ps, then -27.8 ps at
+  detailed routing and -48.5 ps after the ECO, now from `score_ready` to the
+  score output's queue through two delay cells: the top's registers are
+  clocked about 77 ps after the mean arrival that its port delays refer to.
+  On scratch databases the top's synthesis passes the `rtl` check and its
+  grid reads 1.01% of IR drop against 2% (`runs/top_power_grid.rst`).
 * **Revision B** is an ECO on revision A's routed database (`eco/`); the
   transform's passes, and the tile's and the top's wait for their revision A
   layouts. `make signoff` now builds and signs off both revisions and
@@ -67,23 +73,23 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on RTL | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.8 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-7` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.9 ps setup, +5.0 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7` | met |
-| Core clock, tile | 1.176 ns, hold at FF | sign-off: +4.1 ps setup at SS; hold -28.9 ps at SS and -23.8 ps at FF from `fill_data[23]` (25 endpoints at FF); port register skew passes | tile `route-5` | open |
+| Core clock, tile | 1.176 ns, hold at FF | sign-off: setup passes; hold -14.6 ps at SS and -19.9 ps at FF on the scan path `result_data[20]` to `result_data[17]/SI` (9 endpoints at FF); port register skew passes | tile `route-7` | open |
 | Core clock, top | 1.176 ns, hold at FF | sign-off: -134.3 ps setup at SS in `func` (the result merge across the channels); hold passes | top `route-3` | open |
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: -134.3 ps setup at SS, -8.3 ps hold at FF; `shift`: +731.0 ps setup, -8.3 ps hold at FF | `make flat-timing` on top `route-3` | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.4 ps at SS, 40.7 ps at FF | top `route-3` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.69% | transform `route-7`, tile `route-5` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.69% (`route-5`; `route-7` not measured) | transform `route-7`, tile `route-5` | met |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-5`, transform `route-7`, top `route-3` | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-3`, `check-targets` | met |
 | SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.78% | `check-targets` on each level (top `route-3`) | met |
 | Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.83%, top 1.43% | `check-targets` on each level (top `route-3`) | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; top 64.4 and 40.7 ps (`route-3`); tile 97.8 and 91.6 ps at `clkbuf_eco_210374/A` | `check-clock-slew` on each level | met at the transform and top, tile open |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.4 and 55.2 ps (`route-7`); top 64.4 and 40.7 ps (`route-3`) | `check-clock-slew` on each level | met |
 | Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 87 pins over at SS on `route-3`, 8 in trial `branch-3` | sign-off of each level | met at the partitions, top open |
 | Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%; top 6.10% on `route-3`, 1.01% with the new grid on a scratch copy | sign-off | met at the partitions, top open |
 | Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (77 s); top 12 chains, 27,321 scan flops (262 s, `route-3`) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 537 s, 19 steps passed, in a clean clone of `54d96ff` beside a sign-off run | `.ci/run` | met |
+| CI time | about 20 minutes | 582 s, 19 steps passed, in a clean clone of `a5ac248` beside the tile's ECO | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -128,16 +134,16 @@ Closed:
   checks and SIGNOFF PASS with its figures recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 537 s.
+* CI at 582 s.
 
 Open (rows in `signoff/pending`):
 
-* The tile (`route-5`): hold from `fill_data` and the project's clock slew
-  check, both from rehung clock wires that the ECO split after its hold
-  repair (`runs/partition_port_settle.rst`); its `record`.
+* The tile (`route-7`): hold on one scan path of the result sender, from a
+  clock wire that the ECO split and read on placement estimates
+  (`runs/partition_port_settle.rst`); its `record`.
 * The top: not rebuilt on the new flow; `route-3`'s setup, slew, `rtl`, IR,
   `levels` and `record` rows stand, each with what the trials showed
-  (`runs/top_fill_trunk.rst`).
+  (`runs/top_fill_trunk.rst`, `runs/top_query_router.rst`).
 * Flat timing across the levels (figures above, from `route-3`).
 * Revision B at the tile and the top, the hand-off of those levels, and
   release 1.0.
@@ -157,8 +163,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 537 s (19 passed, 0 failed) in a clean clone of commit `54d96ff`
-beside a sign-off run. It runs the model check, the unit
+it took 582 s (19 passed, 0 failed) in a clean clone of commit `a5ac248`
+beside the tile's ECO. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
