@@ -179,7 +179,11 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_route.odb flow/eco.tcl flow/clock_wires
 $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_2_eco.odb flow/route_repair.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl | $(LOG_DIR)
 	$(OPENROAD) flow/route_repair.tcl $(call run_log,5_3_route_repair)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_3_route.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+# Mend the hold misses left on the extracted parasitics, routing only the delay cells' nets
+$(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/5_3_route.odb flow/hold_mend.tcl flow/hold.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/hold_mend.tcl $(call run_log,5_4_hold)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_hold.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/finish.tcl $(call run_log,6_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

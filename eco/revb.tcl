@@ -20,6 +20,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 source flow/routing_layers.tcl
 
+# Estimate the nets that the edits change from placement
+# Once a SPEF is read, the resizer times the nets it changes by wire load models, which the kit leaves
+# empty (EST-0027), and new repeaters were sized on no wire at all. The SPEF's nets keep their parasitics.
+est::set_parasitics_src placement
+set ::refresh_estimates 1
+
 # Read one mode's constraints over the other's
 # Both modes' files set the same clocks, delays and limits, so each read replaces the last one's values.
 # Case analysis is cleared first, because the top's shift file holds the reset pins, which the

@@ -858,20 +858,39 @@ proc report_port_spread {names} {
   estimate_parasitics -placement
 }
 
+# Keep the top's port registers of the core clock
+# The fabric clock's registers have their own mean, and the top's budgets on the fabric ports leave
+# them far more room. The top's core-clock ports are timed from a register at the mean, early-derated
+# over about 470 ps of insertion at FF, against a late-derated capture register: on trial router-1 the
+# score output's registers were clocked 45 ps after the reference at FF on the routed design, and hold
+# from score_ready took three delay cells that cost 48.5 ps of setup at SS.
+if {[llength $partitions] > 0} {
+  set settle_names {}
+  foreach name $port_register_names {
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+    if {[dict exists $arrivals clk]} {
+      lappend settle_names $name
+    }
+  }
+  set settle_margin $::top_settle_margin
+  puts "core-clock port registers of the top: [llength $settle_names]"
+} else {
+  set settle_names $port_register_names
+  set settle_margin $::port_register_margin
+}
+
 # Settle twice: the first pass may rehang late leaves, whose new wires are split on the global route,
 # and the second only delays or undoes delays, with buffers beside the sinks
-if {[llength $partitions] == 0} {
-  settle_port_registers $port_register_names $::port_register_margin clkbuf_port_settle1 1
-  repair_clock_wires 60.0 settle_wire1
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  repair_routed_clock_wires 60.0 2
-  settle_port_registers $port_register_names $::port_register_margin clkbuf_port_settle2 0
-  repair_clock_wires 60.0 settle_wire2
-  detailed_placement
-  global_connect
-  report_port_spread $port_register_names
-}
+settle_port_registers $settle_names $settle_margin clkbuf_port_settle1 1
+repair_clock_wires 60.0 settle_wire1
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+repair_routed_clock_wires 60.0 2
+settle_port_registers $settle_names $settle_margin clkbuf_port_settle2 0
+repair_clock_wires 60.0 settle_wire2
+detailed_placement
+global_connect
+report_port_spread $settle_names
 
 # Remove clock buffers that drive nothing
 # A rehang can take every sink off a leaf: route-3's tile kept clkbuf_leaf_82_clk_regs without a load,

@@ -17,6 +17,18 @@ source flow/routing_layers.tcl
 read_spef -corner slow $::env(BUILD_DIR)/5_route.spef
 read_spef -corner fast $::env(BUILD_DIR)/5_route.spef
 
+# Estimate the nets that the edits change from placement
+# Once a SPEF is read, the resizer times the nets it changes by wire load models, which the kit
+# leaves empty (EST-0027), and est::estimate_parasitic_net changes nothing, so the top's route-3 and
+# router-1 ECOs repaired on new nets without wires, and a BUFx2 that the legalizer had moved into a
+# channel was read at under 90 ps where routing gave it 185 ps. The SPEF's nets keep their parasitics.
+# The partitions' ECOs, whose routed results pass sign-off, are left as they were built.
+set full_reroute [expr {[llength $::env(BLOCKS)] > 0}]
+if {$full_reroute} {
+  est::set_parasitics_src placement
+  set ::refresh_estimates 1
+}
+
 # Rounds of repair and routing
 # Each round repairs on the last routing's extracted parasitics and routes again. A partition takes
 # one round. At the top, whose clock wires run long over the partitions, routing every net again
@@ -37,7 +49,6 @@ foreach inst [$block getInsts] {
 # A buffer in front of a single load is legalized on insertion, which needs the legalizer's rows.
 # At the top, the global route is drawn again as a whole after the edits (below), so no incremental
 # route is kept during them.
-set full_reroute [expr {[llength $::env(BLOCKS)] > 0}]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 if {!$full_reroute} {
@@ -240,6 +251,9 @@ if {$round > 1 && [dict size $nets] == 0} {
   break
 }
 read_extracted_parasitics $::env(BUILD_DIR)/5_2_eco.spef
+if {$full_reroute} {
+  est::set_parasitics_src placement
+}
 set stage [expr {$round == $rounds ? "5_2_eco" : "5_2_eco_round_$round"}]
 report_stage $stage
 set summary [open $reports/${stage}_summary.rpt a]

@@ -2,7 +2,7 @@
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/5_3_route.odb $::env(FUNC_SDC)
+load_design $::env(BUILD_DIR)/5_4_hold.odb $::env(FUNC_SDC)
 set vt $::env(FLOP_VT_TAG)
 
 # Fill the rows

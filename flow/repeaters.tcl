@@ -24,6 +24,7 @@ proc size_repeaters {before limit} {
   set sizes {BUFx2 BUFx4f BUFx6f BUFx8 BUFx12f}
   set resized 0
   set added 0
+  set later {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
@@ -43,6 +44,27 @@ proc size_repeaters {before limit} {
     # (EST-0027), so the ECO read every repeater it added as driving no wire at all.
     est::estimate_parasitic_net [get_nets -of_objects $output]
     est::estimate_parasitic_net [get_nets -of_objects [sta::find_pin $name/A]]
+    if {[info exists ::refresh_estimates] && $::refresh_estimates} {
+      lappend later [list $name $size $vt]
+      continue
+    }
+    set index [lsearch $sizes $size]
+    while {$index >= 0 && $index < [llength $sizes] - 1 && [net_slew $output] > $limit} {
+      incr index
+      replace_cell $name [lindex $sizes $index]_ASAP7_75t_$vt
+      incr resized
+    }
+  }
+
+  # Size the repeaters on their new estimates
+  # The timer keeps the delays it has until they are invalidated, and a cell that the legalizer moved
+  # invalidates none, so the estimates are timed only once every net is estimated.
+  if {[llength $later] > 0} {
+    sta::delays_invalid
+  }
+  foreach repeater $later {
+    lassign $repeater name size vt
+    set output [sta::find_pin $name/Y]
     set index [lsearch $sizes $size]
     while {$index >= 0 && $index < [llength $sizes] - 1 && [net_slew $output] > $limit} {
       incr index

@@ -24,6 +24,9 @@ set ::hang_limit clkbuf_tap_*
 # taps' trees keep their registers close, and each such branch hangs on its tap's net and slows it.
 set ::port_register_margin 20.0
 
+# The top's core-clock port registers settle on the global route to within this of the mean (ps)
+set ::top_settle_margin 10.0
+
 # Step a chain of delay buffers along its channel, one on each side in turn, two rows apart in the
 # vertical channels and 1 um apart in the row channel
 proc delay_location {location index} {
