@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
 }
 
 # Put delay cells in front of the registers that miss the margin
+# The incremental global route starts first, so that it routes the nets the edits make: started after
+# them, it left the tile's route-9 with its 16 new nets unrouted, and sign-off read them as opens.
+global_route -start_incremental
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
@@ -70,7 +73,6 @@ puts "delay cells added by the mend: [llength $changed]"
 set nets [dict create]
 set violations 0
 if {[llength $changed] > 0} {
-  global_route -start_incremental
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
       continue

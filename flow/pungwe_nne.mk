@@ -33,11 +33,10 @@ SCAN_SKIP := *first_stage*
 SCAN_EXTRA := flow/reset_scan.py
 
 # ECO
-# Rounds of repair and routing on the routed database. With the tree builder's tree over the whole die,
-# each reroute moved the clock's arrivals and a second and third round repaired what the first left.
-# With the trunk along the channels no clock wire is split in a later round, and on trunk-4 the later
-# rounds took the result merge's worst path from -6.9 to -72.2 and -134.8 ps of setup at SS while
-# cutting the flow's slew misses from 51 to 22 and 11, so the top takes one round, as the partitions do.
-ECO_ROUNDS := 1
+# Rounds of repair and routing on the routed database. On trunk-4, when the ECO still timed its new nets
+# with no wire, later rounds took the result merge's worst path from -6.9 to -72.2 and -134.8 ps. With the
+# changed nets estimated from placement, trial router-2's second round took setup from -6.8 to +0.7 ps
+# and the slew pins from 2 to none, so the top takes two.
+ECO_ROUNDS := 2
 # The top's ECO repairs hold to 15 ps, since its reroute moved hold at FF by up to 16 ps (trial branch-2).
 ECO_HOLD_MARGIN := 15

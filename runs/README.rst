@@ -416,6 +416,36 @@ means the stage was not reached.
      - 0
      - -
      - 2,721
+   * - ``route-8``
+     - ``search_tile``
+     - ECO, second round
+     - -29.3
+     - -52
+     - +5.2
+     - 0
+     - 0
+     - -
+     - 6,954
+   * - ``route-9``
+     - ``search_tile``
+     - GDS, sign-off (FAIL: 16 hold mend nets open)
+     - +6.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - -
+     - 6,954
+   * - ``router-2``
+     - ``pungwe_nne``
+     - ECO, second round
+     - +0.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - -
+     - 2,771
 
 Records
 -------
@@ -460,13 +490,20 @@ Records
   causes, the new grid and the SoC feed.
 * *Partition port registers settled on the global route*
   (``partition_port_settle.rst``): the transform's ``route-7`` and its
-  revision B, the tile's ``route-5`` to ``route-7``, port registers settled
-  on their global-route arrivals, hold repair with a setup reserve, and the
-  ECO's clock-wire splits at sites along their routes.
+  revision B, the tile's ``route-5`` to ``route-9``, port registers settled
+  on their global-route arrivals, hold repair with a setup reserve, the
+  ECO's clock-wire splits at sites along their routes, a second ECO round and
+  the hold mend stage.
 * *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with
   its clock nets kept.
 * *Top query router gathered beside its input* (``top_query_router.rst``):
   ``router-0`` and ``router-1``, the router's cells laid into the channel
-  between the transform and tile 2 on the tiles' ``route-5`` views.
+  between the transform and tile 2 on the tiles' ``route-5`` views, and
+  ``router-2``, the top's core-clock port registers settled and its ECO in
+  two rounds on estimated nets.
+* *Estimates of changed nets on a routed database* (``eco_estimates.rst``):
+  why the ECOs repaired new nets as if they had no wire (EST-0027), and the
+  placement source and delay refresh that the top's ECO, the hold mend and
+  revision B now use.

@@ -239,3 +239,95 @@ came later. The ECO's hold repair needs the routed arrivals of the wires it
 splits: a second ECO round on the tile, which repairs on the first round's
 extracted parasitics, is the next step. The record was not kept, since the
 run did not pass.
+
+Tile ``route-8``: a second ECO round
+------------------------------------
+
+``route-8`` ran the ECO in two rounds on route-5's routed database (flow of
+commit ``d0bfe8f`` with two rounds set for the tile, 8 threads). Round 1 was
+route-7's ECO and repeated its figures exactly. Round 2 repaired on round 1's
+extraction: it split no clock wire, added 7 delay cells (20 cells added or
+resized) and routed all 50,290 signal nets again::
+
+  hold: 7 delay cells added (eco2_), 0 endpoints left
+  cells added or resized by the ECO: 20
+  nets to route again: 50290
+  ECO: 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO, flow's report
+     - setup SS
+     - hold SS / FF
+     - slew pins
+   * - round 1 (route-7)
+     - -3.6
+     - -14.6 / -19.9
+     - 0
+   * - round 2
+     - -29.3 (TNS -52.3)
+     - +23.7 / +5.2
+     - 0
+
+Round 2 mended hold but took setup to -29.3 ps on the input path from
+``query_data[32]`` to ``query_q[32]``, through an HB2 that it added with
+20 ps of setup reserve. The ECO timed that HB2's new net with no wire
+(``eco_estimates.rst``), so it drove 0.6 fF in the ECO's view and 4.0 fF
+with 70.1 ps of delay once routed. The run was not signed off. Its database
+was lost as well: ``flow/eco.tcl`` was edited while the run read it, and the
+script stopped on the edited text after its last round, so make deleted the
+target. Route-7's ECO databases were restored from a copy for the next
+stage. The ECO script's later changes run only at the top, which was read in
+the script and not checked by a rebuild.
+
+Tile ``route-9``: hold mend on the ECO's extraction
+---------------------------------------------------
+
+A hold mend stage (``flow/hold_mend.tcl``, between route repair and fill)
+reads the ECO's extracted SPEF, times the nets that it changes on placement
+estimates (``eco_estimates.rst``), and puts a delay cell in front of each
+register that misses 5 ps of hold (20 ps from a port), keeping 20 ps of setup
+reserve. On route-7's ECO database it added 16 delay cells, at the fill data
+registers and the result sender's scan path. Routing them took four tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Routing
+     - Result
+   * - 1
+     - the delay cells' nets, after extracting in the same session
+     - stopped: the extraction drops the router's patches, and the router
+       read 555,617 violations; the stage now reads the ECO's SPEF instead
+   * - 2
+     - the delay cells' nets among the wires in place
+     - DRT-1231 at ``u_query_queue/entries[24]/SE``, a net it had not touched
+   * - 3
+     - the nets of every cell within 2 um of a delay cell as well, and
+       ``entries[24]``'s nets again after DRT-1231
+     - 1,588 violations left through the router's 64 passes
+   * - 4
+     - every signal net, clock nets kept, as the ECO does (8 threads,
+       66 minutes)
+     - 0 violations
+
+The flow's report after try 4 read -0.4 ps of setup at SS, +23.7 ps of hold
+at SS and +5.7 ps at FF, and no slew pin over the limit. The tile's full
+sign-off run on it ended in SIGNOFF FAIL (24 passed): setup (+6.1 ps) and
+hold (+5.7 ps) passed, but the 16 new nets had no wires::
+
+  FAIL  routing      4 of 5 items passed
+        fail opens: 16 of 51043 signal nets open: holdnet_mend_510479 (holdcell_mend_510434/Y
+        on M1 at 129.773 87.984 um does not reach fill_data_q[15]$_DFF_P_/D) ...
+
+``lvs`` and ``parasitics`` failed on the same 16 nets, and ``slack`` only on
+its pending row, which no longer failed. The stage had started its
+incremental global route after the delay cells went in, so the global router
+never saw their nets and the detailed router had no guides for them. The
+stage now starts it before the edits, as the ECO does. ``check-targets``
+(51.70%), ``check-clock-slew`` (60.6 ps at SS, 55.4 ps at FF) and
+``scan-shift`` (2 chains, 108 s) passed on ``route-9``. The record was not
+kept. ``route-10``, the same stage with the fix, was started from route-7's
+ECO database.

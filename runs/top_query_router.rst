@@ -88,3 +88,67 @@ The slew pins after the ECO are repeaters on long top nets (``wire10896``,
 ``wire9985``, up to 184.9 ps), the score output's queue select behind a hold
 buffer, and the router's decode nets (161.8 ps); ``u_tile0/query_credit``
 read 150.57 ps.
+
+Trial ``router-2``: port registers settled, changed nets estimated
+------------------------------------------------------------------
+
+``router-2`` ran in a scratch tree from ``router-1``'s placement, at
+5 threads beside the tile's runs, with the flow of commit ``a5c4e70`` and two
+ECO rounds, on the tiles' ``route-7`` views and the transform's ``route-7``
+views. It changed two things.
+
+The clock stage settles the top's core-clock port registers (328 of the 1,759
+registers on port paths; the fabric clock's have their own mean) on the
+global route, as the partitions do, to within 10 ps of the mean. The first
+pass rehung 10 leaves of the hub's tree, and the second delayed them back
+where they came early and found 33 leaves still late, at 15 to 24 ps on the
+global route against the placement mean, which it cannot move::
+
+  port registers against the mean of 749.8 ps on the global route: 10 leaves late, 0 early
+  port registers against the mean of 753.8 ps on the global route: 33 leaves late, 10 early
+  port registers on the global route: 748.2 to 776.1 ps against a placement mean of 755.6 ps
+
+The three extra global routes took the clock stage from 23 to 141 minutes,
+most of it waiting for cores beside the tile's ECO.
+
+The ECO times the nets that it changes on placement estimates instead of no
+wire at all (``eco_estimates.rst``), and sizes its repeaters on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup SS; hold SS / FF; slew pins)
+     - ``router-1``
+     - ``router-2``
+   * - clock stage
+     - +3.7; +13.0 / +9.8; 76
+     - +3.2; +18.7 / +9.8; 76
+   * - global route, after repair
+     - +4.8; +27.0 / +7.9; 5
+     - +14.0; +27.6 / +8.7; 7
+   * - detailed route
+     - -27.8 (TNS -278); 17
+     - -28.9 (TNS -252); 8
+   * - ECO, round 1
+     - -48.5 (TNS -343); +34.0 / +12.4; 21
+     - -6.8 (TNS -9.6); +34.7 / +12.4; 2
+   * - ECO, round 2
+     - -
+     - +0.7 (TNS 0); +35.6 / +11.6; none, 0 routing violations
+
+In round 1 the repeater sizing, now timed on its new estimates, took 9 steps
+up after legalization, where ``router-1``'s took none::
+
+  repeaters: 9 steps up over 233 new buffers, to 90.0 ps
+
+Round 1 left ``score_ready`` to the score output's queue as the worst path
+(-6.8 ps) and two repeaters over the slew limit (``wire10899/A`` at
+185.5 ps). Round 2, on round 1's extraction, added or resized 161 cells and
+routed 17,930 nets again, and left setup at +0.7 ps with no slew pin over the
+limit, so the top's flow now takes two ECO rounds. Detailed routing still
+loses about 40 ps against the global route on the query router's read path
+(``read_pointer[0]`` to ``tile_query_data[192]``, +14.0 to -28.9 ps), whose
+capture register is clocked 29 ps before its launch register; the ECO
+recovers it. These are the flow's figures on the tiles' ``route-7`` views;
+no finish stage, sign-off or flat timing was run on ``router-2``, and the
+top's build on the tiles' final views is next.

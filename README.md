@@ -20,36 +20,44 @@ northeast. The top's own cells stand in the 10.8 um channels and in the hub
 (the likelihood table's register file is the grey block at the hub's south
 end); red is fill and the top's unassigned buffers, the router is yellow and
 the result merge blue. A port strip of 7.56 um on the west edge holds the
-points' port buffers. `doc/images/` also holds the routed tile (`route-7`)
+points' port buffers. `doc/images/` also holds the routed tile (`route-9`)
 and transform (`route-7`) and the placed levels.
 
 ## Status
 
 The figures below come from the transform's `route-7` (flow of commit
-`51b1ddd`, rebuilt unchanged from its clock stage on commit `500e071`), the
-tile's `route-7` (route-5's clock stage and routing, flow of `51b1ddd`, with
-the ECO of commit `a5ac248`) and the top's trials on the flow of commits
-`51b1ddd` to `254b9c2`, unless a row names an older run.
+`51b1ddd`, rebuilt unchanged from its clock stage on commit `500e071` and
+through the new hold mend stage on commit `a5c4e70`), the tile's `route-9`
+(route-5's clock stage and routing with the ECO of commit `a5ac248` and the
+hold mend stage of commit `a5c4e70`) and the top's trials on the flow of
+commits `51b1ddd` to `a5c4e70`, unless a row names an older run.
 The design is **not signed off**, and the last `make signoff` from a clean
 checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
 
 * The **transform** (`route-7`) ended its full sign-off run with `--record`
   in **SIGNOFF PASS** (28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
-  9.23 mW. Its project checks pass. Its **revision B** on `route-7` passed
-  sign-off with `--record` too (29 passed): +14.9 ps setup, +5.0 ps hold at
-  10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved, and
-  its checks and scan shift pass.
-* The **tile** (`route-7`: route-5's clock stage and routing with the ECO of
-  commit `a5ac248`) ended its full sign-off run in SIGNOFF OPEN: every check
-  passes but `slack`. Setup passes; hold misses by 14.6 ps at SS and 19.9 ps
-  at FF (7 to 9 endpoints) on one scan path in the result sender, whose
-  capture register's clock wire the ECO split and read on placement
-  estimates. The project's clock slew check now passes (60.4 ps, was
-  97.8 ps): the ECO splits a slow clock wire at a site along its route
-  (`runs/partition_port_settle.rst`). A rebuild with such splits at the clock
-  stage (`route-6`) failed and was reverted.
+  9.23 mW. Its project checks pass. Its **revision B** on `route-7`, built
+  again with the ECO of commit `a5c4e70`, passed sign-off with `--record`
+  too (29 passed): +14.8 ps setup, +4.9 ps hold at 10 ps of hold
+  uncertainty, no pin over 110 ps, 0.03% of cells moved, and its checks and
+  scan shift pass.
+* The **tile** (`route-9`: route-7's ECO database with a new hold mend
+  stage that reads the ECO's extraction) ended its full sign-off run in
+  SIGNOFF FAIL: setup (+6.1 ps) and hold (+5.7 ps) now pass, but the 16
+  delay cells that the mend added were left without wires, so `routing`,
+  `lvs` and `parasitics` fail on their nets. The stage started its
+  incremental global route after the edits; it now starts it first, and
+  `route-10` with that fix is being built. A second ECO round (`route-8`)
+  mended hold but lost 29.3 ps of setup on a delay cell that the ECO had
+  timed with no wire (`runs/eco_estimates.rst`). The project's checks pass
+  on `route-9` (clock slew 60.6 ps at SS).
 * The **top** was not rebuilt: its last full run is `route-3` (SIGNOFF FAIL,
-  20 passed), and its build waits for the tiles' final views. Its flow now
+  20 passed), and its build waits for the tiles' final views. Trial
+  `router-2` on the tiles' `route-7` views, with the top's core-clock port
+  registers settled and its ECO in two rounds on estimated nets, read
+  +0.7 ps of setup, +11.6 ps of hold at FF and no slew pin over the limit in
+  the flow's report after its ECO; it was not signed off
+  (`runs/top_query_router.rst`). Its flow now
   gathers the result merge in the hub and the query router beside its input
   in the channel between the transform and tile 2, branches the fill
   distributor's and the core reset's nets from a trunk along the row channel,
@@ -72,24 +80,24 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on RTL | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.8 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-7` | met |
-| Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.9 ps setup, +5.0 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7` | met |
-| Core clock, tile | 1.176 ns, hold at FF | sign-off: setup passes; hold -14.6 ps at SS and -19.9 ps at FF on the scan path `result_data[20]` to `result_data[17]/SI` (9 endpoints at FF); port register skew passes | tile `route-7` | open |
+| Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7`, ECO of commit `a5c4e70` | met |
+| Core clock, tile | 1.176 ns, hold at FF | sign-off: +6.1 ps setup, +5.7 ps hold, with the hold mend's 16 nets open (`routing`, `lvs`, `parasitics` fail); port register skew passes | tile `route-9` | open |
 | Core clock, top | 1.176 ns, hold at FF | sign-off: -134.3 ps setup at SS in `func` (the result merge across the channels); hold passes | top `route-3` | open |
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: -134.3 ps setup at SS, -8.3 ps hold at FF; `shift`: +731.0 ps setup, -8.3 ps hold at FF | `make flat-timing` on top `route-3` | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.4 ps at SS, 40.7 ps at FF | top `route-3` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.69% (`route-5`; `route-7` not measured) | transform `route-7`, tile `route-5` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.70% | transform `route-7`, tile `route-9` | met |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-5`, transform `route-7`, top `route-3` | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-3`, `check-targets` | met |
 | SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.78% | `check-targets` on each level (top `route-3`) | met |
-| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.83%, top 1.43% | `check-targets` on each level (top `route-3`) | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.4 and 55.2 ps (`route-7`); top 64.4 and 40.7 ps (`route-3`) | `check-clock-slew` on each level | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (`route-9`), top 1.43% | `check-targets` on each level (top `route-3`) | met |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.6 and 55.4 ps (`route-9`); top 64.4 and 40.7 ps (`route-3`) | `check-clock-slew` on each level | met |
 | Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 87 pins over at SS on `route-3`, 8 in trial `branch-3` | sign-off of each level | met at the partitions, top open |
 | Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%; top 6.10% on `route-3`, 1.01% with the new grid on a scratch copy | sign-off | met at the partitions, top open |
 | Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (77 s); top 12 chains, 27,321 scan flops (262 s, `route-3`) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 582 s, 19 steps passed, in a clean clone of `a5ac248` beside the tile's ECO | `.ci/run` | met |
+| CI time | about 20 minutes | 723 s, 19 steps passed, in a clean clone of `a5c4e70` beside the tile's and the top's routing | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -101,11 +109,13 @@ The RTL is frozen; no RTL changed in this pass.
 
 Surviving mutants (`tests/mutants/README.rst`): the top's control mutant 108
 is caught by a new bench that releases `rst_n` at random points of the
-period (`tests/top/pungwe_nne_release_tb.sv`); 16 (tile) and 96 (top) are
-answered by proofs that no port shows them (`bash tests/mutants/run.sh`,
-about 17 minutes, outside CI); seven stay open with their reasons (2, 105 and
-107 in the tile, 103 in the transform, 90, 98 and 109 at the top), since no
-test written from the specification can see them and no proof has closed.
+period (`tests/top/pungwe_nne_release_tb.sv`); 2, 16, 105 and 107 (tile) and
+96 (top) are answered by proofs that no port shows them (`bash
+tests/mutants/run.sh`, 37 minutes on a loaded machine, outside CI; the proof
+for 2 and 105 is in two parts whose fit is argued, not checked by a tool);
+four stay open with their reasons (103 in the transform, 90, 98 and 109 at
+the top), since no test written from the specification can see them and no
+proof has closed.
 
 ## What is closed and what is open
 
@@ -129,18 +139,23 @@ Closed:
   parasitics: slew repaired 20% under the limit with repeaters at most 80 um
   apart and sized for their net before and after legalization, setup, hold
   with delay cells and a setup reserve, long clock wires split, untouched
-  clock nets kept as routed.
+  clock nets kept as routed; at the top two ECO rounds that time the nets
+  they change on placement estimates, and at every level a hold mend stage
+  on the ECO's extraction.
 * The transform: revision A and revision B, each with GDS, views, project
   checks and SIGNOFF PASS with its figures recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 582 s.
+* CI at 723 s.
+* Proofs that no port shows the tile's surviving mutants 2, 105 and 107.
 
 Open (rows in `signoff/pending`):
 
-* The tile (`route-7`): hold on one scan path of the result sender, from a
-  clock wire that the ECO split and read on placement estimates
-  (`runs/partition_port_settle.rst`); its `record`.
+* The tile (`route-9`): the hold mend's 16 unrouted nets, fixed in the flow
+  and rebuilding as `route-10` (`runs/partition_port_settle.rst`); its
+  `record`. The partitions' revision A ECOs still time the nets they change
+  with no wire (`runs/eco_estimates.rst`); their routed results are read by
+  the hold mend and sign-off.
 * The top: not rebuilt on the new flow; `route-3`'s setup, slew, `rtl`, IR,
   `levels` and `record` rows stand, each with what the trials showed
   (`runs/top_fill_trunk.rst`, `runs/top_query_router.rst`).
@@ -153,7 +168,8 @@ Open (rows in `signoff/pending`):
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS counts), OpenROAD with its Python, Yosys with
-`read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy, and the ASAP7
+`read_slang`, SymbiYosys with z3 (the mutant proofs), Verilator, Icarus
+Verilog, Python 3 with NumPy, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Running
@@ -163,8 +179,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 582 s (19 passed, 0 failed) in a clean clone of commit `a5ac248`
-beside the tile's ECO. It runs the model check, the unit
+it took 723 s (19 passed, 0 failed) in a clean clone of commit `a5c4e70`
+beside the tile's and the top's routing runs. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
