@@ -97,7 +97,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 723 s, 19 steps passed, in a clean clone of `a5c4e70` beside the tile's and the top's routing | `.ci/run` | met |
+| CI time | about 20 minutes | 644 s, 19 steps passed, in a clean clone of `0814c78` beside the tile's routing | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -146,7 +146,7 @@ Closed:
   checks and SIGNOFF PASS with its figures recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 723 s.
+* CI at 644 s.
 * Proofs that no port shows the tile's surviving mutants 2, 105 and 107.
 
 Open (rows in `signoff/pending`):
@@ -179,8 +179,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 723 s (19 passed, 0 failed) in a clean clone of commit `a5c4e70`
-beside the tile's and the top's routing runs. It runs the model check, the unit
+it took 644 s (19 passed, 0 failed) in a clean clone of commit `0814c78`
+beside the tile's routing run. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
