@@ -62,6 +62,78 @@ if {[llength $changed] > 0} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Check setup again with the delay cells where the legalizer put them
+# On the tile's route-10 the legalizer moved two delay cells on query inputs 17 um from their registers,
+# where the routed paths missed setup by up to 26.4 ps. Such a cell steps down in size until its register
+# keeps the setup reserve again, and is removed where even the shortest one leaves less.
+set sizes {}
+foreach size {1 2 3 4} {
+  lappend sizes [get_full_name [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$::env(FLOP_VT_TAG)] 0]]
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+  }
+}
+# Estimating a net leaves its delays as they were, so time everything again
+sta::delays_invalid
+unset_dont_use $delay_cells
+set kept {}
+set removed {}
+foreach inst $changed {
+  set name [$inst getName]
+  set load NULL
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set size [lsearch $sizes "*/[[$inst getMaster] getName]"]
+  if {$load eq "NULL" || $size < 0} {
+    error "hold mend: no register or delay cell size found for $name"
+  }
+  while {[get_property $load slack_max] < 20.0 && $size > 0} {
+    incr size -1
+    replace_cell [get_cells $name] [lindex $sizes $size]
+  }
+  set setup [get_property $load slack_max]
+  if {$setup < 20.0} {
+    puts [format "hold mend: %s to be removed, %.1f ps of setup left at its legal place" $name $setup]
+    lappend removed $name
+  } else {
+    puts [format "hold mend: %s kept as %s, %.1f ps of setup" $name [lindex $sizes $size] $setup]
+    lappend kept $name
+  }
+}
+set_dont_use $delay_cells
+
+# Take them out in the database
+# remove_buffers stops on EST-0104 with the extracted and estimated parasitics mixed, and every signal net
+# is routed again below, so the cell's register goes back onto the cell's input net.
+foreach name $removed {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+set changed {}
+foreach name $kept {
+  lappend changed [$block findInst $name]
+}
 global_connect
 puts "delay cells added by the mend: [llength $changed]"
 

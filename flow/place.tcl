@@ -16,8 +16,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 global_connect
 
 # Legalize
+# At the top, placement's repair can buffer a long net at a point over a partition, farther from the
+# nearest row than the legalizer searches (27 um). Retry with the search bounded by the die alone.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  puts "Legalizing with a wider search: $message"
+  detailed_placement -max_displacement {1300 260}
+}
 optimize_mirroring
 check_placement -verbose
 

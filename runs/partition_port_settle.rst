@@ -331,3 +331,35 @@ stage now starts it before the edits, as the ECO does. ``check-targets``
 ``scan-shift`` (2 chains, 108 s) passed on ``route-9``. The record was not
 kept. ``route-10``, the same stage with the fix, was started from route-7's
 ECO database.
+
+Tile ``route-10``: the mend's nets routed
+-----------------------------------------
+
+``route-10`` ran the stage with its incremental global route started before
+the edits, on route-7's ECO database (flow of commit ``0814c78``, 8 threads).
+It added the same 16 delay cells and routed all 50,289 signal nets again with
+no violation in 65 minutes, but the flow's report read a setup miss::
+
+  setup  slow  wns     -26.4 ps  tns       -47.3 ps
+  hold   slow  wns      24.9 ps  tns         0.0 ps
+  hold   fast  wns       5.9 ps  tns         0.0 ps
+
+Two of the cells, HB2s in front of ``query_q[32]`` and ``query_q[21]``, had
+been timed at their registers' pins, where the mend puts them. The port
+registers stand packed, and the legalizer moved the two cells 17.4 and 16.6 um
+away. Routed, each drove 3.7 to 3.8 fF for 64 to 68 ps at SS, and the two
+paths missed setup by 26.4 and 18.1 ps. In ``route-9`` these nets were open,
+which hid it. At the legal places, placement estimates read -24.4 and
+-13.6 ps, within 2 to 5 ps of the extraction. The run was not signed off.
+
+The stage now checks setup again once the delay cells are legal. It estimates
+their nets, times again (an estimate alone leaves the old delays in place),
+steps a cell down while its register keeps less than the 20 ps reserve, and
+takes the cell out where an HB1 still leaves less. On route-7's ECO database
+it keeps 14 cells and takes out the two on the query inputs, where an HB1
+would leave 9.0 and 2.7 ps. Without them, ``query_q[32]`` reads +24.4 ps of
+hold at FF on placement estimates. A first form of the check read the delays
+from before legalization and kept both cells, and its run was stopped in
+detailed routing. The transform's stage adds no cell, and its netlist, views
+and SPEF body came out identical again.
+
