@@ -159,5 +159,59 @@ else
   run_task "$work" context_write.sby best_units_free FAIL || failed=$((failed + 1))
 fi
 
+# Build the stack-side units of mutant 98 (push from the cache valid alone)
+# and mutant 109 (no fill write to stack RAM 1) next to the RTL ones.
+echo "mutants: stack writes of mutants 98 and 109, against the tile"
+work="$build/stack_write"
+mkdir -p "$work/push_from_cache" "$work/dropped_fill"
+cp tests/mutants/macro_outputs.v tests/mutants/lane_outputs.v tests/mutants/stack_write_check.sv \
+   tests/mutants/stack_fill_idle_check.sv tests/mutants/stack_write_pipeline.svh tests/mutants/clock_steps.v tests/mutants/stack_write.sby "$work"/
+python3 -c "import json, os; print('\n'.join(os.path.abspath(f) for f in json.load(open('designs/search_tile.json'))['files']))" \
+  | grep -v '/rtl/tile/distance_lane.sv$' > "$work/stack_write.f"
+sed -e 's/^module split_node_unit$/module split_node_unit_mutant/' \
+    -e 's/^  assign push_write = stage3_valid \&\& !stage3_lost \&\& stage3_push \&\& stage3_cache_valid;$/  assign push_write = stage3_cache_valid;/' \
+    rtl/tile/split_node_unit.sv > "$work/push_from_cache/split_node_unit_mutant.sv"
+sed -e 's/^module fill_writer ($/module fill_writer_mutant (/' \
+    -e "s/^  assign stack_write\[1\] = fill_valid \&\& (region == REGION_STACK_1);\$/  assign stack_write[1] = 1'b0;/" \
+    rtl/tile/fill_writer.sv > "$work/dropped_fill/fill_writer_mutant.sv"
+sed -e 's/^module stack_write_units$/module stack_write_units_mutant/' \
+    -e 's/^  split_node_unit u_split_node_unit ($/  split_node_unit_mutant u_split_node_unit (/' \
+    tests/mutants/stack_write_units.sv > "$work/push_from_cache/stack_write_units_mutant.sv"
+sed -e 's/^module stack_write_units$/module stack_write_units_mutant/' \
+    -e 's/^  fill_writer u_fill_writer ($/  fill_writer_mutant u_fill_writer (/' \
+    tests/mutants/stack_write_units.sv > "$work/dropped_fill/stack_write_units_mutant.sv"
+
+# Each copy must differ from its source in exactly the lines above, and the
+# units must be wired as in the tile.
+for tile_unit in split_node_unit stack_unit fill_writer; do
+  sed -n "/^  $tile_unit .*(\$/,/^  );\$/p" rtl/tile/search_tile.sv
+done > "$work/tile_units.txt"
+for tile_unit in split_node_unit stack_unit fill_writer; do
+  sed -n "/^  $tile_unit .*(\$/,/^  );\$/p" tests/mutants/stack_write_units.sv
+done > "$work/proof_units.txt"
+changed_push=$(diff rtl/tile/split_node_unit.sv "$work/push_from_cache/split_node_unit_mutant.sv" | grep -c '^>')
+changed_fill=$(diff rtl/tile/fill_writer.sv "$work/dropped_fill/fill_writer_mutant.sv" | grep -c '^>')
+changed_push_units=$(diff tests/mutants/stack_write_units.sv "$work/push_from_cache/stack_write_units_mutant.sv" | grep -c '^>')
+changed_fill_units=$(diff tests/mutants/stack_write_units.sv "$work/dropped_fill/stack_write_units_mutant.sv" | grep -c '^>')
+listed=$(python3 -c "import json; print(len(json.load(open('designs/search_tile.json'))['files']))")
+if [ "$changed_push" -ne 2 ] || [ "$changed_fill" -ne 2 ] || [ "$changed_push_units" -ne 2 ] || [ "$changed_fill_units" -ne 2 ]; then
+  echo "mutants: FAIL, the push or stack fill lines of rtl/tile/split_node_unit.sv or fill_writer.sv were not found"
+  failed=$((failed + 1))
+elif [ "$(wc -l < "$work/stack_write.f")" -ne $((listed - 1)) ]; then
+  echo "mutants: FAIL, rtl/tile/distance_lane.sv is not in the tile's file list"
+  failed=$((failed + 1))
+elif ! cmp -s "$work/tile_units.txt" "$work/proof_units.txt" || [ ! -s "$work/tile_units.txt" ]; then
+  echo "mutants: FAIL, tests/mutants/stack_write_units.sv no longer wires the units as rtl/tile/search_tile.sv"
+  failed=$((failed + 1))
+else
+  run_task "$work" stack_write.sby fill_idle PASS || failed=$((failed + 1))
+  run_task "$work" stack_write.sby fill_idle_open_fill FAIL || failed=$((failed + 1))
+  run_task "$work" stack_write.sby push_from_cache PASS || failed=$((failed + 1))
+  run_task "$work" stack_write.sby push_from_cache_words_differ FAIL || failed=$((failed + 1))
+  run_task "$work" stack_write.sby dropped_fill PASS || failed=$((failed + 1))
+  run_task "$work" stack_write.sby dropped_fill_open_fill FAIL || failed=$((failed + 1))
+  run_task "$work" stack_write.sby dropped_fill_words_differ FAIL || failed=$((failed + 1))
+fi
+
 echo "mutants: $failed failed"
 [ "$failed" -eq 0 ]
