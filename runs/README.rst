@@ -436,6 +436,26 @@ means the stage was not reached.
      - 0
      - -
      - 6,954
+   * - ``route-10``
+     - ``search_tile``
+     - GDS (not signed off: two delay cells moved from the query registers)
+     - -26.4
+     - -47.3
+     - +5.9
+     - 0
+     - 0
+     - -
+     - 6,954
+   * - ``route-11``
+     - ``search_tile``
+     - GDS, sign-off (PASS, recorded)
+     - +5.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - -
+     - 6,954
    * - ``router-2``
      - ``pungwe_nne``
      - ECO, second round
@@ -490,10 +510,10 @@ Records
   causes, the new grid and the SoC feed.
 * *Partition port registers settled on the global route*
   (``partition_port_settle.rst``): the transform's ``route-7`` and its
-  revision B, the tile's ``route-5`` to ``route-9``, port registers settled
+  revision B, the tile's ``route-5`` to ``route-11``, port registers settled
   on their global-route arrivals, hold repair with a setup reserve, the
-  ECO's clock-wire splits at sites along their routes, a second ECO round and
-  the hold mend stage.
+  ECO's clock-wire splits at sites along their routes, a second ECO round,
+  the hold mend stage and the tile's sign-off.
 * *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with

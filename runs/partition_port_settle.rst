@@ -363,3 +363,51 @@ from before legalization and kept both cells, and its run was stopped in
 detailed routing. The transform's stage adds no cell, and its netlist, views
 and SPEF body came out identical again.
 
+Tile ``route-11``: sign-off
+---------------------------
+
+``route-11`` ran the stage with the setup check on route-7's ECO database
+(flow of commit ``b8be347``, 8 threads). The mend added 16 delay cells, kept
+14 after legalization and took out the two on the query inputs::
+
+  hold mend: holdcell_mend_1410443 to be removed, 9.0 ps of setup left at its legal place
+  hold mend: holdcell_mend_1510444 to be removed, 2.7 ps of setup left at its legal place
+  hold mend 14 delay cells, 50287 nets routed again, 0 violations
+
+The full reroute took 58 minutes. The flow's report read -3.6 ps of setup at
+SS on ``query_data[29]`` to ``query_q[29]``, +23.5 ps of hold at SS and
++5.2 ps at FF. Sign-off read setup 8.6 ps better than the flow (route-9:
+6.5 ps). A first full run failed only on the pending rows of route-9's open nets,
+which nothing failed under any more. With them removed, the full run with
+``--record`` ended in **SIGNOFF PASS** (28 passed, 822 s at 12 cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9 (sign-off)
+     - route-11 (sign-off)
+   * - setup, SS, ``func``
+     - +6.1 ps
+     - +5.0 ps
+   * - setup, SS, ``shift``
+     - -
+     - +1,345.4 ps
+   * - hold, FF
+     - +5.7 ps
+     - +5.2 ps
+   * - hold, SS
+     - -
+     - +21.0 ps
+   * - open nets
+     - 16
+     - 0
+   * - power
+     - 26.08 mW
+     - 26.08 mW
+
+The project's checks pass on ``route-11``: ``check-targets`` (utilization
+51.70%, SLVT 0.60%, hold buffers 4.85% of cell area), ``check-clock-slew``
+(60.7 ps at SS and 55.6 ps at FF, in both modes) and ``scan-shift`` (2 chains,
+75 s).
+

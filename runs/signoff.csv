@@ -42,15 +42,15 @@ pungwe_nne,synth_cells,12200
 pungwe_nne,timed_endpoints,11068
 pungwe_nne,wire_length_um,195219
 search_tile,bench_segment_cycles,33500
-search_tile,cell_area_um2,6839.99
+search_tile,cell_area_um2,6883.83
 search_tile,core_area_um2,16796.2
 search_tile,die_area_um2,17934.6
 search_tile,excepted_endpoints,0
 search_tile,exceptions,4
-search_tile,hold_slack_ns,-0.040725
+search_tile,hold_slack_ns,0.005183
 search_tile,period_ns,1.176
-search_tile,power_mw,25.8122
-search_tile,setup_slack_ns,0.005547
+search_tile,power_mw,26.0777
+search_tile,setup_slack_ns,0.004993
 search_tile,synth_cells,45527
 search_tile,timed_endpoints,23390
-search_tile,wire_length_um,259683
+search_tile,wire_length_um,262403

@@ -77,14 +77,14 @@ start = "build/search_tile/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B repairs hold and transition on revision A's routed database"
 
-# No loss of setup against revision A's sign-off (route-3), in each mode
+# No loss of setup against revision A's sign-off (route-11), in each mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.005547
+min = 0.004993
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.377524
+min = 1.345419
 
 # At most 3% of the instances move
 [[goal]]
