@@ -143,6 +143,82 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Check functional setup again with the delay cells where the legalizer put them
+# The tile's first revision B put HB4s in front of the query registers for shift hold, and the legalizer
+# moved them off the packed port registers: routed, they drove 5.8 fF for 136 ps at SS, and functional
+# setup read -101.7 ps. Such a cell steps down in size until its register keeps the setup target, and is
+# taken out where even an HB1 leaves less.
+set sizes {}
+foreach size {1 2 3 4} {
+  lappend sizes [get_full_name [lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_$vt] 0]]
+}
+set delays {}
+foreach inst $changed {
+  if {[string match holdcell_revb_* [lindex [split [$inst getName] /] end]]} {
+    lappend delays [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+      }
+    }
+  }
+}
+sta::delays_invalid
+unset_dont_use $delay_cells
+set taken_out {}
+foreach name $delays {
+  set inst [$block findInst $name]
+  set load NULL
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  # Setup repair may have made a delay cell a buffer, which is left as it is
+  set size [lsearch $sizes "*/[[$inst getMaster] getName]"]
+  if {$size < 0} {
+    continue
+  }
+  if {$load eq "NULL"} {
+    error "revision B: no register found behind delay cell $name"
+  }
+  set start [get_property $load slack_max]
+  while {[get_property $load slack_max] < $setup_margin && $size > 0} {
+    incr size -1
+    replace_cell [get_cells $name] [lindex $sizes $size]
+  }
+  set setup [get_property $load slack_max]
+  if {$setup < $setup_margin} {
+    lappend taken_out $name
+  }
+  if {$setup != $start} {
+    puts [format "delay cell %s at its legal place: setup %.1f ps, now %s with %.1f ps" $name $start [lindex $sizes $size] $setup]
+  }
+}
+set_dont_use $delay_cells
+
+# Take them out in the database
+# remove_buffers stops on EST-0104 with extracted and estimated parasitics mixed. The register goes back
+# onto the cell's input net, which kept its wires to the register from revision A.
+foreach name $taken_out {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+puts "delay cells checked at their legal places: [llength $delays], taken out: [llength $taken_out]"
+
 # Count the cells against revision A
 set added 0
 set resized 0

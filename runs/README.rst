@@ -466,6 +466,16 @@ means the stage was not reached.
      - 0
      - -
      - 2,771
+   * - ``route-4``
+     - ``pungwe_nne``
+     - GDS, sign-off (FAIL: setup, one slew pin, levels)
+     - -36.7
+     - -733.6
+     - +13.3
+     - 0
+     - 0
+     - -
+     - 2,773
 
 Records
 -------
@@ -522,7 +532,8 @@ Records
   ``router-0`` and ``router-1``, the router's cells laid into the channel
   between the transform and tile 2 on the tiles' ``route-5`` views, and
   ``router-2``, the top's core-clock port registers settled and its ECO in
-  two rounds on estimated nets.
+  two rounds on estimated nets, and the top's ``route-4`` on the tile's
+  ``route-11`` views with its sign-off.
 * *Estimates of changed nets on a routed database* (``eco_estimates.rst``):
   why the ECOs repaired new nets as if they had no wire (EST-0027), and the
   placement source and delay refresh that the top's ECO, the hold mend and

@@ -411,3 +411,40 @@ The project's checks pass on ``route-11``: ``check-targets`` (utilization
 (60.7 ps at SS and 55.6 ps at FF, in both modes) and ``scan-shift`` (2 chains,
 75 s).
 
+Tile revision B on ``route-11``
+-------------------------------
+
+Revision B's ECO (``eco/revb.tcl``, flow of commit ``55136a6``, 8 threads) ran
+on ``route-11``'s routed database. Revision A's sign-off gave the setup goals
+(+4.993 ps in ``func``, +1,345.4 ps in ``shift`` at SS). At 10 ps of hold
+uncertainty the tile missed hold by 16.8 ps at FF in ``shift`` and met it by
+0.2 ps in ``func``, and 151 pins were over 110 ps. The ECO added 48 delay
+cells in ``func``, 138 in ``shift`` and 71 more in ``func`` after shift's setup
+repair, and its report on placement estimates then read +8.7 ps of setup and
++5.0 ps of hold at FF in ``func`` with no slew pin over the limit. It moved
+268 cells (0.51%). Routed and extracted, the first try read::
+
+  setup  slow  wns    -101.7 ps  tns     -1831.5 ps
+  hold   fast  wns       4.4 ps  tns         0.0 ps
+  shift: 48 pins over the slew limit
+
+The worst paths run from the query inputs through an HB4 that the shift
+pass had put in front of a query register (``holdcell_revb_shift_5310995``
+before ``query_q[43]``), 136 ps at SS with 5.8 fF and a 117 ps slew. As in the
+tile's ``route-10``, the delay cells were timed at their registers' pins and
+the legalizer moved them off the packed port registers. The shift pass needs
+them because the query inputs' hold in ``shift`` is referred to the register
+nearest that mode's mean arrival, which lies earlier than in ``func``.
+
+The second try checks every delay cell of the ECO at its legal place, in
+``func``, and steps it down or takes it out as the hold mend stage does. Of
+257 delay cells, 49 stepped down, and 29 of those came out because an HB1
+still left less than the 10 ps target (the worst had read -80.5 ps at its
+legal place). Its detailed route stopped on DRT-1231
+(``u_query_queue/entries[334]/SI``) and began routing all 50,941 signal nets
+again, which would not have finished inside this pass, so the run was stopped
+there. It was not extracted, and the hold that the 29 cells had mended is
+open again. Neither try was signed off. The next step is to make the delay
+near the query registers without moving cells, for example by threshold
+swaps on the input paths' buffers, whose footprint stays.
+

@@ -152,3 +152,80 @@ capture register is clocked 29 ps before its launch register; the ECO
 recovers it. These are the flow's figures on the tiles' ``route-7`` views;
 no finish stage, sign-off or flat timing was run on ``router-2``, and the
 top's build on the tiles' final views is next.
+
+Top ``route-4``: the build on the tile's final views
+----------------------------------------------------
+
+``route-4`` built the top from synthesis in a scratch tree with the flow of
+commit ``b8be347`` at 8 threads, beside the tile's runs, on the transform's
+``route-7`` views and the tile's ``route-9`` views. The tile's ``route-11``
+views, with the same abstract and insertion delays within 0.4 ps, replaced
+them before the finish stage; the hold mend stage had read ``route-9``'s. The
+database was then copied into the build folder, where the GDS, the views,
+sign-off and the project's checks ran on the tile's ``route-11``.
+
+Placement stopped first on DPL-0036: a BUFx12f that repair had put on a long
+net at a point over a tile lay 27 um or more from any row, beyond the
+legalizer's search. ``flow/place.tcl`` now retries with the search bounded
+only by the die, and the retry moved no cell more than 27.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's report: setup SS; hold SS / FF; slew pins)
+     - ``router-2``
+     - ``route-4``
+   * - placement
+     - -
+     - -27.8
+   * - clock stage (93 minutes)
+     - +3.2; +18.7 / +9.8; 76
+     - +2.7; -14.7 / -14.0; 79
+   * - global route, after repair
+     - +14.0; +27.6 / +8.7; 7
+     - +6.5; -16.9 / -17.0; 40
+   * - detailed route
+     - -28.9; 8
+     - +4.3; +13.1 / +0.7; 18
+   * - ECO, round 1
+     - -6.8; +34.7 / +12.4; 2
+     - -3.1; +29.5 / +12.9; 25
+   * - ECO, round 2
+     - +0.7; +35.6 / +11.6; 0
+     - -0.2; +29.4 / +13.6; 1
+   * - hold mend (6 delay cells, 17,888 nets routed again)
+     - -
+     - -76.2; +30.6 / +13.3; 1
+
+The hold mend's -76.2 ps is an artifact of the port budgets. The SDC refers
+the input delays to the register whose clock arrival is nearest the mean
+(``at_mean_arrival``), and each stage chooses that register when it reads the
+SDC, before any parasitics are read. The mend stage's choice came 900.7 ps
+after the clock edge at SS on the extraction, the ECO's 811.8 ps, and
+sign-off, which chooses on the extracted layout, read 861.1 ps
+(``u_segment_tracker/bank_busy[1]``). The flow's stages should read the SDC
+again once the parasitics are in; that was not done in this pass.
+
+The full sign-off run with ``--record`` ended in SIGNOFF FAIL. ``rtl`` and
+``ir`` pass and fail only on their pending rows, which nothing fails under any
+more. ``rtl`` proves 7,945 of 7,961 compare points, and 16 (``ahb_hrdata``)
+rest on 20,000 random cycles. ``ir`` reads 1.02% on VDD and 0.90% on VSS
+against 2%. Every other check passed but two, both on the pending list::
+
+  fail setup/func/SS: -0.036659 ns (at least 0), score_ready to u_likelihood_table/written[84]$_SDFF_PN0_/D;
+       35 of 5445 endpoints miss, by 0.7336 ns in all
+  fail slew/func/SS: 1 pins over; worst place5990/A 0.2696 ns (at most 0.15)
+
+The setup miss runs from ``score_ready`` (530 ps of input delay after the
+reference register at 861.1 ps) through the score output's control into the
+likelihood table's ``written`` registers, which are clocked at 746.7 ps, 114 ps
+before the reference. They are not port registers, so the clock stage does
+not settle them, and the path's 509 ps of logic cannot make up the early
+capture. The slew pin is a 248 um net between two repeaters of placement's
+repair (``wire7398`` at 390, 130 um to ``place5990`` at 251, 21 um, 35.6 fF on
+a BUFx10), which neither ECO round split.
+
+The project's checks pass on ``route-4``: ``check-targets`` (7 channels of
+10.80 um, SLVT 0.73%, hold buffers 2.03%), ``check-clock-slew`` (64.1 ps at SS,
+40.1 ps at FF, in both modes) and ``scan-shift`` (12 chains, 290 s).
+

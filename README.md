@@ -12,7 +12,7 @@ transform are hardened partitions under the top.
 
 ![Routed top: the four tiles and the transform in grey, the top's cells coloured by unit](doc/images/pungwe_nne_routed.png)
 
-The picture shows the routed top (run `route-3` of `pungwe_nne`, the last routed top; this pass did not rebuild it), drawn by
+The picture shows the routed top (run `route-4` of `pungwe_nne`), drawn by
 `scripts/layout_picture.py` from its `6_final.odb`. The partitions stand in
 two rows: tiles 0 and 1 in the north row, and the transform, tiles 2 and 3
 and the hub in the south row, with the notch for the CPU cluster's L2 in the
@@ -27,52 +27,42 @@ and transform (`route-7`) and the placed levels.
 
 The figures below come from the transform's `route-7` (flow of commit
 `51b1ddd`, rebuilt unchanged from its clock stage on commit `500e071` and
-through the new hold mend stage on commit `a5c4e70`), the tile's `route-9`
+through the hold mend stage of commit `b8be347`), the tile's `route-11`
 (route-5's clock stage and routing with the ECO of commit `a5ac248` and the
-hold mend stage of commit `a5c4e70`) and the top's trials on the flow of
-commits `51b1ddd` to `a5c4e70`, unless a row names an older run.
-The design is **not signed off**, and the last `make signoff` from a clean
-checkout is the one of commit `f223b33` (16,113 s, `runs/make_signoff.rst`).
+hold mend stage of commit `b8be347`) and the top's `route-4` (built from
+synthesis with the flow of commit `b8be347` on those partitions' views),
+unless a row names another run. The design is **not signed off**, and the
+last `make signoff` from a clean checkout is the one of commit `f223b33`
+(16,113 s, `runs/make_signoff.rst`).
 
-* The **transform** (`route-7`) ended its full sign-off run with `--record`
-  in **SIGNOFF PASS** (28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
-  9.23 mW. Its project checks pass. Its **revision B** on `route-7`, built
-  again with the ECO of commit `a5c4e70`, passed sign-off with `--record`
-  too (29 passed): +14.8 ps setup, +4.9 ps hold at 10 ps of hold
-  uncertainty, no pin over 110 ps, 0.03% of cells moved, and its checks and
-  scan shift pass.
-* The **tile** (`route-9`: route-7's ECO database with a new hold mend
-  stage that reads the ECO's extraction) ended its full sign-off run in
-  SIGNOFF FAIL: setup (+6.1 ps) and hold (+5.7 ps) now pass, but the 16
-  delay cells that the mend added were left without wires, so `routing`,
-  `lvs` and `parasitics` fail on their nets. The stage started its
-  incremental global route after the edits; it now starts it first, and
-  `route-10` with that fix is being built. A second ECO round (`route-8`)
-  mended hold but lost 29.3 ps of setup on a delay cell that the ECO had
-  timed with no wire (`runs/eco_estimates.rst`). The project's checks pass
-  on `route-9` (clock slew 60.6 ps at SS).
-* The **top** was not rebuilt: its last full run is `route-3` (SIGNOFF FAIL,
-  20 passed), and its build waits for the tiles' final views. Trial
-  `router-2` on the tiles' `route-7` views, with the top's core-clock port
-  registers settled and its ECO in two rounds on estimated nets, read
-  +0.7 ps of setup, +11.6 ps of hold at FF and no slew pin over the limit in
-  the flow's report after its ECO; it was not signed off
-  (`runs/top_query_router.rst`). Its flow now
-  gathers the result merge in the hub and the query router beside its input
-  in the channel between the transform and tile 2, branches the fill
-  distributor's and the core reset's nets from a trunk along the row channel,
-  and routes its ECO globally as a whole. Trial `router-1` on the tiles'
-  `route-5` views (`runs/top_query_router.rst`) read +4.8 ps of setup at
-  global route, where the spread router had read -44.8 ps, then -27.8 ps at
-  detailed routing and -48.5 ps after the ECO, now from `score_ready` to the
-  score output's queue through two delay cells: the top's registers are
-  clocked about 77 ps after the mean arrival that its port delays refer to.
-  On scratch databases the top's synthesis passes the `rtl` check and its
-  grid reads 1.01% of IR drop against 2% (`runs/top_power_grid.rst`).
-* **Revision B** is an ECO on revision A's routed database (`eco/`); the
-  transform's passes, and the tile's and the top's wait for their revision A
-  layouts. `make signoff` now builds and signs off both revisions and
-  collects the hand-off (`make handoff`).
+* The **transform** (`route-7`) passes its full sign-off run with `--record`
+  (**SIGNOFF PASS**, 28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
+  9.23 mW. Its project checks pass. Its **revision B** on `route-7` passed
+  sign-off with `--record` too (29 passed): +14.8 ps setup, +4.9 ps hold at
+  10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved, and
+  its checks and scan shift pass.
+* The **tile** (`route-11`) passes its full sign-off run with `--record`
+  (**SIGNOFF PASS**, 28 passed): +5.0 ps setup at SS, +5.2 ps hold at FF,
+  26.08 mW. The hold mend stage now checks setup again once its delay cells
+  are legal, after `route-10` lost 26.4 ps to two delay cells that the
+  legalizer moved 17 um from the query registers
+  (`runs/partition_port_settle.rst`). Its project checks pass (clock slew
+  60.7 ps at SS, 55.6 ps at FF). Its revision B is open (below).
+* The **top** (`route-4`) ends its full sign-off run in SIGNOFF FAIL
+  (24 passed). `rtl` (7,945 of 7,961 compare points proved) and `ir` (1.02%
+  on VDD, 0.90% on VSS) now pass and fail only on their stale pending rows.
+  Setup misses by 36.7 ps at SS on 35 endpoints, from `score_ready` into the
+  likelihood table's `written` registers, which are clocked 114 ps before the
+  port budgets' reference register. One pin is over the slew limit (269.6 ps
+  on a 248 um net between two of placement's repeaters). `levels` waits for
+  the transform's own run on its rewritten GDS. Hold passes (+13.3 ps at FF),
+  and so do the project's checks (`runs/top_query_router.rst`).
+* **Revision B**: the transform's passes. The tile's first try on `route-11`
+  lost 101.7 ps of setup, because shift-mode delay cells in front of the
+  query registers were moved off the packed port registers by the legalizer;
+  its second try, which checks every delay cell at its legal place and took
+  29 out, was stopped in a full reroute after DRT-1231 and not signed off
+  (`runs/partition_port_settle.rst`). The top's waits for the tile's.
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -80,24 +70,25 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on RTL | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.8 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-7` | met |
+| Core clock, tile | 1.176 ns, hold at FF | +5.0 ps setup at SS, +5.2 ps hold (sign-off, recorded); port register skew passes | tile `route-11` | met |
+| Core clock, top | 1.176 ns, hold at FF | sign-off: -36.7 ps setup at SS in `func` (`score_ready` to the likelihood table); +13.3 ps hold at FF | top `route-4` | open |
+| Flat timing across the levels | 1.176 ns, hold at FF | `func`: -41.9 ps setup at SS (a scan input to tile 3's scan pin, timed in `func`), +5.2 ps hold at FF; `shift`: +737.5 ps setup, +5.2 ps hold at FF | `make flat-timing` on top `route-4` | open |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7`, ECO of commit `a5c4e70` | met |
-| Core clock, tile | 1.176 ns, hold at FF | sign-off: +6.1 ps setup, +5.7 ps hold, with the hold mend's 16 nets open (`routing`, `lvs`, `parasitics` fail); port register skew passes | tile `route-9` | open |
-| Core clock, top | 1.176 ns, hold at FF | sign-off: -134.3 ps setup at SS in `func` (the result merge across the channels); hold passes | top `route-3` | open |
-| Flat timing across the levels | 1.176 ns, hold at FF | `func`: -134.3 ps setup at SS, -8.3 ps hold at FF; `shift`: +731.0 ps setup, -8.3 ps hold at FF | `make flat-timing` on top `route-3` | open |
-| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.4 ps at SS, 40.7 ps at FF | top `route-3` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.70% | transform `route-7`, tile `route-9` | met |
-| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-5`, transform `route-7`, top `route-3` | met |
-| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-3`, `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.78% | `check-targets` on each level (top `route-3`) | met |
-| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (`route-9`), top 1.43% | `check-targets` on each level (top `route-3`) | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.6 and 55.4 ps (`route-9`); top 64.4 and 40.7 ps (`route-3`) | `check-clock-slew` on each level | met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 87 pins over at SS on `route-3`, 8 in trial `branch-3` | sign-off of each level | met at the partitions, top open |
-| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%; top 6.10% on `route-3`, 1.01% with the new grid on a scratch copy | sign-off | met at the partitions, top open |
-| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (77 s); top 12 chains, 27,321 scan flops (262 s, `route-3`) | `scan-shift` on each level's final netlist | met |
+| Revision B, tile and top | as above | tile: first try -101.7 ps setup and 48 pins over 110 ps in the flow's report after routing; second try stopped in routing; the top not built | tile revision B on `route-11` | open |
+| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 40.1 ps at FF | top `route-4` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.70% | transform `route-7`, tile `route-11` | met |
+| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-4` | met |
+| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-4`, `check-targets` | met |
+| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.73% | `check-targets` on each level | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85%, top 2.03% | `check-targets` on each level | met |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.7 and 55.6 ps; top 64.1 and 40.1 ps | `check-clock-slew` on each level | met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 1 pin at 269.6 ps | sign-off of each level | met at the partitions, top open |
+| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.02% on VDD and 0.90% on VSS | sign-off (top `route-4`) | met |
+| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (75 s); top 12 chains (290 s) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
-| Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75%, and 80% once the new release bench runs | sign-off of each level | met |
-| CI time | about 20 minutes | 644 s, 19 steps passed, in a clean clone of `0814c78` beside the tile's routing | `.ci/run` | met |
+| Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
+| CI time | about 20 minutes | 776 s, 19 steps passed, in a clean clone of `55136a6` beside the routing and sign-off runs | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -110,12 +101,15 @@ The RTL is frozen; no RTL changed in this pass.
 Surviving mutants (`tests/mutants/README.rst`): the top's control mutant 108
 is caught by a new bench that releases `rst_n` at random points of the
 period (`tests/top/pungwe_nne_release_tb.sv`); 2, 16, 105 and 107 (tile) and
-96 (top) are answered by proofs that no port shows them (`bash
-tests/mutants/run.sh`, 37 minutes on a loaded machine, outside CI; the proof
-for 2 and 105 is in two parts whose fit is argued, not checked by a tool);
-four stay open with their reasons (103 in the transform, 90, 98 and 109 at
-the top), since no test written from the specification can see them and no
-proof has closed.
+96, 98 and 109 (top, the last two inside a tile) are answered by proofs that
+no port shows them (`bash tests/mutants/run.sh`, 28 minutes 38 seconds in a
+clean clone of commit `566b80a`, outside CI). The proof for 2 and 105 is in
+two parts whose fit is argued, not checked by a tool, and the proofs for 98
+and 109 take the tile's idleness at a stack fill, which a third proof shows
+from the ports, as an argued step. Two stay open with their reasons (103 in
+the transform and 90 at the top), since each changes only the timing of a
+port, which the specification leaves free, so no test written from it can
+see them.
 
 ## What is closed and what is open
 
@@ -144,25 +138,29 @@ Closed:
   on the ECO's extraction.
 * The transform: revision A and revision B, each with GDS, views, project
   checks and SIGNOFF PASS with its figures recorded.
+* The tile: revision A (`route-11`) with GDS, views, project checks and
+  SIGNOFF PASS with its figures recorded.
+* At the top, the `rtl` check (synthesis keeps the register names) and the
+  static IR drop (the grid and the SoC feed of `runs/top_power_grid.rst`),
+  both on `route-4`.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 644 s.
-* Proofs that no port shows the tile's surviving mutants 2, 105 and 107.
+* CI at 776 s.
+* Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
+  and 109.
 
 Open (rows in `signoff/pending`):
 
-* The tile (`route-9`): the hold mend's 16 unrouted nets, fixed in the flow
-  and rebuilding as `route-10` (`runs/partition_port_settle.rst`); its
-  `record`. The partitions' revision A ECOs still time the nets they change
-  with no wire (`runs/eco_estimates.rst`); their routed results are read by
-  the hold mend and sign-off.
-* The top: not rebuilt on the new flow; `route-3`'s setup, slew, `rtl`, IR,
-  `levels` and `record` rows stand, each with what the trials showed
-  (`runs/top_fill_trunk.rst`, `runs/top_query_router.rst`).
-* Flat timing across the levels (figures above, from `route-3`).
+* The top (`route-4`): setup (-36.7 ps, `score_ready` into registers that the
+  clock stage does not settle), one slew pin, `levels` (the transform's own
+  run on its rewritten GDS) and `record`. The flow's stages choose the port
+  budgets' reference register before their parasitics are read, so their
+  reports of port paths differ from sign-off's (`runs/top_query_router.rst`).
+* Flat timing across the levels (figures above, from `route-4`).
 * Revision B at the tile and the top, the hand-off of those levels, and
   release 1.0.
 * `make signoff` from a clean checkout on this pass's flow.
+* Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
 
@@ -179,8 +177,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 644 s (19 passed, 0 failed) in a clean clone of commit `0814c78`
-beside the tile's routing run. It runs the model check, the unit
+it took 776 s (19 passed, 0 failed) in a clean clone of commit `55136a6`
+beside the tile's revision B run and the top's sign-off. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
