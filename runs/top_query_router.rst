@@ -225,6 +225,11 @@ capture. The slew pin is a 248 um net between two repeaters of placement's
 repair (``wire7398`` at 390, 130 um to ``place5990`` at 251, 21 um, 35.6 fF on
 a BUFx10), which neither ECO round split.
 
+``levels`` failed because the transform's GDS had been written again by its
+hold mend rerun (netlist, views and SPEF body unchanged) and no run of the
+transform's own had judged it. The transform's full run on it passed with the
+same figures, and a run of the top with ``--only levels`` then passed it.
+
 The project's checks pass on ``route-4``: ``check-targets`` (7 channels of
 10.80 um, SLVT 0.73%, hold buffers 2.03%), ``check-clock-slew`` (64.1 ps at SS,
 40.1 ps at FF, in both modes) and ``scan-shift`` (12 chains, 290 s).

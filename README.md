@@ -54,9 +54,12 @@ last `make signoff` from a clean checkout is the one of commit `f223b33`
   Setup misses by 36.7 ps at SS on 35 endpoints, from `score_ready` into the
   likelihood table's `written` registers, which are clocked 114 ps before the
   port budgets' reference register. One pin is over the slew limit (269.6 ps
-  on a 248 um net between two of placement's repeaters). `levels` waits for
-  the transform's own run on its rewritten GDS. Hold passes (+13.3 ps at FF),
-  and so do the project's checks (`runs/top_query_router.rst`).
+  on a 248 um net between two of placement's repeaters). `levels` failed
+  because the transform's GDS, written again by its hold mend rerun, had no
+  run of its own; the transform's full run on it passed with unchanged
+  figures, and an `--only levels` run of the top then passes. Hold passes
+  (+13.3 ps at FF), and so do the project's checks
+  (`runs/top_query_router.rst`).
 * **Revision B**: the transform's passes. The tile's first try on `route-11`
   lost 101.7 ps of setup, because shift-mode delay cells in front of the
   query registers were moved off the packed port registers by the legalizer;
@@ -152,8 +155,8 @@ Closed:
 Open (rows in `signoff/pending`):
 
 * The top (`route-4`): setup (-36.7 ps, `score_ready` into registers that the
-  clock stage does not settle), one slew pin, `levels` (the transform's own
-  run on its rewritten GDS) and `record`. The flow's stages choose the port
+  clock stage does not settle), one slew pin and `record`; a full run to
+  show `levels` passing. The flow's stages choose the port
   budgets' reference register before their parasitics are read, so their
   reports of port paths differ from sign-off's (`runs/top_query_router.rst`).
 * Flat timing across the levels (figures above, from `route-4`).
