@@ -183,8 +183,14 @@ $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_2_eco.odb flow/route_repair.tcl flow/
 $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/5_3_route.odb flow/hold_mend.tcl flow/hold.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/hold_mend.tcl $(call run_log,5_4_hold)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_4_hold.odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
-	$(OPENROAD) flow/finish.tcl $(call run_log,6_final)
+# Mend the signal pins that the hold mend's routing left over the slew limit (the top, FINISH_FROM)
+$(BUILD_DIR)/5_5_slew.odb: $(BUILD_DIR)/5_4_hold.odb flow/slew.tcl flow/slew_mend.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	$(OPENROAD) flow/slew.tcl $(call run_log,5_5_slew)
+
+# Fill the rows of the last routed stage
+FINISH_FROM ?= 5_4_hold
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl $(call run_log,6_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
 # A DEF streamed from another folder loses its vias with only a warning.

@@ -94,3 +94,9 @@ set_input_delay {*}$fabric -max 1200 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$fabric -max 1200 [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
+# In func mode the chain inputs reach only the scan flops' SI pins, which scan_enable, held at 0 above,
+# leaves unselected, so no register takes a value from scan_in in this mode. Sign-off's rtl check proves
+# the netlist equal to the RTL, which has no scan path, with scan_enable held at 0. Shift mode times these
+# paths at its own period, and their hold checks stay here. Flat timing of route-4 read -41.9 ps on
+# scan_in[6] to tile 3's fill_addr_q[10]/SI in func mode, a path that func mode never uses.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -26,9 +26,21 @@ $(REVB_LOG_DIR):
 	mkdir -p $@
 
 # ECO on revision A's routed database
-$(REVB_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl flow/hold.tcl flow/load.tcl flow/report.tcl flow/routing_layers.tcl \
-  $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) $(call revb_block_libs,slow) $(call revb_block_libs,fast) | $(REVB_LOG_DIR)
-	$(REVB_ENV) $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
+# The ECO times shift mode on the clock gates' views as sign-off reads them (flow/kit.mk). On the stock
+# views the tile's registers behind the gates had no clock arrival in shift mode, the mean that the port
+# budgets count from fell about 70 ps early, and the first two tries put 138 delay cells in front of the
+# query registers for shift hold misses of up to 31.2 ps at SS that sign-off does not see (revision A's
+# sign-off read +21.0 ps of shift hold at SS).
+$(REVB_DIR)/5_eco.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl eco/revb_modes.tcl flow/hold.tcl flow/load.tcl flow/report.tcl \
+  flow/repeaters.tcl flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
+  $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
+
+# Slew mend on the ECO's routed database
+$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb eco/revb_mend.tcl eco/revb_modes.tcl flow/slew_mend.tcl flow/load.tcl flow/report.tcl \
+  flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
+  $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb_mend.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb_mend.log
 
 # GDS
 $(REVB_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(REVB_BLOCK_LEFS) | $(REVB_LOG_DIR)

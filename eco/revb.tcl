@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/report.tcl
 source flow/hold.tcl
 source flow/repeaters.tcl
+source eco/revb_modes.tcl
 set ::clock_tree_built 1
 set start $::env(REVB_START)
 set reports $::env(BUILD_DIR)/reports
@@ -25,29 +26,6 @@ source flow/routing_layers.tcl
 # empty (EST-0027), and new repeaters were sized on no wire at all. The SPEF's nets keep their parasitics.
 est::set_parasitics_src placement
 set ::refresh_estimates 1
-
-# Read one mode's constraints over the other's
-# Both modes' files set the same clocks, delays and limits, so each read replaces the last one's values.
-# Case analysis is cleared first, because the top's shift file holds the reset pins, which the
-# functional file leaves free.
-proc read_mode {mode} {
-  unset_case_analysis [all_inputs]
-  read_sdc $::env(DRIVER_SDC)
-  read_sdc $::env([string toupper $mode]_SDC)
-  set_propagated_clock [all_clocks]
-  puts "constraints of mode $mode"
-}
-
-# Print the worst slack of the mode at both corners
-proc report_mode {mode} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup %.1f ps, hold %.1f ps (tns %.1f ps)" $mode $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts "$mode: [sta::max_slew_violation_count] pins over the slew limit"
-}
 
 # Give the setup target of the mode read last
 # Rerouting the changed nets took 0.6 ps from the transform's worst path, so setup is repaired to
@@ -332,24 +310,9 @@ global_connect
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/6_final.odb
-write_def $::env(BUILD_DIR)/6_final.def
-write_verilog $::env(BUILD_DIR)/6_final.v
+# The slew mend (eco/revb_mend.tcl) reads this database and writes the final one.
+write_db $::env(BUILD_DIR)/5_eco.odb
 
 # Report both modes on extracted parasitics
-# The constraints are read again after the parasitics, so that the port budgets count from this layout's registers.
-read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
-read_mode shift
-report_mode shift
-set shift_figures [list]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  lappend shift_figures [format "shift  %-5s setup %9.1f ps  hold %9.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
-read_mode func
-report_stage revb
-set summary [open $reports/revb_summary.rpt a]
-puts $summary [join $shift_figures "\n"]
-puts $summary "ECO $counts, [dict size $nets] nets routed again, $violations violations"
-close $summary
+read_extracted_parasitics $::env(BUILD_DIR)/5_eco.spef
+report_revb revb_eco "ECO $counts, [dict size $nets] nets routed again, $violations violations"

@@ -16,6 +16,7 @@ source flow/routing_layers.tcl
 # Read the routed parasitics at both corners
 read_spef -corner slow $::env(BUILD_DIR)/5_route.spef
 read_spef -corner fast $::env(BUILD_DIR)/5_route.spef
+read_constraints_again
 
 # Estimate the nets that the edits change from placement
 # Once a SPEF is read, the resizer times the nets it changes by wire load models, which the kit
@@ -128,6 +129,57 @@ repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
 repair_design -slew_margin 20 -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 90.0
+
+# Split the long signal wires that the repair left over the limit
+# repair_design judges a wire on its placement estimate, and on the top's route-4 a 248 um net between
+# two of placement's repeaters (wire7398 to place5990, 35.6 fF on a BUFx10) stayed at 269.6 ps of slew
+# at SS through both rounds, since its estimate was within the limit. Such a wire gets a buffer halfway
+# along its route, at a place where one can stand, as the clock wires above do; the repeaters' sizing
+# then sizes it for its load. The partitions, whose routed results pass sign-off, are left as built.
+if {$full_reroute} {
+  set signal_limit 120.0
+  set long [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] && [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $signal_limit} {
+      dict lappend long [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set signal_split 0
+  dict for {name pins} $long {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "leaving signal net $name: [llength $driver] drivers"
+      continue
+    }
+    set load_iterms {}
+    foreach pin $pins {
+      lappend load_iterms [sta::sta_to_db_pin $pin]
+    }
+    set found [route_midpoint [sta::sta_to_db_net $net] [sta::sta_to_db_pin $driver] $load_iterms $areas]
+    if {[llength $found] == 0 || [lindex $found 0] < 0} {
+      puts "leaving signal net $name: no place for a buffer on its route"
+      continue
+    }
+    lassign $found middle middle_x middle_y length path distance parent boxes
+    set loads [loads_behind $net $middle $distance $parent $boxes]
+    if {[llength $loads] == 0} {
+      puts "leaving signal net $name: no load behind its midpoint"
+      continue
+    }
+    set location [list [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
+    puts [format "splitting signal net %s (%.1f ps) for %d loads at %s, %.1f um along its route" $name \
+      [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] [llength $loads] $location \
+      [expr {[dict get $distance $middle] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt -net $name -load_pins $loads -location $location \
+      -buffer_name split_eco_$tag$signal_split -net_name net_split_eco_$tag$signal_split
+    incr signal_split
+  }
+  puts "signal wires split: $signal_split"
+  if {$signal_split > 0} {
+    size_repeaters $repeaters 90.0
+  }
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -251,6 +303,7 @@ if {$round > 1 && [dict size $nets] == 0} {
   break
 }
 read_extracted_parasitics $::env(BUILD_DIR)/5_2_eco.spef
+read_constraints_again
 if {$full_reroute} {
   est::set_parasitics_src placement
 }

@@ -2,7 +2,7 @@
 source flow/load.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/5_4_hold.odb $::env(FUNC_SDC)
+load_design $::env(BUILD_DIR)/$::env(FINISH_FROM).odb $::env(FUNC_SDC)
 set vt $::env(FLOP_VT_TAG)
 
 # Fill the rows
@@ -23,4 +23,5 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 
 # Report on extracted parasitics
 read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
+read_constraints_again
 report_stage 6_final

@@ -19,17 +19,10 @@ FLAT_MACRO_LIBS ?= $(call macro_libs,$(MACROS) $(BLOCK_MACROS))
 FLAT_SDC_DIR ?= constraints
 FLAT_DRIVER_SDC ?= $(DRIVER_SDC)
 
-# Mend the clock gates' views
-# OpenSTA passes no rising edge through an ICG held open by SE or ENA, because the condition on its
-# falling arc disables the default arc. The copies drop that condition, as sign-off does, so that the
-# registers behind the gates are timed in shift mode. A view with no such arc fails the copy.
-FLAT_LIB_DIR := $(FLAT_DIR)/liberty
-FLAT_SLOW_LIBS := $(patsubst $(KIT_LIB_DIR)/%,$(FLAT_LIB_DIR)/%,$(SLOW_LIBS))
-FLAT_FAST_LIBS := $(patsubst $(KIT_LIB_DIR)/%,$(FLAT_LIB_DIR)/%,$(FAST_LIBS))
-
-$(FLAT_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
-	@mkdir -p $(@D)
-	@perl -0pe '$$mended += s/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g; END { print STDERR "$(@F): $$mended clock gate arcs mended\n"; exit($$mended == 0) }' $< > $@
+# The clock gates' views as sign-off times them (flow/kit.mk), so that the registers behind the gates
+# are timed in shift mode
+FLAT_SLOW_LIBS := $(GATE_SLOW_LIBS)
+FLAT_FAST_LIBS := $(GATE_FAST_LIBS)
 
 # One session a mode and corner
 # Every run goes ahead after one fails, so that one pass lists every miss. A missing netlist or SPEF

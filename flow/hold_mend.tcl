@@ -19,6 +19,7 @@ source flow/routing_layers.tcl
 # that it routes again, which keep their ECO parasitics.
 read_spef -corner slow $::env(BUILD_DIR)/5_2_eco.spef
 read_spef -corner fast $::env(BUILD_DIR)/5_2_eco.spef
+read_constraints_again
 est::set_parasitics_src placement
 
 # Note each cell's master and place
@@ -172,6 +173,7 @@ write_db $::env(BUILD_DIR)/5_4_hold.odb
 # Report on extracted parasitics
 if {[dict size $nets] > 0} {
   read_extracted_parasitics $::env(BUILD_DIR)/5_4_hold.spef
+  read_constraints_again
 }
 report_stage 5_4_hold
 set summary [open $reports/5_4_hold_summary.rpt a]

@@ -35,6 +35,20 @@ $(KIT_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(KIT_DIR)
 	zcat $< > $@
 
+# Clock gates' views as sign-off times them
+# OpenSTA passes no rising edge through an ICG held open by SE or ENA, because the condition on its
+# falling arc disables the default arc, so in shift mode the registers behind the gates have no clock
+# arrival. The copies drop that condition, as sign-off does, so that those registers are timed in shift
+# mode and count in the mean clock arrival that the port budgets refer to. A view with no such arc fails
+# the copy. The sequential views are the only ones with clock gates.
+GATE_LIB_DIR := $(KIT_DIR)/clock_gates_timed
+GATE_SLOW_LIBS := $(patsubst $(KIT_LIB_DIR)/%,$(GATE_LIB_DIR)/%,$(SLOW_LIBS))
+GATE_FAST_LIBS := $(patsubst $(KIT_LIB_DIR)/%,$(GATE_LIB_DIR)/%,$(FAST_LIBS))
+
+$(GATE_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@perl -0pe '$$mended += s/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g; END { print STDERR "$(@F): $$mended clock gate arcs mended\n"; exit($$mended == 0) }' $< > $@
+
 # cells kept out
 # DFFHQx4 has no scan twin, and the scan script swaps DFFHQN for SDFH.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL*

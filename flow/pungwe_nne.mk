@@ -40,3 +40,6 @@ SCAN_EXTRA := flow/reset_scan.py
 ECO_ROUNDS := 2
 # The top's ECO repairs hold to 15 ps, since its reroute moved hold at FF by up to 16 ps (trial branch-2).
 ECO_HOLD_MARGIN := 15
+# The hold mend routes every signal net again, which left route-5 one pin at 154.0 ps, so the top mends
+# slew once more (flow/slew.tcl) before its fill.
+FINISH_FROM := 5_5_slew

@@ -448,3 +448,54 @@ open again. Neither try was signed off. The next step is to make the delay
 near the query registers without moving cells, for example by threshold
 swaps on the input paths' buffers, whose footprint stays.
 
+
+Tile revision B, third try: shift mode on the clock gates' views
+-----------------------------------------------------------------
+
+The first two tries read the query inputs' shift-mode hold at -31.2 ps at SS
+and -16.8 ps at FF, where revision A's sign-off had read +21.0 ps at SS in
+``shift``. A session on ``route-11``'s database and extraction with revision
+B's shift SDC showed the reason: the port budgets' reference register was
+``u_context_rotation/stage4_cache_node[5]`` at 285.4 ps (early), against the
+query registers at 385.9 ps. On the kit's own views an ICG whose SE is held
+at 1 passes no rising edge in OpenSTA, so in ``shift`` the registers behind
+the clock gates had no clock arrival and the mean that ``at_mean_arrival``
+takes fell about 70 ps early. Sign-off times those registers. On copies of
+the sequential views with that condition dropped (``flow/kit.mk``, the copies
+that flat timing already used), the same session read a mean of 353.9 ps in
+both modes, +16.1 ps of hold at SS and +0.2 ps at FF in ``shift``, as in
+``func``. The 138 shift delay cells of the first try had mended misses that
+sign-off does not see.
+
+The ECO now times both modes on those views (``eco/revb.mk``). The third try
+(flow of this pass, 8 threads, on ``route-11``) added 48 delay cells in
+``func``, 38 in ``shift`` and 13 after shift's setup repair, took 13 of 99
+out at their legal places, and moved 108 cells (0.20%). Routed, it read
++8.2 ps of setup and +4.0 ps of hold at FF in ``func``, +1,358.0 ps in
+``shift``, and 14 pins over 110 ps (the ECO stage's report)::
+
+  hold7383/A                            110.00  137.99  -27.99 (VIOLATED)
+  hold10819/Y                           110.00  137.69  -27.69 (VIOLATED)
+  hold7757/A                            110.00  113.65   -3.65 (VIOLATED)
+  u_query_queue/entries[354]$_DFF_P_/D  110.00  110.97   -0.97 (VIOLATED)
+
+Three drivers: two HB4 delay cells of revision A's hold repair in RVT, each
+driving 22 um of wire (5.3 fF), and ``place4669``, a BUFx3 in RVT driving 22
+query queue registers (18.5 fF). The repair had judged these nets on
+estimates that the routed wires exceeded. A slew mend stage
+(``eco/revb_mend.tcl``, with ``flow/slew_mend.tcl``) now follows the ECO on
+its routed database. A first form put a buffer beside each HB4; the legalizer
+moved one away and its input read 126.4 ps. A session showed the HB4s at
+97.5 and 80.4 ps in SLVT with 59.8 and 48.9 ps of hold left, so the mend
+swaps flavours first and buffers a delay cell only where a swap is not
+enough. The final mend took every driver of a net over 100 ps: 9 flavour
+swaps and one buffer sized up two steps (BUFx6f to BUFx10), 2 nets routed
+again::
+
+  slew mend: hold10819/Y (HB4xp67_ASAP7_75t_R) at 138.0 ps, now HB4xp67_ASAP7_75t_SL at 97.5 ps
+  slew mend: place4669/Y (BUFx3_ASAP7_75t_R) at 111.0 ps, now BUFx3_ASAP7_75t_L at 93.7 ps
+  slew mend: u_leaf_unit/g_lane[1].u_lane/place4218/Y (BUFx6f_ASAP7_75t_SL) at 104.2 ps, now BUFx10_ASAP7_75t_SL at 99.8 ps
+
+The flow's report after the mend: +5.6 ps of setup at SS and +4.1 ps of hold
+at FF in ``func``, +1,355.3 ps and +4.1 ps in ``shift``, no pin over 110 ps
+(worst 99.8 ps).

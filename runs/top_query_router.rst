@@ -234,3 +234,91 @@ The project's checks pass on ``route-4``: ``check-targets`` (7 channels of
 10.80 um, SLVT 0.73%, hold buffers 2.03%), ``check-clock-slew`` (64.1 ps at SS,
 40.1 ps at FF, in both modes) and ``scan-shift`` (12 chains, 290 s).
 
+
+Top ``route-5``: constraints read again on the parasitics, and a slew mend
+--------------------------------------------------------------------------
+
+``route-5`` ran in place from ``route-4``'s routed database (``5_route.odb``,
+built on the tile's ``route-9`` views and finished on ``route-11``'s) with the
+flow of this pass at 8 threads: the ECO, route repair, hold mend and fill
+stages, and a new slew stage before the fill. Three changes went in, each at
+a cause found on ``route-4``:
+
+* The ECO and the hold mend read the SDC again once their parasitics are in
+  (``read_constraints_again`` in ``flow/load.tcl``, at the top only). Read
+  on the same extraction of ``route-4``, the session that had read the SDC
+  first picked a reference register at 900.7 ps and read -76.2 ps; read again
+  after the SPEF, it read -32.6 ps with the reference at 857.1 ps, as a
+  session that read the SPEF first did, against sign-off's -36.7 ps. The
+  ECO's first round then saw the ``score_ready`` paths and repaired them::
+
+    [INFO RSZ-0094] Found 19 endpoints with setup violations.
+           0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -85.360 | -5502.0 | -339.8 | 19 | u_core_reset_fabric/first_stage$_DFF_P_/D
+        final |  7 |  8 | 0 | 0 | 1 | -0.0% |   4.018 | -5389.7 |    0.0 |  0 | u_segment_tracker/segments\[12\]$_SDFFE_PN0P_/D
+
+* The ECO splits a signal wire still over 120 ps after its slew repair
+  halfway along its global route, as it does clock wires (five in two
+  rounds, on the result buffers' and segment tracker's nets across the
+  hub). One net (``net9021``, the scan input's wire) had no site on its
+  route and was left.
+* A slew stage (``flow/slew.tcl``, procedures in ``flow/slew_mend.tcl``)
+  after the hold mend, which routes every signal net again, swaps each
+  driver of a net over 140 ps to a faster flavour of its own size and sizes
+  up buffers that are still over. On ``route-5`` it swapped two cells and
+  routed nothing::
+
+    slew mend: u_result_merge/g_tile[0].u_result_buffer/storage[0][15]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L) at 149.5 ps, now SDFHx1_ASAP7_75t_SL at 128.9 ps
+    slew mend: trunk_34_26339/Y (BUFx3_ASAP7_75t_R) at 154.0 ps, now BUFx3_ASAP7_75t_L at 132.2 ps
+
+  Its first form swapped after the incremental global route had started,
+  which took the swapped cells' nets as changed and left all seven nets at
+  the two cells without wires; sign-off's ``parasitics`` check read them as
+  open, and that run was stopped. The swaps now come first, and the stage
+  checks that their nets keep their wires.
+
+The functional SDC also takes the scan chains' setup paths from ``scan_in``
+as false (in ``func`` mode ``scan_enable`` is 0, so they reach only
+unselected SI pins; the ``rtl`` check proves the netlist against RTL that has
+no scan path with ``scan_enable`` at 0, and shift mode times them). Flat
+timing of ``route-4`` had read -41.9 ps on ``scan_in[6]`` to tile 3's
+``fill_addr_q[10]/SI`` in ``func``. Sign-off's crossing search then takes
+``scan_in`` as asynchronous in ``func`` and needs an entry for it, which
+``signoff/pungwe_nne.toml`` gives with that reason.
+
+The flow's reports, setup at SS; hold at SS / FF; pins over 150 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``route-4``
+     - ``route-5``
+   * - ECO, round 1
+     - -3.1; +29.5 / +12.9; 25
+     - +3.4; +32.3 / +4.3; 11
+   * - ECO, round 2
+     - -0.2; +29.4 / +13.6; 1
+     - +2.5; +23.4 / +6.9; 5
+   * - hold mend
+     - -76.2; +30.6 / +13.3; 1
+     - +1.2; +35.4 / +12.6; 1 (44 delay cells, 17,929 nets routed again)
+   * - slew stage and fill
+     - -
+     - +1.2; +35.4 / +12.6; 0 (worst 149.4 ps, ``u_tile0/query_credit``, a partition's pin)
+
+The stopped first form of the slew stage had read +7.8 ps of hold at FF,
+timed with the seven nets that had lost their wires.
+
+The full sign-off run with ``--record`` on ``route-5`` (``-j 6``, 52 min 53 s)
+ended in **SIGNOFF PASS** (29 passed)::
+
+  PASS  electrical   13 of 13 items passed, 574 s
+  PASS  slack        39 of 39 items passed, 574 s
+  PASS  crossings    8 of 8 items passed, 273 s
+  PASS  levels       2 of 2 items passed, 0 s
+  figures: ... power_mw=124.22 period_ns=1.176 setup_slack_ns=0.001152 hold_slack_ns=0.012562 ...
+  SIGNOFF PASS pungwe_nne: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met by 1.2 ps at SS and hold by 12.6 ps at FF; ``rtl``, ``ir``,
+``drc`` and ``lvs`` pass as on ``route-4``. The setup margin is thin: the
+ECO repairs to 0 ps, and the reroute of the hold mend took 1.3 ps of it.

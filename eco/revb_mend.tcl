@@ -1,0 +1,66 @@
+# Revision B slew mend on the ECO's routed database
+# The ECO (eco/revb.tcl) repairs slew on its estimates, and its routed nets can run longer: the tile's third
+# try read no pin over 110 ps on its estimates and 14 after routing (up to 138.0 ps at SS), from two HB4
+# delay cells of revision A's hold repair that drive 22 um of wire (5.3 fF) and a BUFx3 of placement in RVT
+# that drives 22 query queue registers (18.5 fF). This stage mends them (flow/slew_mend.tcl), routes the
+# nets it changed and writes revision B's final database.
+source flow/load.tcl
+source flow/report.tcl
+source flow/slew_mend.tcl
+source eco/revb_modes.tcl
+set ::clock_tree_built 1
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# Read the ECO's routed database and its extraction
+read_db $::env(BUILD_DIR)/5_eco.odb
+read_spef -corner slow $::env(BUILD_DIR)/5_eco.spef
+read_spef -corner fast $::env(BUILD_DIR)/5_eco.spef
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+source flow/routing_layers.tcl
+# Nets that the mend changes are estimated from placement until they are routed (EST-0027 otherwise).
+est::set_parasitics_src placement
+read_mode func
+report_mode func
+
+# Mend target
+# Revision B's SDC sets 110 ps on signal nets. The mend takes every net over 10 ps lower, because a net
+# that it changes is routed again and can come out longer than its estimate, and sign-off extracts the
+# layout itself.
+set limit 110.0
+set target [expr {$limit - 10.0}]
+set before [cell_places]
+set drivers [slew_drivers $target]
+
+# Clear the fill, so that new and larger cells find free sites, and mend
+remove_fillers
+lassign [swap_slew_drivers $drivers $target] swapped swapped_cells
+check_swapped_wires $swapped_cells
+global_route -start_incremental
+lassign [mend_slew_drivers $drivers $target] sized inserted left
+lassign [route_mended_cells $before $reports/revb_mend_drc.rpt] placed routed violations
+check_swapped_wires $swapped_cells
+
+# Fill the rows
+set fillers {}
+foreach tag {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog $::env(BUILD_DIR)/6_final.v
+
+# Report both modes on extracted parasitics
+read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
+set edits "slew mend $swapped flavour swaps, $sized size steps, $inserted buffers, $routed nets routed again, $violations violations"
+if {[llength $left] > 0} {
+  append edits "; left over the target on their estimates: [join $left {, }]"
+}
+report_revb revb $edits
