@@ -476,6 +476,36 @@ means the stage was not reached.
      - 0
      - -
      - 2,773
+   * - ``route-5``
+     - ``pungwe_nne``
+     - GDS, sign-off (PASS, recorded)
+     - +1.2
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - -
+     - 2,777
+   * - ``revb-3``
+     - ``search_tile``
+     - revision B, slew mend, GDS, views, sign-off
+     - +5.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - -
+     - 7,016
+   * - ``revb-2``
+     - ``pose_transform``
+     - revision B on the clock gates' views, GDS, views, sign-off
+     - +14.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - -
+     - 5,269
 
 Records
 -------
@@ -523,7 +553,9 @@ Records
   revision B, the tile's ``route-5`` to ``route-11``, port registers settled
   on their global-route arrivals, hold repair with a setup reserve, the
   ECO's clock-wire splits at sites along their routes, a second ECO round,
-  the hold mend stage and the tile's sign-off.
+  the hold mend stage and the tile's sign-off, and the tile's revision B
+  tries (``revb-3``: shift mode timed on the clock gates' views, and the slew
+  mend stage).
 * *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with
@@ -532,8 +564,10 @@ Records
   ``router-0`` and ``router-1``, the router's cells laid into the channel
   between the transform and tile 2 on the tiles' ``route-5`` views, and
   ``router-2``, the top's core-clock port registers settled and its ECO in
-  two rounds on estimated nets, and the top's ``route-4`` on the tile's
-  ``route-11`` views with its sign-off.
+  two rounds on estimated nets, the top's ``route-4`` on the tile's
+  ``route-11`` views with its sign-off, and ``route-5``, the constraints read
+  again on the parasitics, long signal wires split, the slew stage and the
+  top's SIGNOFF PASS.
 * *Estimates of changed nets on a routed database* (``eco_estimates.rst``):
   why the ECOs repaired new nets as if they had no wire (EST-0027), and the
   placement source and delay refresh that the top's ECO, the hold mend and

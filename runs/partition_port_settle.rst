@@ -499,3 +499,23 @@ again::
 The flow's report after the mend: +5.6 ps of setup at SS and +4.1 ps of hold
 at FF in ``func``, +1,355.3 ps and +4.1 ps in ``shift``, no pin over 110 ps
 (worst 99.8 ps).
+
+Revision B's full sign-off run with ``--record`` (``-j 6``, 22 min 46 s) ended
+in **SIGNOFF PASS** (29 passed): +7.7 ps of setup at SS against revision A's
++5.0 ps, +4.1 ps of hold at FF with 10 ps of uncertainty, 0.21% of cells
+moved, and ``frozen`` passes::
+
+  figures: ... power_mw=26.115 period_ns=1.176 setup_slack_ns=0.007711 hold_slack_ns=0.004124 ... moved_share=0.0021162
+  SIGNOFF PASS search_tile_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its project checks: ``check-clock-slew-revb`` passes (61.4 ps at SS, 56.2 ps at
+FF in both modes), ``scan-shift-revb`` passes (2 chains, 103 s), and
+``check-targets-revb`` fails on utilization alone::
+
+  FAIL utilization: 52.16%, target band 50.92% to 52.0% (at most the target, and within one 2.16 um outline step of it)
+  PASS SLVT share: 405 of 51035 logic cells, 0.79%, at most 35.0% (taps, fill and decap not counted)
+  PASS hold buffers: 3436 buffers, 345.6 um2 of 7015.6 um2 cell area, 4.93%, under 8.0%
+
+The ECO adds 61.6 um2 of cells (delay cells for the 10 ps hold uncertainty,
+repeaters for the 110 ps limit) into a core that revision B keeps frozen,
+where revision A stood at 51.70%. No area recovery was tried in this pass.
