@@ -322,3 +322,13 @@ ended in **SIGNOFF PASS** (29 passed)::
 Setup is met by 1.2 ps at SS and hold by 12.6 ps at FF; ``rtl``, ``ir``,
 ``drc`` and ``lvs`` pass as on ``route-4``. The setup margin is thin: the
 ECO repairs to 0 ps, and the reroute of the hold mend took 1.3 ps of it.
+
+Flat timing (``make flat-timing``, both partitions' final netlists and SPEF
+under the top's, 881 s) passes on ``route-5`` in both modes::
+
+  func   slow: setup wns 1.2 ps, hold 20.5 ps      func   fast: hold 5.0 ps
+  shift  slow: setup wns 703.1 ps, hold 20.5 ps    shift  fast: hold 5.0 ps
+
+The top's project checks pass: ``check-targets`` (7 channels of 10.80 um,
+SLVT 0.75%, hold buffers 2.15%), ``check-clock-slew`` (64.1 ps at SS and
+52.4 ps at FF, in both modes) and ``scan-shift`` (12 chains, 327 s).
