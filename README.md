@@ -12,16 +12,17 @@ transform are hardened partitions under the top.
 
 ![Routed top: the four tiles and the transform in grey, the top's cells coloured by unit](doc/images/pungwe_nne_routed.png)
 
-The picture shows the routed top (run `route-4` of `pungwe_nne`), drawn by
-`scripts/layout_picture.py` from its `6_final.odb`. The partitions stand in
-two rows: tiles 0 and 1 in the north row, and the transform, tiles 2 and 3
-and the hub in the south row, with the notch for the CPU cluster's L2 in the
-northeast. The top's own cells stand in the 10.8 um channels and in the hub
-(the likelihood table's register file is the grey block at the hub's south
-end); red is fill and the top's unassigned buffers, the router is yellow and
-the result merge blue. A port strip of 7.56 um on the west edge holds the
-points' port buffers. `doc/images/` also holds the routed tile (`route-9`)
-and transform (`route-7`) and the placed levels.
+The picture shows the signed-off routed top (run `route-5` of `pungwe_nne`),
+drawn by `scripts/layout_picture.py` from its `6_final.odb`. The partitions
+stand in two rows: tiles 0 and 1 in the north row, and the transform, tiles 2
+and 3 and the hub in the south row, with the notch for the CPU cluster's L2
+in the northeast. The top's own cells stand in the 10.8 um channels and in
+the hub (the likelihood table's register file is the grey block at the hub's
+south end); red is fill and the top's unassigned buffers, the result merge is
+yellow and the query router blue (the script colours the units by their cell
+count). A port strip of 7.56 um on the west edge holds the points' port
+buffers. `doc/images/` also holds the routed tile (`route-9`) and transform
+(`route-7`) and the placed levels.
 
 ## Status
 
@@ -29,43 +30,44 @@ The figures below come from the transform's `route-7` (flow of commit
 `51b1ddd`, rebuilt unchanged from its clock stage on commit `500e071` and
 through the hold mend stage of commit `b8be347`), the tile's `route-11`
 (route-5's clock stage and routing with the ECO of commit `a5ac248` and the
-hold mend stage of commit `b8be347`) and the top's `route-4` (built from
-synthesis with the flow of commit `b8be347` on those partitions' views),
-unless a row names another run. The design is **not signed off**, and the
-last `make signoff` from a clean checkout is the one of commit `f223b33`
-(16,113 s, `runs/make_signoff.rst`).
+hold mend stage of commit `b8be347`) and the top's `route-5` (`route-4`'s
+routed database, built from synthesis with the flow of commit `b8be347`,
+taken through the ECO, hold mend, slew and fill stages of commit `c48a4ab`),
+and revision B runs on those (ECO and slew mend of commit `c48a4ab`), unless
+a row names another run. Revision A passes sign-off at every level, each
+level in a run of its own. The design is **not signed off as a whole**: no
+`make signoff` from a clean checkout has run on this flow (the last is the
+one of commit `f223b33`, 16,113 s, `runs/make_signoff.rst`), the top was
+built in place in stages rather than from an empty `build/`, and revision B
+is open at the top and on the tile's utilization.
 
 * The **transform** (`route-7`) passes its full sign-off run with `--record`
   (**SIGNOFF PASS**, 28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
-  9.23 mW. Its project checks pass. Its **revision B** on `route-7` passed
-  sign-off with `--record` too (29 passed): +14.8 ps setup, +4.9 ps hold at
-  10 ps of hold uncertainty, no pin over 110 ps, 0.03% of cells moved, and
-  its checks and scan shift pass.
+  9.23 mW. Its project checks pass.
 * The **tile** (`route-11`) passes its full sign-off run with `--record`
   (**SIGNOFF PASS**, 28 passed): +5.0 ps setup at SS, +5.2 ps hold at FF,
-  26.08 mW. The hold mend stage now checks setup again once its delay cells
-  are legal, after `route-10` lost 26.4 ps to two delay cells that the
-  legalizer moved 17 um from the query registers
-  (`runs/partition_port_settle.rst`). Its project checks pass (clock slew
-  60.7 ps at SS, 55.6 ps at FF). Its revision B is open (below).
-* The **top** (`route-4`) ends its full sign-off run in SIGNOFF FAIL
-  (24 passed). `rtl` (7,945 of 7,961 compare points proved) and `ir` (1.02%
-  on VDD, 0.90% on VSS) now pass and fail only on their stale pending rows.
-  Setup misses by 36.7 ps at SS on 35 endpoints, from `score_ready` into the
-  likelihood table's `written` registers, which are clocked 114 ps before the
-  port budgets' reference register. One pin is over the slew limit (269.6 ps
-  on a 248 um net between two of placement's repeaters). `levels` failed
-  because the transform's GDS, written again by its hold mend rerun, had no
-  run of its own; the transform's full run on it passed with unchanged
-  figures, and an `--only levels` run of the top then passes. Hold passes
-  (+13.3 ps at FF), and so do the project's checks
-  (`runs/top_query_router.rst`).
-* **Revision B**: the transform's passes. The tile's first try on `route-11`
-  lost 101.7 ps of setup, because shift-mode delay cells in front of the
-  query registers were moved off the packed port registers by the legalizer;
-  its second try, which checks every delay cell at its legal place and took
-  29 out, was stopped in a full reroute after DRT-1231 and not signed off
-  (`runs/partition_port_settle.rst`). The top's waits for the tile's.
+  26.08 mW. Its project checks pass (clock slew 60.7 ps at SS, 55.6 ps at FF).
+* The **top** (`route-5`) passes its full sign-off run with `--record`
+  (**SIGNOFF PASS**, 29 passed): +1.2 ps setup at SS, +12.6 ps hold at FF,
+  124.22 mW, IR drop within 2%, `levels` passes. Three fixes closed
+  `route-4`'s misses: the ECO and hold mend read the SDC again once their
+  parasitics are in, so that the port budgets' reference register is the one
+  sign-off picks (the ECO then repaired the `score_ready` paths); the ECO
+  splits long signal wires along their routes; and a slew stage swaps the
+  last slow drivers to faster flavours. Its project checks pass, and so
+  does flat timing across the levels (`func` +1.2 ps setup at SS, +5.0 ps
+  hold at FF; `shift` +703.1 ps, +5.0 ps) (`runs/top_query_router.rst`).
+* **Revision B** now times shift mode on the clock gates' views, as
+  sign-off does: on the kit's own views the registers behind the clock gates
+  had no clock arrival in shift mode, and the tile's first two tries mended
+  shift hold misses that sign-off does not see. A slew mend stage follows
+  the ECO on its routed database. The tile's revision B (`revb-3`) passes
+  sign-off with `--record` (29 passed: +7.7 ps setup, +4.1 ps hold at 10 ps
+  uncertainty, 0.21% of cells moved), its clock slew and scan shift pass, and
+  `check-targets-revb` fails on utilization (52.16% against 52%, the ECO's
+  cells in a frozen core). The transform's revision B was run again on this
+  flow (`revb-2`). The top's revision B is in progress
+  (`runs/partition_port_settle.rst`).
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -74,20 +76,21 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on RTL | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +9.8 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-7` | met |
 | Core clock, tile | 1.176 ns, hold at FF | +5.0 ps setup at SS, +5.2 ps hold (sign-off, recorded); port register skew passes | tile `route-11` | met |
-| Core clock, top | 1.176 ns, hold at FF | sign-off: -36.7 ps setup at SS in `func` (`score_ready` to the likelihood table); +13.3 ps hold at FF | top `route-4` | open |
-| Flat timing across the levels | 1.176 ns, hold at FF | `func`: -41.9 ps setup at SS (a scan input to tile 3's scan pin, timed in `func`), +5.2 ps hold at FF; `shift`: +737.5 ps setup, +5.2 ps hold at FF | `make flat-timing` on top `route-4` | open |
-| Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform revision B on `route-7`, ECO of commit `a5c4e70` | met |
-| Revision B, tile and top | as above | tile: first try -101.7 ps setup and 48 pins over 110 ps in the flow's report after routing; second try stopped in routing; the top not built | tile revision B on `route-11` | open |
-| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 40.1 ps at FF | top `route-4` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48%, tile 51.70% | transform `route-7`, tile `route-11` | met |
-| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-4` | met |
-| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-4`, `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%), tile 0.60%, top 0.73% | `check-targets` on each level | met |
-| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85%, top 2.03% | `check-targets` on each level | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF; tile 60.7 and 55.6 ps; top 64.1 and 40.1 ps | `check-clock-slew` on each level | met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met; top 1 pin at 269.6 ps | sign-off of each level | met at the partitions, top open |
-| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.02% on VDD and 0.90% on VSS | sign-off (top `route-4`) | met |
-| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 50 s); tile 2 chains (75 s); top 12 chains (290 s) | `scan-shift` on each level's final netlist | met |
+| Core clock, top | 1.176 ns, hold at FF | +1.2 ps setup at SS, +12.6 ps hold at FF (sign-off, recorded) | top `route-5` | met |
+| Flat timing across the levels | 1.176 ns, hold at FF | `func`: +1.2 ps setup at SS, +5.0 ps hold at FF; `shift`: +703.1 ps setup, +5.0 ps hold at FF | `make flat-timing` on top `route-5` | met |
+| Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform `revb-2` on `route-7` | met |
+| Revision B, tile | as above | +7.7 ps setup, +4.1 ps hold, 0.21% moved, worst pin 99.8 ps in the flow's report (sign-off, recorded) | tile `revb-3` on `route-11` | met |
+| Revision B, top | as above | in progress at this commit | top revision B on `route-5` | open |
+| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF | top `route-5` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 52.16%, over the target) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-3` | met in revision A; tile revision B open |
+| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-5` | met |
+| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-5`, `check-targets` | met |
+| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.28%), tile 0.60% (revision B 0.79%), top 0.75% | `check-targets` on each level | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (revision B 4.93%), top 2.15% | `check-targets` on each level | met |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF (revision B 48.2 and 35.3 ps); tile 60.7 and 55.6 ps (revision B 61.4 and 56.2 ps); top 64.1 and 52.4 ps | `check-clock-slew` on each level | met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met (revision B met); top met (worst 149.4 ps) | sign-off of each level | met |
+| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.03% on VDD and 0.90% on VSS | sign-off (top `route-5`) | met |
+| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 68 s); tile 2 chains (75 s; revision B 103 s); top 12 chains (327 s) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
@@ -141,11 +144,15 @@ Closed:
   on the ECO's extraction.
 * The transform: revision A and revision B, each with GDS, views, project
   checks and SIGNOFF PASS with its figures recorded.
-* The tile: revision A (`route-11`) with GDS, views, project checks and
-  SIGNOFF PASS with its figures recorded.
-* At the top, the `rtl` check (synthesis keeps the register names) and the
-  static IR drop (the grid and the SoC feed of `runs/top_power_grid.rst`),
-  both on `route-4`.
+* The tile: revision A (`route-11`) and revision B (`revb-3`), each with GDS,
+  views and SIGNOFF PASS with its figures recorded; revision A's project
+  checks pass, and revision B's but for utilization.
+* The top: revision A (`route-5`) with GDS, project checks, flat timing and
+  SIGNOFF PASS with its figures recorded. Its ECO and hold mend read the SDC
+  again once their parasitics are in, and a slew stage mends the last slow
+  drivers in place.
+* Revision B's ECO timed on the clock gates' views as sign-off times them,
+  and its slew mend stage on the routed ECO database.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
 * CI at 637 s.
@@ -154,15 +161,15 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* The top (`route-4`): setup (-36.7 ps, `score_ready` into registers that the
-  clock stage does not settle), one slew pin and `record`; a full run to
-  show `levels` passing. The flow's stages choose the port
-  budgets' reference register before their parasitics are read, so their
-  reports of port paths differ from sign-off's (`runs/top_query_router.rst`).
-* Flat timing across the levels (figures above, from `route-4`).
-* Revision B at the tile and the top, the hand-off of those levels, and
-  release 1.0.
-* `make signoff` from a clean checkout on this pass's flow.
+* Revision B at the top (in progress at this commit), the hand-off of that
+  level, and release 1.0.
+* The tile's revision B utilization: 52.16% against the 52% target, since
+  the ECO's delay cells and repeaters go into revision A's frozen core; no
+  area recovery was tried.
+* `make signoff` from a clean checkout on this pass's flow. The top's
+  `route-5` was built in place in stages (its routing on the tile's `route-9`
+  views, its ECO and later stages on `route-11`'s), so a clean build of the
+  top on `route-11`'s views from synthesis has not been run and may differ.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
