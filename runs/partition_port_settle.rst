@@ -519,3 +519,20 @@ FF in both modes), ``scan-shift-revb`` passes (2 chains, 103 s), and
 The ECO adds 61.6 um2 of cells (delay cells for the 10 ps hold uncertainty,
 repeaters for the 110 ps limit) into a core that revision B keeps frozen,
 where revision A stood at 51.70%. No area recovery was tried in this pass.
+
+Transform revision B again (``revb-2``)
+---------------------------------------
+
+The transform's revision B was run again on ``route-7`` with this pass's flow
+(clock gates' views in shift mode, the ECO writing ``5_eco.odb`` and the slew
+mend after it; 4 threads). The mend found no net over 100 ps and changed
+nothing. Sign-off with ``--record`` (``-j 6``, 16 min 39 s) ended in
+**SIGNOFF PASS** (29 passed) with the figures of the first run: +14.8 ps of
+setup at SS, +4.9 ps of hold at FF, 0.03% of cells moved::
+
+  figures: ... power_mw=9.2378 period_ns=1.176 setup_slack_ns=0.014789 hold_slack_ns=0.004916 ... moved_share=0.00029595
+  SIGNOFF PASS pose_transform_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``check-targets-revb`` (utilization 54.65%, SLVT 0.28%, hold buffers 0.88%),
+``check-clock-slew-revb`` (48.2 ps at SS, 35.3 ps at FF) and
+``scan-shift-revb`` (2 chains, 68 s) pass.
