@@ -488,7 +488,7 @@ means the stage was not reached.
      - 2,777
    * - ``revb-3``
      - ``search_tile``
-     - revision B, slew mend, GDS, views, sign-off
+     - revision B, slew mend, GDS, views, sign-off (PASS, recorded)
      - +5.6
      - 0
      - +4.1
@@ -498,7 +498,7 @@ means the stage was not reached.
      - 7,016
    * - ``revb-2``
      - ``pose_transform``
-     - revision B on the clock gates' views, GDS, views, sign-off
+     - revision B on the clock gates' views, GDS, views, sign-off (PASS, recorded)
      - +14.5
      - 0
      - +4.9
