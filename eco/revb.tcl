@@ -52,7 +52,15 @@ foreach inst [$block getInsts] {
 # Clear the fill
 # Fill goes back in after routing, so that new cells find free sites.
 remove_fillers
-global_route -start_incremental
+
+# At the top every signal net is routed again after the edits, as the top's ECO and hold mend route
+# them: the top's first revision B on route-5 routed only its 1,531 changed nets among the wires left in
+# place, and its router still had 1,825 violations after six optimization passes (about 30 minutes), with the
+# count falling by 2% a pass. The partitions route only their changed nets.
+set full_reroute [expr {[llength $::env(BLOCKS)] > 0}]
+if {!$full_reroute} {
+  global_route -start_incremental
+}
 
 # Repair slew and setup
 # Slew is repaired to 15% under the limit, and new repeaters are sized to 80 ps on their own estimates,
@@ -243,6 +251,16 @@ puts $counts
 
 # Route the changed nets
 # A net whose pins changed loses its wires, and the router draws it again among the wires left in place.
+# At the top every signal net loses its wires, the clock nets keep theirs, and the global route is drawn
+# again as a whole with the global route stage's settings, since the top's incremental global route of
+# every net stopped on congestion (GRT-0232) where a full route with its congestion iterations did not.
+if {$full_reroute} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -250,7 +268,12 @@ dict for {name net} $nets {
   }
 }
 puts "nets to route again: [dict size $nets]"
-global_route -end_incremental
+if {$full_reroute} {
+  set_global_routing_layer_adjustment M2 0.45
+  global_route -congestion_iterations 100 -congestion_report_file $reports/revb_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Route them, or every signal net where that stops
 # Among the wires left in place, the tile's router stopped twice on DRT-1231 in its 2nd optimization

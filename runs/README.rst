@@ -572,3 +572,6 @@ Records
   why the ECOs repaired new nets as if they had no wire (EST-0027), and the
   placement source and delay refresh that the top's ECO, the hold mend and
   revision B now use.
+* *Top revision B on route-5* (``top_revision_b.rst``): the top's revision B
+  ECO, whose first try's incremental detailed route did not converge, and
+  the second, which routes every signal net again.
