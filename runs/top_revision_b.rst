@@ -30,7 +30,7 @@ detailed routing. The top's own ECO and hold mend route every signal net
 again, clock nets kept, on a full global route (the ECO's incremental global
 route had stopped on congestion, GRT-0232, ``runs/top_fill_trunk.rst``), and
 the hold mend's full route of 17,929 nets on ``route-5`` ended with no
-violation in 23 minutes. Revision B now does the same at the top, and the
+violation. Revision B now does the same at the top, and the
 partitions still route only their changed nets.
 
 Second try
