@@ -33,8 +33,36 @@ the hold mend's full route of 17,929 nets on ``route-5`` ended with no
 violation. Revision B now does the same at the top, and the
 partitions still route only their changed nets.
 
-Second try
-----------
+Second try: every signal net routed again
+-----------------------------------------
 
-The second try (flow of the commit that adds this record) was started on the
-same database.
+The second try (flow of commit ``fe23e88``) made the same edits (501 cells
+added, 243 resized, 159 moved, 0.68%) and routed all 18,492 signal nets again
+on a full global route, clock nets kept. The detailed route converged
+(7,581 violations after the first pass, 0 at the end, about 25 minutes), but
+the extracted layout missed revision B's targets (the ECO stage's report)::
+
+  setup  slow  wns      -8.2 ps  tns       -16.0 ps
+  hold   fast  wns      -2.7 ps  tns        -4.3 ps
+  slew   worst clock   64.1 ps  data  165.1 ps
+  max slew violations at the slow corner: 67
+
+The ECO repairs on placement estimates for the nets that it changes, and a
+full reroute at the top draws every net again, which moved setup by 19 ps
+and hold by 8 ps from the estimates (+10.9 and +5.1 ps); the top's own ECO
+takes two rounds for the same reason. The worst slew pins are on the result
+buffers' flops and on long wires between repeaters in the channels
+(``wire9420`` and ``wire11538``, a BUFx4f and a BUFx12f driving channel
+wire).
+
+The slew mend found 73 drivers of nets over 100 ps. Flavour swaps and
+sizing brought most within the target on their estimates, but the long
+channel wires stayed near 100 to 118 ps even on a BUFx24 (wire resistance,
+not the driver, sets their slew), and the result buffers' flops in SLVT
+have no size step in the mend. Those need a split of the wire and a larger
+flop respectively.
+
+Next: run revision B at the top in two rounds, as the top's ECO does
+(repair on the first round's extraction, route again), and let the slew mend
+split long wires along their routes, as the ECO does, and step flops up in
+size.

@@ -66,8 +66,10 @@ is open at the top and on the tile's utilization.
   uncertainty, 0.21% of cells moved), its clock slew and scan shift pass, and
   `check-targets-revb` fails on utilization (52.16% against 52%, the ECO's
   cells in a frozen core). The transform's revision B was run again on this
-  flow (`revb-2`). The top's revision B is in progress
-  (`runs/partition_port_settle.rst`).
+  flow (`revb-2`) and passes with unchanged figures
+  (`runs/partition_port_settle.rst`). The top's revision B is open: after a
+  full reroute it read -8.2 ps of setup, -2.7 ps of hold and 67 pins over
+  110 ps in the flow's report (`runs/top_revision_b.rst`).
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -80,7 +82,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: +1.2 ps setup at SS, +5.0 ps hold at FF; `shift`: +703.1 ps setup, +5.0 ps hold at FF | `make flat-timing` on top `route-5` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform `revb-2` on `route-7` | met |
 | Revision B, tile | as above | +7.7 ps setup, +4.1 ps hold, 0.21% moved, worst pin 99.8 ps in the flow's report (sign-off, recorded) | tile `revb-3` on `route-11` | met |
-| Revision B, top | as above | in progress at this commit | top revision B on `route-5` | open |
+| Revision B, top | as above | second try, flow's report after its full reroute: -8.2 ps setup at SS, -2.7 ps hold at FF, 67 pins over 110 ps (not signed off) | top revision B on `route-5`, commit `fe23e88` | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF | top `route-5` | met |
 | Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 52.16%, over the target) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-3` | met in revision A; tile revision B open |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-5` | met |
@@ -161,8 +163,11 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* Revision B at the top (in progress at this commit), the hand-off of that
-  level, and release 1.0.
+* Revision B at the top: its first try's incremental route did not converge,
+  and its second, which routes every net again, read -8.2 ps of setup, -2.7 ps
+  of hold and 67 pins over 110 ps after routing; it needs a second round and
+  wire splits in its slew mend (`runs/top_revision_b.rst`). Then the hand-off
+  of that level and release 1.0.
 * The tile's revision B utilization: 52.16% against the 52% target, since
   the ECO's delay cells and repeaters go into revision A's frozen core; no
   area recovery was tried.
