@@ -142,8 +142,10 @@ Closed:
   apart and sized for their net before and after legalization, setup, hold
   with delay cells and a setup reserve, long clock wires split, untouched
   clock nets kept as routed; at the top two ECO rounds that time the nets
-  they change on placement estimates, and at every level a hold mend stage
-  on the ECO's extraction.
+  they change on placement estimates and read the SDC again once their
+  parasitics are in, at every level a hold mend stage on the ECO's
+  extraction, and at the top a slew stage that swaps the last slow drivers
+  to faster flavours in place.
 * The transform: revision A and revision B, each with GDS, views, project
   checks and SIGNOFF PASS with its figures recorded.
 * The tile: revision A (`route-11`) and revision B (`revb-3`), each with GDS,
