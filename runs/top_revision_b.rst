@@ -62,6 +62,19 @@ not the driver, sets their slew), and the result buffers' flops in SLVT
 have no size step in the mend. Those need a split of the wire and a larger
 flop respectively.
 
+After the mend (85 flavour swaps, 26 size steps, 26 nets routed again with
+no violation), the flow's report read::
+
+  setup  slow  wns      -8.1 ps  tns       -15.7 ps
+  hold   fast  wns      -2.6 ps  tns        -4.1 ps
+  slew   worst clock   64.1 ps  data  120.2 ps
+  max slew violations at the slow corner: 11
+
+It listed 13 drivers still over its target on their estimates: seven channel
+repeaters (up to 117.7 ps on a BUFx24), four result buffer flops in SLVT (up
+to 120.2 ps) and two of the transform's query outputs. The GDS was written;
+no views and no sign-off run were made from this try.
+
 Next: run revision B at the top in two rounds, as the top's ECO does
 (repair on the first round's extraction, route again), and let the slew mend
 split long wires along their routes, as the ECO does, and step flops up in

@@ -82,7 +82,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: +1.2 ps setup at SS, +5.0 ps hold at FF; `shift`: +703.1 ps setup, +5.0 ps hold at FF | `make flat-timing` on top `route-5` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform `revb-2` on `route-7` | met |
 | Revision B, tile | as above | +7.7 ps setup, +4.1 ps hold, 0.21% moved, worst pin 99.8 ps in the flow's report (sign-off, recorded) | tile `revb-3` on `route-11` | met |
-| Revision B, top | as above | second try, flow's report after its full reroute: -8.2 ps setup at SS, -2.7 ps hold at FF, 67 pins over 110 ps (not signed off) | top revision B on `route-5`, commit `fe23e88` | open |
+| Revision B, top | as above | second try, flow's report after its full reroute and slew mend: -8.1 ps setup at SS, -2.6 ps hold at FF, 11 pins over 110 ps (not signed off) | top revision B on `route-5`, commit `fe23e88` | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF | top `route-5` | met |
 | Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 52.16%, over the target) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-3` | met in revision A; tile revision B open |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-5` | met |
