@@ -96,7 +96,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
-| CI time | about 20 minutes | 698 s, 19 steps passed, in a clean clone of `2d0b8b8` (beside the top's revision B run) | `.ci/run` | met |
+| CI time | about 20 minutes | 638 s, 19 steps passed, in a clean clone of `b3fdc10` | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -159,7 +159,7 @@ Closed:
   and its slew mend stage on the routed ECO database.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
-* CI at 698 s (commit `2d0b8b8`).
+* CI at 638 s (commit `b3fdc10`).
 * Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
   and 109.
 
@@ -194,9 +194,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 698 s (19 passed, 0 failed) in a clean clone of commit `2d0b8b8`,
-beside the top's revision B run, and 637 s in one of `41fa968` on an idle
-machine. It runs the model check, the unit
+it took 638 s (19 passed, 0 failed) in a clean clone of commit `b3fdc10`,
+and 698 s in one of `2d0b8b8` beside the top's revision B run. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
