@@ -37,10 +37,16 @@ $(REVB_DIR)/5_eco.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl eco/revb_modes.tcl 
 	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
 
 # Slew mend on the ECO's routed database
-$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb eco/revb_mend.tcl eco/revb_modes.tcl flow/slew_mend.tcl flow/load.tcl flow/report.tcl \
-  flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
+# At the top, whose ECO routes every signal net again, a second round repairs setup, hold and slew on the
+# ECO's extraction and routes only the nets that it changes (eco/revb_repair.tcl); it reads revision A's
+# setup figures from the goals of revision B's sign-off configuration.
+REVB_FINAL_SCRIPT := $(if $(BLOCKS),eco/revb_repair.tcl,eco/revb_mend.tcl)
+REVB_FINAL_INPUTS := $(if $(BLOCKS),flow/hold.tcl flow/repeaters.tcl flow/clock_wires.tcl signoff/$(DESIGN)_revb.toml)
+$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb $(REVB_FINAL_SCRIPT) $(REVB_FINAL_INPUTS) eco/revb_modes.tcl flow/slew_mend.tcl \
+  flow/load.tcl flow/report.tcl flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
   $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)
-	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb_mend.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb_mend.log
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) $(REVB_FINAL_SCRIPT) 2>&1 | \
+	  tee $(REVB_LOG_DIR)/$(notdir $(basename $(REVB_FINAL_SCRIPT))).log
 
 # GDS
 $(REVB_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(REVB_BLOCK_LEFS) | $(REVB_LOG_DIR)
