@@ -47,10 +47,30 @@ Clocks and port timing
 asynchronous to each other. Every top-level port is registered inside the
 block, except the combinational handshakes named in the interface. The
 block's timing views state its clock insertion delay, the mean arrival at
-its registers from the clock pin: in run ``route-3`` of the top it was
-689.5 ps at SS, 517.1 ps at TT and 417.7 ps at FF. Balance the SoC's clock
-tree so that the block's ``clk`` pin is reached that much ahead of the SoC
-registers that talk to it, or time the ports against the views as they are.
+its registers from the clock pin. Written from the signed-off layouts, it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SS
+     - TT
+     - FF
+   * - A (top run ``route-5``)
+     - 807.1 ps
+     - 606.7 ps
+     - 491.1 ps
+   * - B (the ECO on ``route-5``)
+     - 816.4 ps
+     - 613.7 ps
+     - 497.0 ps
+
+Balance the SoC's clock tree so that the block's ``clk`` pin is reached that
+much ahead of the SoC registers that talk to it, or time the ports against
+the views as they are. Revision B's clock tree is revision A's (same cells,
+places and sinks); its arrivals differ by up to 9 ps because the ECO's
+routing and its flop size steps and flavour swaps change the wires and pin
+loads around the tree.
 
 The port budgets are the delays that the SoC may spend outside the block,
 counted from the block's mean clock arrival, with a driver of BUFx2 strength
@@ -138,5 +158,9 @@ ECO on revision A's routed database that raises the hold uncertainty from
 5 ps to 10 ps and tightens the maximum transition on signal nets from 150 ps
 to 110 ps. It only adds, resizes or swaps cells; the outline, the pins and
 their order, the macros and the clock tree are those of revision A, so the
-same floorplan and feed serve both.
+same floorplan and feed serve both. Inside the top, revision B draws ten
+signal wires that cross a search tile between repeaters in the channels on
+a 0.16 um rule on M6 and M7, since no repeater can stand over a partition;
+nothing of that reaches M8, so the SoC's routing above the block is the same
+for both revisions. Time the ports of each revision against its own views.
 

@@ -506,6 +506,46 @@ means the stage was not reached.
      - 0
      - -
      - 5,269
+   * - ``revb-1``
+     - ``pungwe_nne``
+     - revision B ECO, incremental route of 1,531 nets (stopped: 1,825 violations after six passes)
+     - +10.9 (estimate)
+     - -
+     - +5.1 (estimate)
+     - -
+     - 1,825
+     - -
+     - -
+   * - ``revb-2``
+     - ``pungwe_nne``
+     - revision B ECO with every signal net routed again, slew mend, GDS (11 pins over 110 ps)
+     - -8.1
+     - -15.7
+     - -2.6
+     - 0
+     - 0
+     - -
+     - 2,857
+   * - ``revb-3``
+     - ``pungwe_nne``
+     - second round on ``revb-2``'s ECO extraction, with resizing and 320 nets routed again (4 pins over 110 ps)
+     - -16.6
+     - -21.9
+     - +1.1
+     - 0
+     - 0
+     - -
+     - 2,860
+   * - ``revb-4``
+     - ``pungwe_nne``
+     - second round with flavour swaps before the incremental route and the wide rule, GDS, views, sign-off (PASS, recorded)
+     - +8.4
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - -
+     - 2,858
 
 Records
 -------
@@ -572,6 +612,8 @@ Records
   why the ECOs repaired new nets as if they had no wire (EST-0027), and the
   placement source and delay refresh that the top's ECO, the hold mend and
   revision B now use.
-* *Top revision B on route-5* (``top_revision_b.rst``): the top's revision B
-  ECO, whose first try's incremental detailed route did not converge, and
-  the second, which routes every signal net again.
+* *Top revision B on route-5* (``top_revision_b.rst``): ``revb-1`` to
+  ``revb-4`` of the top: the ECO whose first try's incremental detailed
+  route did not converge, the second, which routes every signal net again,
+  and the second round on its extraction, whose flavour swaps keep their
+  wires and whose wide rule takes the wires across a tile within 110 ps.

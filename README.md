@@ -21,8 +21,10 @@ the hub (the likelihood table's register file is the grey block at the hub's
 south end); red is fill and the top's unassigned buffers, the result merge is
 yellow and the query router blue (the script colours the units by their cell
 count). A port strip of 7.56 um on the west edge holds the points' port
-buffers. `doc/images/` also holds the routed tile (`route-9`) and transform
-(`route-7`) and the placed levels.
+buffers. `doc/images/` also holds the top's revision B (`revb-4`,
+`pungwe_nne_revb_routed.png`, drawn the same way, where the count puts the
+query router in yellow and the result merge in blue), the routed tile
+(`route-9`) and transform (`route-7`) and the placed levels.
 
 ## Status
 
@@ -33,13 +35,16 @@ through the hold mend stage of commit `b8be347`), the tile's `route-11`
 hold mend stage of commit `b8be347`) and the top's `route-5` (`route-4`'s
 routed database, built from synthesis with the flow of commit `b8be347`,
 taken through the ECO, hold mend, slew and fill stages of commit `c48a4ab`),
-and revision B runs on those (ECO and slew mend of commit `c48a4ab`), unless
-a row names another run. Revision A passes sign-off at every level, each
-level in a run of its own. The design is **not signed off as a whole**: no
-`make signoff` from a clean checkout has run on this flow (the last is the
-one of commit `f223b33`, 16,113 s, `runs/make_signoff.rst`), the top was
-built in place in stages rather than from an empty `build/`, and revision B
-is open at the top and on the tile's utilization.
+the partitions' revision B runs on those (ECO and slew mend of commit
+`c48a4ab`), and the top's revision B `revb-4` (ECO of commit `fe23e88`,
+second round of commit `96ad37e`), unless a row names another run. Both
+revisions pass sign-off at every level, each level in a run of its own. The
+design is **not signed off as a whole**: no `make signoff` from a clean
+checkout has run to its end on this flow (the last complete one is that of
+commit `f223b33`, 16,113 s, `runs/make_signoff.rst`; one started at commit
+`5c461a2` was stopped in the tile's routing when this session ended, see
+below), the top was built in place in stages rather than from an empty
+`build/`, and the tile's revision B misses its utilization target.
 
 * The **transform** (`route-7`) passes its full sign-off run with `--record`
   (**SIGNOFF PASS**, 28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
@@ -49,27 +54,23 @@ is open at the top and on the tile's utilization.
   26.08 mW. Its project checks pass (clock slew 60.7 ps at SS, 55.6 ps at FF).
 * The **top** (`route-5`) passes its full sign-off run with `--record`
   (**SIGNOFF PASS**, 29 passed): +1.2 ps setup at SS, +12.6 ps hold at FF,
-  124.22 mW, IR drop within 2%, `levels` passes. Three fixes closed
-  `route-4`'s misses: the ECO and hold mend read the SDC again once their
-  parasitics are in, so that the port budgets' reference register is the one
-  sign-off picks (the ECO then repaired the `score_ready` paths); the ECO
-  splits long signal wires along their routes; and a slew stage swaps the
-  last slow drivers to faster flavours. Its project checks pass, and so
-  does flat timing across the levels (`func` +1.2 ps setup at SS, +5.0 ps
-  hold at FF; `shift` +703.1 ps, +5.0 ps) (`runs/top_query_router.rst`).
-* **Revision B** now times shift mode on the clock gates' views, as
-  sign-off does: on the kit's own views the registers behind the clock gates
-  had no clock arrival in shift mode, and the tile's first two tries mended
-  shift hold misses that sign-off does not see. A slew mend stage follows
-  the ECO on its routed database. The tile's revision B (`revb-3`) passes
-  sign-off with `--record` (29 passed: +7.7 ps setup, +4.1 ps hold at 10 ps
-  uncertainty, 0.21% of cells moved), its clock slew and scan shift pass, and
-  `check-targets-revb` fails on utilization (52.16% against 52%, the ECO's
-  cells in a frozen core). The transform's revision B was run again on this
-  flow (`revb-2`) and passes with unchanged figures
-  (`runs/partition_port_settle.rst`). The top's revision B is open: after a
-  full reroute it read -8.2 ps of setup, -2.7 ps of hold and 67 pins over
-  110 ps in the flow's report (`runs/top_revision_b.rst`).
+  124.22 mW, IR drop within 2%, `levels` passes. Its project checks pass,
+  and so does flat timing across the levels (`func` +1.2 ps setup at SS,
+  +5.0 ps hold at FF; `shift` +703.1 ps, +5.0 ps) (`runs/top_query_router.rst`).
+* **Revision B** (10 ps hold uncertainty, 110 ps transition, as an ECO on
+  revision A's routed databases): the transform's `revb-2` and the tile's
+  `revb-3` pass sign-off with `--record` (tile +7.7 ps setup, +4.1 ps hold,
+  0.21% of cells moved; `runs/partition_port_settle.rst`), and their clock
+  slew and scan shift pass; the tile's `check-targets-revb` fails on
+  utilization (52.16% against 52%, the ECO's cells in a frozen core). The
+  top's `revb-4` takes a second round on its first round's extraction: flavour
+  swaps on the setup paths before the incremental route (so that those cells
+  keep their wires), hold and slew mended with only 56 nets routed again, and
+  ten wires that cross a tile with no repeater site on the way drawn on a
+  0.16 um rule on M6 and M7. It passes sign-off with `--record` (30 passed:
+  +8.4 ps setup at SS, +0.7 ps hold at FF, 0.92% of cells moved against
+  `route-5`, 124.45 mW, IR drop 1.03%), and its clock slew (64.1 ps), scan shift (12
+  chains) and layout targets pass (`runs/top_revision_b.rst`).
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -82,17 +83,17 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: +1.2 ps setup at SS, +5.0 ps hold at FF; `shift`: +703.1 ps setup, +5.0 ps hold at FF | `make flat-timing` on top `route-5` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform `revb-2` on `route-7` | met |
 | Revision B, tile | as above | +7.7 ps setup, +4.1 ps hold, 0.21% moved, worst pin 99.8 ps in the flow's report (sign-off, recorded) | tile `revb-3` on `route-11` | met |
-| Revision B, top | as above | second try, flow's report after its full reroute and slew mend: -8.1 ps setup at SS, -2.6 ps hold at FF, 11 pins over 110 ps (not signed off) | top revision B on `route-5`, commit `fe23e88` | open |
-| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF | top `route-5` | met |
+| Revision B, top | as above | +8.4 ps setup at SS (`shift` +716.3 ps), +0.7 ps hold at FF, 0.92% moved, worst signal pin 105.0 ps in the flow's report (sign-off, recorded) | top `revb-4` on `route-5`, commits `fe23e88` and `96ad37e` | met |
+| Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF (revision B 64.1 and 52.5 ps) | top `route-5`, `revb-4` | met |
 | Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 52.16%, over the target) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-3` | met in revision A; tile revision B open |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-5` | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-5`, `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.28%), tile 0.60% (revision B 0.79%), top 0.75% | `check-targets` on each level | met |
-| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (revision B 4.93%), top 2.15% | `check-targets` on each level | met |
+| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.28%), tile 0.60% (revision B 0.79%), top 0.75% (revision B 1.35%) | `check-targets` on each level | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (revision B 4.93%), top 2.15% (revision B 2.16%) | `check-targets` on each level | met |
 | Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF (revision B 48.2 and 35.3 ps); tile 60.7 and 55.6 ps (revision B 61.4 and 56.2 ps); top 64.1 and 52.4 ps | `check-clock-slew` on each level | met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met (revision B met); top met (worst 149.4 ps) | sign-off of each level | met |
-| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.03% on VDD and 0.90% on VSS | sign-off (top `route-5`) | met |
-| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 68 s); tile 2 chains (75 s; revision B 103 s); top 12 chains (327 s) | `scan-shift` on each level's final netlist | met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met (revision B met); top met (worst 149.4 ps; revision B met) | sign-off of each level | met |
+| Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.03% on VDD and 0.90% on VSS | sign-off (top `route-5`; `ir` passes on every revision B level) | met |
+| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 68 s); tile 2 chains (75 s; revision B 103 s); top 12 chains (327 s; revision B 320 s) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
@@ -156,7 +157,11 @@ Closed:
   again once their parasitics are in, and a slew stage mends the last slow
   drivers in place.
 * Revision B's ECO timed on the clock gates' views as sign-off times them,
-  and its slew mend stage on the routed ECO database.
+  its slew mend stage on the partitions' routed ECO databases, and at the top
+  a second round on the first round's extraction (`eco/revb_repair.tcl`).
+* The top's revision B (`revb-4`): GDS, views, project checks (layout
+  targets, clock slew, scan shift) and SIGNOFF PASS with its figures
+  recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for the transform's two revisions.
 * CI at 638 s (commit `b3fdc10`).
@@ -165,18 +170,20 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* Revision B at the top: its first try's incremental route did not converge,
-  and its second, which routes every net again, read -8.2 ps of setup, -2.7 ps
-  of hold and 67 pins over 110 ps after routing; it needs a second round and
-  wire splits in its slew mend (`runs/top_revision_b.rst`). Then the hand-off
-  of that level and release 1.0.
+* `make signoff` from a clean checkout on this pass's flow, and with it the
+  release. The top's `route-5` was built in place in stages (its routing on
+  the tile's `route-9` views, its ECO and later stages on `route-11`'s), so a
+  clean build of the top from synthesis on `route-11`'s views differs from it
+  from placement on (its `3_place.odb` differs), and it has not been taken to
+  sign-off. One `make signoff` started at commit `5c461a2` in a fresh clone
+  rebuilt the transform's revision A and B byte for byte as they stand here
+  and passed the transform's sign-off and checks; it was stopped in the
+  tile's routing, whose databases matched those here byte for byte through
+  global routing (`runs/make_signoff.rst`). The top's and every partition's
+  revision B hand-off figures above come from builds in place.
 * The tile's revision B utilization: 52.16% against the 52% target, since
-  the ECO's delay cells and repeaters go into revision A's frozen core; no
-  area recovery was tried.
-* `make signoff` from a clean checkout on this pass's flow. The top's
-  `route-5` was built in place in stages (its routing on the tile's `route-9`
-  views, its ECO and later stages on `route-11`'s), so a clean build of the
-  top on `route-11`'s views from synthesis has not been run and may differ.
+  the ECO's repeaters and delay cells (61.6 um2) go into revision A's frozen
+  core; no area recovery was tried.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
