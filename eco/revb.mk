@@ -12,6 +12,11 @@ revb_block_libs = $(foreach b,$(BLOCKS),build/$(b)_revb/views/$(b)_$(1).lib)
 REVB_BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)_revb/views/$(b).lef)
 REVB_BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)_revb/6_final.gds)
 
+# Slew repair margin of the ECO (%, eco/revb.tcl): 5 in the tile, 15 elsewhere
+# It is set here rather than in the level's settings, which every stage of revision A reads.
+REVB_SLEW_MARGIN ?= $(if $(filter search_tile,$(DESIGN)),5,15)
+export REVB_SLEW_MARGIN
+
 # Point the flow's scripts at revision B's folder, constraints and partition views
 REVB_ENV = BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
   BLOCK_LIBS="$(call revb_block_libs,slow)" BLOCK_FAST_LIBS="$(call revb_block_libs,fast)"
@@ -41,7 +46,7 @@ $(REVB_DIR)/5_eco.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl eco/revb_modes.tcl 
 # ECO's extraction and routes only the nets that it changes (eco/revb_repair.tcl); it reads revision A's
 # setup figures from the goals of revision B's sign-off configuration.
 REVB_FINAL_SCRIPT := $(if $(BLOCKS),eco/revb_repair.tcl,eco/revb_mend.tcl)
-REVB_FINAL_INPUTS := $(if $(BLOCKS),flow/hold.tcl flow/repeaters.tcl flow/clock_wires.tcl signoff/$(DESIGN)_revb.toml)
+REVB_FINAL_INPUTS := $(if $(BLOCKS),flow/hold.tcl flow/repeaters.tcl flow/clock_wires.tcl,eco/revb_swaps.tcl) signoff/$(DESIGN)_revb.toml
 $(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb $(REVB_FINAL_SCRIPT) $(REVB_FINAL_INPUTS) eco/revb_modes.tcl flow/slew_mend.tcl \
   flow/load.tcl flow/report.tcl flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
   $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)

@@ -63,10 +63,17 @@ if {!$full_reroute} {
 }
 
 # Repair slew and setup
-# Slew is repaired to 15% under the limit, and new repeaters are sized to 80 ps on their own estimates,
-# because a repaired net's new route can run longer than its estimate.
+# Slew is repaired to a margin under the limit (REVB_SLEW_MARGIN, %, 15 unless the level sets it), and new
+# repeaters are sized to 80 ps on their own estimates, because a repaired net's new route can run longer
+# than its estimate. The tile repairs to 5%: its unchanged nets keep revision A's wires, so their extracted
+# slew is exact, and the nets that the ECO changes are read again after routing by the slew mend
+# (eco/revb_mend.tcl). At 15% its revb-3 repaired 234 nets with 368 buffers, where revision A's extraction
+# had 37 nets over 110 ps and 138 over 104.5 ps, and its 61.6 um2 of new cells took utilization from
+# 51.70% to 52.16%, over the 52% that the specification sets for tiles.
+set slew_margin [expr {[info exists ::env(REVB_SLEW_MARGIN)] ? $::env(REVB_SLEW_MARGIN) : 15}]
+puts "slew repaired to $slew_margin% under the limit"
 set repeaters [cell_names]
-repair_design -slew_margin 15 -max_wire_length $::repeater_spacing_um
+repair_design -slew_margin $slew_margin -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 80.0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
@@ -96,7 +103,7 @@ report_mode shift
 read_mode func
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 mend_hold 5 20 revb_final $setup_margin
-repair_design -slew_margin 15 -max_wire_length $::repeater_spacing_um
+repair_design -slew_margin $slew_margin -max_wire_length $::repeater_spacing_um
 size_repeaters $repeaters 80.0
 report_mode func
 global_connect

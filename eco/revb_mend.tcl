@@ -8,6 +8,7 @@ source flow/load.tcl
 source flow/report.tcl
 source flow/slew_mend.tcl
 source eco/revb_modes.tcl
+source eco/revb_swaps.tcl
 set ::clock_tree_built 1
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -32,11 +33,28 @@ report_mode func
 set limit 110.0
 set target [expr {$limit - 10.0}]
 set before [cell_places]
+
+# Swap flavours on the setup paths under revision A's figure plus 2 ps, in each mode
+# The ECO repairs setup on placement estimates for the nets that it changes, and its routed nets can come
+# out longer: the tile's ECO with the slew repaired to 5% under the limit read +8.2 ps on its estimates and
+# -2.7 ps after routing, under revision A's +5.0 ps. A flavour swap keeps the cell's footprint and wires, so
+# these swaps come before the incremental route starts, as the slew swaps below do.
+set setup_swaps [swap_setup [expr {[revb_goal setup_slack_func_SS_ns] + 2.0}] 5.0 func]
+read_mode shift
+incr setup_swaps [swap_setup [expr {[revb_goal setup_slack_shift_SS_ns] + 2.0}] 5.0 shift]
+read_mode func
+report_mode func
 set drivers [slew_drivers $target]
 
 # Clear the fill, so that new and larger cells find free sites, and mend
 remove_fillers
 lassign [swap_slew_drivers $drivers $target] swapped swapped_cells
+set swapped_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    lappend swapped_cells $inst
+  }
+}
 check_swapped_wires $swapped_cells
 global_route -start_incremental
 lassign [mend_slew_drivers $drivers $target] sized inserted left
@@ -59,7 +77,7 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 
 # Report both modes on extracted parasitics
 read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
-set edits "slew mend $swapped flavour swaps, $sized size steps, $inserted buffers, $routed nets routed again, $violations violations"
+set edits "$setup_swaps setup flavour swaps; slew mend $swapped flavour swaps, $sized size steps, $inserted buffers, $routed nets routed again, $violations violations"
 if {[llength $left] > 0} {
   append edits "; left over the target on their estimates: [join $left {, }]"
 }

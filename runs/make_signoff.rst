@@ -193,3 +193,36 @@ Project checks
   fill distributor to tile 3's ``fill_data_q``, 92.5 ps in all); ``shift``
   +731.0 ps setup at SS and -8.3 ps hold at FF.
 * Four-state check: passes.
+
+Fifth run, at commit ``5c461a2`` (stopped)
+------------------------------------------
+
+Started at 05:44 in a fresh clone under ``/var/cache``, with an empty
+``HOME``, as ``/usr/bin/time -v make signoff``; beside it ran the top's
+revision B runs of the main checkout (8 threads), a build of the top from
+synthesis in a scratch clone (8 threads) and a trial of the tile's revision
+B (8 threads), so its stages took longer than they would alone. It was
+stopped by hand before the session ended, in the tile's hold mend or just
+after it, and is meant to go on from the stages it left standing.
+
+* The transform built both revisions, its sign-off runs ended in **SIGNOFF
+  PASS** (revision A 28 passed, revision B 29 passed), and its checks and
+  the four-state check passed. Its ``1_synth.v``, ``6_final.odb``,
+  ``6_final.def`` and ``6_final.v`` and revision B's ``6_final.def`` and
+  ``6_final.v`` are byte for byte those of the main checkout's build, on
+  which the transform's recorded figures were signed off.
+* The tile's ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb``,
+  ``5_route.odb``, ``5_2_eco.odb`` and ``5_3_route.odb`` are byte for byte
+  those of the main checkout's ``route-11``. Its stages ended at 05:51
+  (placement), 06:30 (clock tree), 07:10 (global route), 08:26 (detailed
+  route), 10:11 (ECO) and 10:13 (route repair).
+* The top had not started.
+
+A build of the top from synthesis on the tile's ``route-11`` views (scratch
+clone of commit ``96ad37e``, 8 threads, the partitions' views copied from
+the main checkout) gave the same ``1_synth.v`` and ``2_floorplan.odb`` as
+``route-5`` and a different ``3_place.odb`` (``route-5`` was placed and
+routed on the tile's ``route-9`` views); it was stopped in its clock tree
+stage after three and a half hours beside the other runs, with its log 25
+lines short of the length of ``route-5``'s, so whether the top built from
+synthesis on ``route-11``'s views meets sign-off is not known.

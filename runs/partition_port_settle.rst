@@ -536,3 +536,43 @@ setup at SS, +4.9 ps of hold at FF, 0.03% of cells moved::
 ``check-targets-revb`` (utilization 54.65%, SLVT 0.28%, hold buffers 0.88%),
 ``check-clock-slew-revb`` (48.2 ps at SS, 35.3 ps at FF) and
 ``scan-shift-revb`` (2 chains, 68 s) pass.
+
+Tile revision B, utilization: slew repaired to 5% (trial, not signed off)
+--------------------------------------------------------------------------
+
+Revision A's extraction of ``route-11``, read with revision B's SDC, has 37
+nets over 110 ps, 138 over 104.5 ps and about 270 between 93.5 and 110 ps
+(a session on ``6_final.odb`` and ``6_final.spef``). The ECO repaired slew to
+15% under the limit (93.5 ps) on every net; the tile routes only the nets
+that the ECO changes, so the others keep revision A's wires and their
+extracted slew is exact, and the changed ones are read again after routing
+by the slew mend. The ECO now repairs the tile to 5% (``REVB_SLEW_MARGIN``
+in ``eco/revb.mk``; 15% elsewhere, as before), and the mend first swaps
+flavours on the setup paths under revision A's figure plus 2 ps, in each
+mode, before its incremental route (``eco/revb_swaps.tcl``), since setup read
+on estimates for the changed nets fell after routing.
+
+Trial in a scratch clone (commit ``96ad37e`` with these changes, 8 threads,
+``route-11``'s ``6_final.odb`` and extraction copied), beside three other
+runs:
+
+* ECO: 98 slew violations on the estimates (367 at 15%), 103 buffers in 80
+  nets (368 in 234), 35 cells resized (158); 235 cells added, 71 resized, 52
+  moved (0.10%), 538 nets routed again (1,322), 0 violations. Its report:
+  -2.7 ps of setup at SS, +2.5 ps of hold at FF, 16 pins over 110 ps (worst
+  164.5 ps), cell area 6,978.0 um2, utilization 51.9% (7,015.6 um2 and 52.2%
+  in ``revb-3``; the target of 52% allows 6,994.3 um2). The worst path ran
+  from ``query_data[21]`` through a revision B HB1 in LVT driving 4.4 fF at
+  83.2 ps into ``query_q[21]``.
+* A mend whose setup swaps left delay cells alone made 2 swaps and reached
+  +3.8 ps, under revision A's +5.0 ps. A session with delay cells allowed to
+  swap within their 5 ps of hold made 2 swaps and read +7.4 ps in ``func``
+  (shift +1,358.8 ps), and the mend now swaps them.
+* That mend (2 setup swaps, 86 slew swaps, 7 size steps, 1 buffer, 8 nets
+  routed again, 0 violations) ended the trial with +4.4 ps of setup at SS,
+  +2.4 ps of hold at FF, +1,359.4 ps in ``shift``, no pin over 110 ps (worst
+  102.4 ps), and utilization 51.9% (6,978.3 um2): the utilization is met and
+  setup is 0.6 ps under revision A's figure. The mend with delay cells
+  swapping, which the flow now holds, has not run to its end, and no
+  sign-off run was made on the trial. The main checkout's build keeps
+  ``revb-3``, on whose views the top's ``revb-4`` was built.

@@ -163,7 +163,8 @@ Closed:
   targets, clock slew, scan shift) and SIGNOFF PASS with its figures
   recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
-  seen complete for the transform's two revisions.
+  seen complete for both revisions of every level (204 files, from the
+  builds in place and their sign-off folders).
 * CI at 638 s (commit `b3fdc10`).
 * Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
   and 109.
@@ -181,9 +182,15 @@ Open (rows in `signoff/pending`):
   tile's routing, whose databases matched those here byte for byte through
   global routing (`runs/make_signoff.rst`). The top's and every partition's
   revision B hand-off figures above come from builds in place.
-* The tile's revision B utilization: 52.16% against the 52% target, since
-  the ECO's repeaters and delay cells (61.6 um2) go into revision A's frozen
-  core; no area recovery was tried.
+* The tile's revision B utilization: `revb-3` reads 52.16% against the 52%
+  target, since the ECO's repeaters and delay cells (61.6 um2) go into
+  revision A's frozen core. The flow now repairs the tile's slew to 5% under
+  the limit rather than 15% (its unchanged nets keep revision A's wires) and
+  its mend swaps flavours on the setup paths first; a trial of it read
+  51.9% and no pin over 110 ps, with +4.4 ps of setup before delay cells were
+  allowed to swap (revision A's figure is +5.0 ps), and has not been signed
+  off (`runs/partition_port_settle.rst`). The hand-off and the figures above
+  keep `revb-3`.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
