@@ -202,8 +202,9 @@ Started at 05:44 in a fresh clone under ``/var/cache``, with an empty
 revision B runs of the main checkout (8 threads), a build of the top from
 synthesis in a scratch clone (8 threads) and a trial of the tile's revision
 B (8 threads), so its stages took longer than they would alone. It was
-stopped by hand before the session ended, in the tile's hold mend or just
-after it, and is meant to go on from the stages it left standing.
+stopped by hand at about 11:15, in the third pass of the tile's hold mend
+stage's detailed route (which writes nothing until it ends), and is meant to
+go on from the stages that it left standing.
 
 * The transform built both revisions, its sign-off runs ended in **SIGNOFF
   PASS** (revision A 28 passed, revision B 29 passed), and its checks and

@@ -42,8 +42,7 @@ revisions pass sign-off at every level, each level in a run of its own. The
 design is **not signed off as a whole**: no `make signoff` from a clean
 checkout has run to its end on this flow (the last complete one is that of
 commit `f223b33`, 16,113 s, `runs/make_signoff.rst`; one started at commit
-`5c461a2` was stopped in the tile's routing when this session ended, see
-below), the top was built in place in stages rather than from an empty
+`5c461a2` was stopped by hand in the tile's hold mend stage, see below), the top was built in place in stages rather than from an empty
 `build/`, and the tile's revision B misses its utilization target.
 
 * The **transform** (`route-7`) passes its full sign-off run with `--record`
@@ -97,7 +96,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
-| CI time | about 20 minutes | 638 s, 19 steps passed, in a clean clone of `b3fdc10` | `.ci/run` | met |
+| CI time | about 20 minutes | 765 s, 19 steps passed, in a clean clone of `a788c20` beside an 8-thread detailed route (638 s in one of `b3fdc10` on an idle machine) | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -165,7 +164,7 @@ Closed:
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for both revisions of every level (204 files, from the
   builds in place and their sign-off folders).
-* CI at 638 s (commit `b3fdc10`).
+* CI at 765 s (commit `a788c20`, beside an 8-thread detailed route).
 * Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
   and 109.
 
@@ -178,10 +177,10 @@ Open (rows in `signoff/pending`):
   from placement on (its `3_place.odb` differs), and it has not been taken to
   sign-off. One `make signoff` started at commit `5c461a2` in a fresh clone
   rebuilt the transform's revision A and B byte for byte as they stand here
-  and passed the transform's sign-off and checks; it was stopped in the
-  tile's routing, whose databases matched those here byte for byte through
-  global routing (`runs/make_signoff.rst`). The top's and every partition's
-  revision B hand-off figures above come from builds in place.
+  and passed the transform's sign-off and checks; it was stopped by hand in
+  the tile's hold mend stage, and the tile's databases matched those here
+  byte for byte through its route repair stage (`runs/make_signoff.rst`).
+  Every figure above comes from builds in place in the main checkout.
 * The tile's revision B utilization: `revb-3` reads 52.16% against the 52%
   target, since the ECO's repeaters and delay cells (61.6 um2) go into
   revision A's frozen core. The flow now repairs the tile's slew to 5% under
