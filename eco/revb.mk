@@ -13,9 +13,12 @@ REVB_BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)_revb/views/$(b).lef)
 REVB_BLOCK_GDS := $(foreach b,$(BLOCKS),build/$(b)_revb/6_final.gds)
 
 # Slew repair margin of the ECO (%, eco/revb.tcl): 5 in the tile, 15 elsewhere
-# It is set here rather than in the level's settings, which every stage of revision A reads.
-REVB_SLEW_MARGIN ?= $(if $(filter search_tile,$(DESIGN)),5,15)
-export REVB_SLEW_MARGIN
+# It is set here rather than in the level's settings, which every stage of revision A reads. It is
+# assigned, not defaulted, and handed to the ECO on its command line rather than exported: a make of
+# one level that starts another (make signoff, whose own level is the tile) would otherwise pass its
+# level's margin down, and the first make signoff of this flow built the transform's ECO at the tile's 5%.
+REVB_SLEW_MARGIN := $(if $(filter search_tile,$(DESIGN)),5,15)
+unexport REVB_SLEW_MARGIN
 
 # Point the flow's scripts at revision B's folder, constraints and partition views
 REVB_ENV = BUILD_DIR=$(REVB_DIR) REVB_START=$(BUILD_DIR) FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
@@ -39,7 +42,8 @@ $(REVB_LOG_DIR):
 $(REVB_DIR)/5_eco.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl eco/revb_modes.tcl flow/hold.tcl flow/load.tcl flow/report.tcl \
   flow/repeaters.tcl flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
   $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)
-	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
+	$(REVB_ENV) REVB_SLEW_MARGIN=$(REVB_SLEW_MARGIN) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" \
+	  $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
 
 # Slew mend on the ECO's routed database
 # At the top, whose ECO routes every signal net again, a second round repairs setup, hold and slew on the
