@@ -576,3 +576,14 @@ runs:
   swapping, which the flow now holds, has not run to its end, and no
   sign-off run was made on the trial. The main checkout's build keeps
   ``revb-3``, on whose views the top's ``revb-4`` was built.
+
+A second trial ran the mend as the flow now holds it (``eco/revb_mend.tcl``
+and ``eco/revb_swaps.tcl`` of commit ``e722888``, 8 threads) on the first
+trial's ``5_eco.odb`` and extraction, beside ``make signoff`` and a build of
+the top: 2 setup swaps on 2 endpoints under 6.993 ps, then the slew mend (4
+cells placed, 8 nets routed again, 0 routing violations). Its report:
++8.0 ps of setup at SS (revision A's figure is +5.0 ps), +2.4 ps of hold at
+FF, ``shift`` +1,359.4 ps and +2.4 ps, no pin over 110 ps (worst data pin
+102.4 ps, clock 61.1 ps), utilization 51.9% (6,978.3 um2), hold buffers
+4.94% of cell area. These are the flow's figures on the scratch build; no
+sign-off run was made on it.
