@@ -227,3 +227,40 @@ routed on the tile's ``route-9`` views); it was stopped in its clock tree
 stage after three and a half hours beside the other runs, with its log 25
 lines short of the length of ``route-5``'s, so whether the top built from
 synthesis on ``route-11``'s views meets sign-off is not known.
+
+Fifth run, second sitting, at commit ``b1a1bb4`` (killed)
+---------------------------------------------------------
+
+The clone was brought to commit ``b1a1bb4`` (``git pull``; the changed files
+touch only revision B's stages and the records) and ``make signoff`` started
+again at 11:39 in it, with an empty ``HOME``. Make went on from the tile's
+hold mend stage and rebuilt the transform's revision B, whose ECO script had
+changed.
+
+* The transform's revision A passed sign-off and its checks again, and the
+  four-state check passed.
+* The transform's revision B came out with a different layout, and its
+  sign-off run failed only on ``record`` (``moved_share`` 4.94e-05 against
+  the recorded 2.96e-04; +14.6 ps setup, +2.6 ps hold). Its ECO log read
+  "slew repaired to 5% under the limit": the margin of ``eco/revb.mk`` was a
+  default (``?=``) and exported, so the make of ``make signoff``, whose own
+  level is the tile, passed the tile's 5% down to the transform's make. A
+  make of one level alone gives 15%. Commit ``e722888`` assigns the margin in
+  each make and passes it on the ECO's command line. In the clone, after
+  ``git pull``, the transform's revision B folder was removed and rebuilt
+  with ``make LEVEL=pose_transform revb-views`` (the make that ``make
+  signoff`` runs for it): its log reads 15%, and its ``5_eco.odb``,
+  ``6_final.def`` and ``6_final.v`` are byte for byte those of ``revb-2``.
+* At 12:32 the kernel's out-of-memory killer ended the tile's hold mend stage
+  (18.4 GB, in the second optimization pass of its detailed route), beside a
+  trial of the tile's revision B mend, the transform's revision B rebuild, a
+  build of the top in a scratch clone and two sign-off runs. Make then
+  stopped the sitting after 3,194 s, with the tile's views and everything
+  after them not run.
+
+Fifth run, third sitting, at commit ``8f6d551``
+-----------------------------------------------
+
+Started at 13:16 in the same clone, with an empty ``HOME``, as
+``/usr/bin/time -v make signoff``. The scratch build of the top beside it was
+given an out-of-memory score of 800, so that the kernel ends it first.
