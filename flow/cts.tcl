@@ -20,6 +20,10 @@ proc mid_arrival {pin} {
 
 # Settings that flow/top_clock.tcl changes at the top
 set ::hang_limit ""
+# A clock net whose split point lies within ::clock_wire_reach (um) of its driver has its loads cut into
+# groups of at most ::clock_wire_groups (split_clock_loads); 0 keeps the split at the midpoint
+set ::clock_wire_groups 0
+set ::clock_wire_reach 10.0
 # Port registers later than the mean by more than this (ps) get a branch of their own
 set ::port_register_margin 15.0
 
@@ -451,6 +455,45 @@ dict for {leaf pins} $late {
 # The tree builder's upper levels and the rehung sinks leave wires of 60 to 120 um, at up to 104 ps of
 # slew at the slow corner. A buffer halfway along each such wire brings it under 60 ps, which leaves
 # room for the routed wires' detours under the 80 ps limit.
+# Split a clock net that its fanout slows, not its length
+# A buffer halfway to the loads' centre of such a net stands beside its driver and drives the same loads,
+# so each round stacked one more: the scratch build of the top from synthesis on the tile's route-11
+# views put four BUFx12 at one spot on the hub's tap net after each port register settle, eight stages
+# ahead of the hub's 1,067 registers, and the clock stage read the registers' mean arrival at 987.6 ps
+# (route-4, on route-9's views: 831.0 ps), which left the reset and score_ready budgets 76.3 and 21.7 ps
+# short. The loads are cut along the wider side of their spread into groups of at most
+# ::clock_wire_groups, each behind a buffer at its centre: one stage for all of them.
+proc split_clock_loads {name loads tag count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach load $loads {
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    lappend points [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set groups [expr {max(2, int(ceil(double([llength $points]) / $::clock_wire_groups)))}]
+  set size [expr {int(ceil(double([llength $points]) / $groups))}]
+  set added 0
+  for {set first 0} {$first < [llength $points]} {incr first $size} {
+    set group [lrange $points $first [expr {$first + $size - 1}]]
+    set pins [lmap point $group {lindex $point 0}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    set index [expr {$count + $added}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $pins \
+      -location [list $x $y] -buffer_name clkbuf_${tag}_$index -net_name clknet_${tag}_$index
+    est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+    incr added
+  }
+  est::estimate_parasitic_net [get_nets $name]
+  puts [format "%s: %d loads in %d groups of at most %d" $name [llength $points] $added $size]
+  return $added
+}
+
 proc repair_clock_wires {limit {tag wire}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
@@ -480,6 +523,11 @@ proc repair_clock_wires {limit {tag wire}} {
         set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
       }
       set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+      set reach [expr {hypot($load_x - $x, $load_y - $y) / 2.0 / $dbu}]
+      if {$::clock_wire_groups > 0 && $reach < $::clock_wire_reach} {
+        incr count [split_clock_loads $name $loads $tag $count]
+        continue
+      }
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::env(FLOP_VT_TAG) -net $name -load_pins $loads \
         -location $location -buffer_name clkbuf_${tag}_$count -net_name clknet_${tag}_$count
       est::estimate_parasitic_net $net

@@ -27,6 +27,10 @@ set ::port_register_margin 20.0
 # The top's core-clock port registers settle on the global route to within this of the mean (ps)
 set ::top_settle_margin 10.0
 
+# A clock net that its fanout slows (the hub's tap net once the settle hangs late leaves on it) is split
+# into groups of at most 12 loads, the tree builder's cluster size, rather than at its midpoint
+set ::clock_wire_groups 12
+
 # Step a chain of delay buffers along its channel, one on each side in turn, two rows apart in the
 # vertical channels and 1 um apart in the row channel
 proc delay_location {location index} {
