@@ -546,6 +546,26 @@ means the stage was not reached.
      - 0
      - -
      - 2,858
+   * - ``revb-4``
+     - ``search_tile``
+     - revision B with the slew repaired 5% under the limit and setup swaps in the mend, GDS, views, sign-off (failed on ``record`` alone against ``revb-3``, then recorded), in ``make signoff``'s third sitting
+     - +7.3
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - -
+     - 6,978
+   * - ``topclk-1``
+     - ``pungwe_nne``
+     - clock tree stage from synthesis on route-11's views (scratch), eight BUFx12 stacked on the hub's tap net
+     - -76.3 (estimate)
+     - -290.4
+     - +9.7 (estimate)
+     - -
+     - -
+     - -
+     - 2,554
 
 Records
 -------
@@ -578,7 +598,11 @@ Records
   ``make signoff`` in fresh clones, the first stopped by GRT-0183 and a
   clock tree that changed from run to run, and the fourth, which built the
   tile's and the top's ``route-3`` and the transform's ``route-5`` and took
-  16,113 s.
+  16,113 s; the fifth, in three sittings so far, which rebuilt the
+  transform's both revisions and the tile's ``route-11`` byte for byte and
+  built the tile's ``revb-4``; and ``topclk-1``, the top's clock tree stage
+  from synthesis on the tile's ``route-11`` views, whose stacked split
+  buffers the flow now avoids.
 * *Partition hold, port registers and slew* (``partition_hold_slew.rst``):
   the transform's ``route-6`` and the tile's ``route-4``, port registers at
   the mean after the wire splits, delay cells where hold repair leaves
@@ -595,7 +619,8 @@ Records
   ECO's clock-wire splits at sites along their routes, a second ECO round,
   the hold mend stage and the tile's sign-off, and the tile's revision B
   tries (``revb-3``: shift mode timed on the clock gates' views, and the slew
-  mend stage).
+  mend stage; ``revb-4``: the slew repaired 5% under the limit and setup
+  swaps in the mend, for the utilization).
 * *Top fill trunk and ECO reroute* (``top_fill_trunk.rst``): ``branch-1`` to
   ``branch-3``, the nets that several partitions read branched from a trunk
   along the row channel, and the top's ECO routed globally as a whole with

@@ -263,4 +263,77 @@ Fifth run, third sitting, at commit ``8f6d551``
 
 Started at 13:16 in the same clone, with an empty ``HOME``, as
 ``/usr/bin/time -v make signoff``. The scratch build of the top beside it was
-given an out-of-memory score of 800, so that the kernel ends it first.
+given an out-of-memory score of 800, so that the kernel ends it first. The
+top's clock tree stage was stopped by hand at 15:47 (see below), and the
+sitting ended after 9,673 s (``make`` exit status 2; 2:41:13 wall clock,
+19.4 GB at most). Its summary, kept apart from the folder that the next
+sitting empties:
+
+============================== ================================================
+step                           outcome
+============================== ================================================
+four-state                     PASS
+pose_transform                 sign-off PASS (28 passed), check-targets,
+                               check-clock-slew, scan-shift PASS
+pose_transform_revb            sign-off PASS (29 passed), checks PASS
+search_tile                    sign-off PASS (28 passed), checks PASS
+search_tile_revb               sign-off FAIL on ``record`` alone (28 passed:
+                               ``moved_share`` 1.02e-03 against ``revb-3``'s
+                               2.12e-03); check-targets PASS (utilization
+                               51.88%), check-clock-slew PASS (61.1 ps at SS,
+                               55.9 ps at FF), scan-shift PASS (2 chains, 73 s)
+pungwe_nne, pungwe_nne_revb,   not run (the top's clock tree stage stopped)
+flat-timing, handoff
+============================== ================================================
+
+* The tile's ``5_4_hold.odb``, ``6_final.def`` and ``6_final.v`` are byte for
+  byte those of ``route-11`` (its GDS differs only in the time stamps that
+  the stream writes).
+* The tile's revision B is the second trial's build of the flow as it now
+  stands: its ``5_eco.odb``, ``6_final.def`` and ``6_final.v`` are byte for
+  byte those of the scratch trial. It is run ``revb-4`` of the tile. Its
+  sign-off figures: +7.3 ps setup at SS, +2.4 ps hold at FF, 0.10% of cells
+  moved, 26.10 mW; its goals pass (setup not below revision A's +5.0 ps).
+  Its ``record`` miss is the change from ``revb-3``, and the run was
+  recorded afterwards in the clone (``--record``).
+* The top was synthesized, floorplanned and placed as in the scratch build
+  (``3_place.odb`` byte for byte the same) and was in its clock tree stage
+  when it was stopped, since that stage had a fault (below) that is now
+  fixed in the flow.
+
+The top built from synthesis on route-11's views: a fault in the clock tree
+stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scratch build of the top from synthesis (scratch clone of commit
+``b1a1bb4``, 8 threads, the partitions' ``route-11`` and ``route-7`` views,
+which are byte for byte those of the clean clone) ended its clock tree stage
+at 15:35 with -76.3 ps of setup at SS (``4_cts`` figures), where ``route-4``,
+built on the tile's ``route-9`` views, read +2.7 ps there:
+
+* The failing paths are the reset bound (``rst_n`` to the fabric clock's
+  reset synchronizer, -76.3 ps) and ``score_ready`` (-21.7 ps). Both are
+  timed from the register at the mean clock arrival, which the stage read at
+  987.6 ps against ``route-4``'s 831.0 ps (870.4 ps at ``route-5``'s sign-off).
+* The stage's log shows why. The first port register settle hung 44 late
+  leaves on the hub's tap net (``route-4``: 30), whose slew then passed
+  60 ps. ``repair_clock_wires`` put a BUFx12 halfway from the tap buffer to
+  its loads' centre, beside the tap buffer, driving the same loads; in each
+  of its four rounds the new net was as slow, and it stacked one more. After
+  both settles the hub's 1,067 registers and the 44 rehung leaves stood
+  eight BUFx12 stages (``clkbuf_settle_wire1_*`` and ``clkbuf_settle_wire2_*``,
+  0.3 to 1.8 um apart) behind the tap (a session on its ``4_cts.odb``).
+  ``route-4``'s settle left the tap net under 60 ps and added none.
+* The tile's ``route-11`` tree has the same kind of stack: 19 of its 42
+  split buffers are fed by another split buffer 0.8 to 3.8 um away. The tile
+  passes its clock checks with them, and is left as it is.
+
+Commit ``a161f4f`` splits such a net (its split point within 10 um of its
+driver) into groups of at most 12 loads along the wider side of their
+spread, a BUFx12 at each group's centre, at the top only
+(``::clock_wire_groups`` in ``flow/top_clock.tcl``; the partitions keep the
+midpoint split, so that their trees are unchanged). A session on the scratch
+build's ``4_cts.odb`` split the stacked chain's last net, 46 loads at
+73.4 ps, into 4 groups with its loads at 25.6 ps at most. A build of the
+top's clock tree stage with the fix, from the same ``3_place.odb``, was
+started at 15:47 in a scratch clone of ``a161f4f``.

@@ -587,3 +587,28 @@ FF, ``shift`` +1,359.4 ps and +2.4 ps, no pin over 110 ps (worst data pin
 102.4 ps, clock 61.1 ps), utilization 51.9% (6,978.3 um2), hold buffers
 4.94% of cell area. These are the flow's figures on the scratch build; no
 sign-off run was made on it.
+
+Tile revision B ``revb-4`` (``make signoff``, third sitting)
+------------------------------------------------------------
+
+The third sitting of the fifth ``make signoff`` (clone of commit ``8f6d551``,
+8 threads) built the tile's revision B on its own rebuild of ``route-11``
+with the flow as it stands: the ECO at 5% under the limit and the mend with
+its setup swaps. Its ``5_eco.odb``, ``6_final.def`` and ``6_final.v`` are
+byte for byte those of the second trial above, whose flow report the build
+repeats (+8.0 ps setup, +2.4 ps hold at FF, worst data pin 102.4 ps).
+
+* Sign-off (``signoff run signoff/search_tile_revb.toml``, in the sitting):
+  28 passed, ``record`` failed alone (``moved_share`` 1.02e-03, recorded for
+  ``revb-3`` as 2.12e-03). Figures: +7.3 ps setup at SS, +2.4 ps hold at FF,
+  0.10% of cells moved, 26.10 mW, its goals (setup not below revision A's
+  +5.0 ps, cells moved at most 3%) met. The run was made again with
+  ``--record`` in the clone, and ``runs/signoff.csv`` holds its figures.
+* ``check-targets-revb``: utilization 51.88% (the target 52%), SLVT 0.83%,
+  hold buffers 4.94% of cell area, and the 10 ps and 110 ps in both modes'
+  SDCs: PASS. ``check-clock-slew-revb``: 61.1 ps at SS, 55.9 ps at FF, PASS.
+  ``scan-shift-revb``: 2 chains in 73 s, PASS.
+
+``revb-4`` replaces ``revb-3`` as the tile's revision B. The top's revision B
+is built on its views in ``make signoff``; ``revb-4`` of the top was built on
+``revb-3``'s.

@@ -35,15 +35,19 @@ through the hold mend stage of commit `b8be347`), the tile's `route-11`
 hold mend stage of commit `b8be347`) and the top's `route-5` (`route-4`'s
 routed database, built from synthesis with the flow of commit `b8be347`,
 taken through the ECO, hold mend, slew and fill stages of commit `c48a4ab`),
-the partitions' revision B runs on those (ECO and slew mend of commit
-`c48a4ab`), and the top's revision B `revb-4` (ECO of commit `fe23e88`,
-second round of commit `96ad37e`), unless a row names another run. Both
-revisions pass sign-off at every level, each level in a run of its own. The
-design is **not signed off as a whole**: no `make signoff` from a clean
-checkout has run to its end on this flow (the last complete one is that of
-commit `f223b33`, 16,113 s, `runs/make_signoff.rst`; one started at commit
-`5c461a2` was stopped by hand in the tile's hold mend stage, see below), the top was built in place in stages rather than from an empty
-`build/`, and the tile's revision B misses its utilization target.
+the transform's revision B `revb-2` (ECO and slew mend of commit
+`c48a4ab`), the tile's revision B `revb-4` (built by `make signoff` in a
+fresh clone at commit `8f6d551`), and the top's revision B `revb-4` (ECO of
+commit `fe23e88`, second round of commit `96ad37e`, on the tile's earlier
+`revb-3` views), unless a row names another run. Both revisions pass
+sign-off at every level, each level in a run of its own. The design is **not
+signed off as a whole**: no `make signoff` from a clean checkout has run to
+its end on this flow (the last complete one is that of commit `f223b33`,
+16,113 s, `runs/make_signoff.rst`). The fifth, in a fresh clone, has in
+three sittings rebuilt the transform's revisions and the tile's `route-11`
+byte for byte and built the tile's `revb-4`; the top was not built there,
+since its clock tree stage from synthesis had a fault that is now fixed (see
+below). The top's figures come from builds in place in stages.
 
 * The **transform** (`route-7`) passes its full sign-off run with `--record`
   (**SIGNOFF PASS**, 28 passed): +9.8 ps setup at SS, +7.0 ps hold at FF,
@@ -58,10 +62,13 @@ commit `f223b33`, 16,113 s, `runs/make_signoff.rst`; one started at commit
   +5.0 ps hold at FF; `shift` +703.1 ps, +5.0 ps) (`runs/top_query_router.rst`).
 * **Revision B** (10 ps hold uncertainty, 110 ps transition, as an ECO on
   revision A's routed databases): the transform's `revb-2` and the tile's
-  `revb-3` pass sign-off with `--record` (tile +7.7 ps setup, +4.1 ps hold,
-  0.21% of cells moved; `runs/partition_port_settle.rst`), and their clock
-  slew and scan shift pass; the tile's `check-targets-revb` fails on
-  utilization (52.16% against 52%, the ECO's cells in a frozen core). The
+  `revb-4` pass sign-off, the tile's in `make signoff`'s third sitting with
+  `record` alone failing against the earlier `revb-3`, then recorded (tile
+  +7.3 ps setup, +2.4 ps hold at FF, 0.10% of cells moved, utilization
+  51.88%; `runs/partition_port_settle.rst`), and their layout targets, clock
+  slew and scan shift pass. The tile's ECO repairs slew 5% under the limit
+  and its mend swaps flavours on setup paths first, which brought the
+  utilization from `revb-3`'s 52.16% under the 52% target. The
   top's `revb-4` takes a second round on its first round's extraction: flavour
   swaps on the setup paths before the incremental route (so that those cells
   keep their wires), hold and slew mended with only 56 nets routed again, and
@@ -81,18 +88,18 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Core clock, top | 1.176 ns, hold at FF | +1.2 ps setup at SS, +12.6 ps hold at FF (sign-off, recorded) | top `route-5` | met |
 | Flat timing across the levels | 1.176 ns, hold at FF | `func`: +1.2 ps setup at SS, +5.0 ps hold at FF; `shift`: +703.1 ps setup, +5.0 ps hold at FF | `make flat-timing` on top `route-5` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +14.8 ps setup, +4.9 ps hold, 0.03% moved (sign-off, recorded) | transform `revb-2` on `route-7` | met |
-| Revision B, tile | as above | +7.7 ps setup, +4.1 ps hold, 0.21% moved, worst pin 99.8 ps in the flow's report (sign-off, recorded) | tile `revb-3` on `route-11` | met |
+| Revision B, tile | as above | +7.3 ps setup, +2.4 ps hold, 0.10% moved, worst pin 102.4 ps in the flow's report (sign-off; `record` failed against `revb-3`, then recorded) | tile `revb-4` on `route-11`, `make signoff` at `8f6d551` | met |
 | Revision B, top | as above | +8.4 ps setup at SS (`shift` +716.3 ps), +0.7 ps hold at FF, 0.92% moved, worst signal pin 105.0 ps in the flow's report (sign-off, recorded) | top `revb-4` on `route-5`, commits `fe23e88` and `96ad37e` | met |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | `clocks` passes; clock slew 64.1 ps at SS, 52.4 ps at FF (revision B 64.1 and 52.5 ps) | top `route-5`, `revb-4` | met |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 52.16%, over the target) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-3` | met in revision A; tile revision B open |
+| Utilization at the final layout | tiles 52%, transform 55% | transform 54.48% (revision B 54.65%), tile 51.70% (revision B 51.88%) | transform `route-7`, tile `route-11`, revision B `revb-2` and `revb-4` | met |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149, top 116,460 um2 (the L's bounding box) | tile `route-11`, transform `route-7`, top `route-5` | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs on the routed top | top `route-5`, `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.28%), tile 0.60% (revision B 0.79%), top 0.75% (revision B 1.35%) | `check-targets` on each level | met |
-| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (revision B 4.93%), top 2.15% (revision B 2.16%) | `check-targets` on each level | met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF (revision B 48.2 and 35.3 ps); tile 60.7 and 55.6 ps (revision B 61.4 and 56.2 ps); top 64.1 and 52.4 ps | `check-clock-slew` on each level | met |
+| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.28%), tile 0.60% (revision B 0.83%), top 0.75% (revision B 1.35%) | `check-targets` on each level | met |
+| Hold buffers | under 8% of cell area | transform 0.85% (revision B 0.88%), tile 4.85% (revision B 4.94%), top 2.15% (revision B 2.16%) | `check-targets` on each level | met |
+| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 35.2 ps at FF (revision B 48.2 and 35.3 ps); tile 60.7 and 55.6 ps (revision B 61.1 and 55.9 ps); top 64.1 and 52.4 ps | `check-clock-slew` on each level | met |
 | Slew limit (150 ps; 110 ps in revision B) | every pin | transform met (revision B: worst 93.7 ps); tile met (revision B met); top met (worst 149.4 ps; revision B met) | sign-off of each level | met |
 | Static IR drop | top 2%, partitions 1% | transform 0.61%, tile 0.69%, top 1.03% on VDD and 0.90% on VSS | sign-off (top `route-5`; `ir` passes on every revision B level) | met |
-| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 68 s); tile 2 chains (75 s; revision B 103 s); top 12 chains (327 s; revision B 320 s) | `scan-shift` on each level's final netlist | met |
+| Scan shift | every chain flushed | transform 2 chains (57 s; revision B 68 s); tile 2 chains (75 s; revision B 73 s); top 12 chains (327 s; revision B 320 s) | `scan-shift` on each level's final netlist | met |
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
@@ -148,9 +155,10 @@ Closed:
   to faster flavours in place.
 * The transform: revision A and revision B, each with GDS, views, project
   checks and SIGNOFF PASS with its figures recorded.
-* The tile: revision A (`route-11`) and revision B (`revb-3`), each with GDS,
-  views and SIGNOFF PASS with its figures recorded; revision A's project
-  checks pass, and revision B's but for utilization.
+* The tile: revision A (`route-11`) and revision B (`revb-4`), each with GDS,
+  views, project checks and sign-off with its figures recorded (`revb-4`'s
+  sign-off in `make signoff` failed only on `record` against `revb-3`, and
+  was recorded after it), both built by `make signoff` in a fresh clone.
 * The top: revision A (`route-5`) with GDS, project checks, flat timing and
   SIGNOFF PASS with its figures recorded. Its ECO and hold mend read the SDC
   again once their parasitics are in, and a slew stage mends the last slow
@@ -163,7 +171,8 @@ Closed:
   recorded.
 * The hand-off collection (`make handoff`, manifest in `build/handoff/`),
   seen complete for both revisions of every level (204 files, from the
-  builds in place and their sign-off folders).
+  builds in place and their sign-off folders, with the tile's earlier
+  revision B `revb-3`).
 * CI at 765 s (commit `a788c20`, beside an 8-thread detailed route).
 * Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
   and 109.
@@ -171,25 +180,31 @@ Closed:
 Open (rows in `signoff/pending`):
 
 * `make signoff` from a clean checkout on this pass's flow, and with it the
-  release. The top's `route-5` was built in place in stages (its routing on
-  the tile's `route-9` views, its ECO and later stages on `route-11`'s), so a
-  clean build of the top from synthesis on `route-11`'s views differs from it
-  from placement on (its `3_place.odb` differs), and it has not been taken to
-  sign-off. One `make signoff` started at commit `5c461a2` in a fresh clone
-  rebuilt the transform's revision A and B byte for byte as they stand here
-  and passed the transform's sign-off and checks; it was stopped by hand in
-  the tile's hold mend stage, and the tile's databases matched those here
-  byte for byte through its route repair stage (`runs/make_signoff.rst`).
-  Every figure above comes from builds in place in the main checkout.
-* The tile's revision B utilization: `revb-3` reads 52.16% against the 52%
-  target, since the ECO's repeaters and delay cells (61.6 um2) go into
-  revision A's frozen core. The flow now repairs the tile's slew to 5% under
-  the limit rather than 15% (its unchanged nets keep revision A's wires) and
-  its mend swaps flavours on the setup paths first; a trial of it read
-  51.9% and no pin over 110 ps, with +4.4 ps of setup before delay cells were
-  allowed to swap (revision A's figure is +5.0 ps), and has not been signed
-  off (`runs/partition_port_settle.rst`). The hand-off and the figures above
-  keep `revb-3`.
+  release. The fifth run, in a fresh clone and three sittings (commits
+  `5c461a2`, `b1a1bb4` and `8f6d551`), rebuilt the transform's revisions A
+  and B and the tile's `route-11` byte for byte, built the tile's `revb-4`,
+  and passed every sign-off and check of the partitions but the tile
+  revision B's `record`, since recorded (`runs/make_signoff.rst`). Its second
+  sitting found that `make signoff` handed the tile's slew margin to the
+  transform's revision B ECO, fixed in `eco/revb.mk`; the out-of-memory
+  killer ended the tile's hold mend stage there once, beside other runs.
+* The top from synthesis. `route-5` was built in place in stages (its
+  routing on the tile's `route-9` views, its ECO and later stages on
+  `route-11`'s). Built from synthesis on `route-11`'s views, its clock tree
+  stage stacked eight BUFx12 at one spot on the hub's tap net, where the
+  port register settle had hung 44 late leaves: each split of that net at
+  its midpoint stood beside its driver and drove the same loads. The
+  registers' mean arrival rose to 987.6 ps (831.0 ps in `route-4`), and the
+  reset bound and `score_ready` read -76.3 and -21.7 ps at that stage. The
+  top's clock stage now splits such a net into groups of 12 loads
+  (`flow/top_clock.tcl`, commit `a161f4f`); a build of that stage with the fix
+  was started and has not ended, and the top has not been built from
+  synthesis to sign-off on this flow. The top's revision B on the tile's
+  `revb-4` views has not been built either.
+* The tile's `route-11` tree holds stacked split buffers of the same kind
+  (19 of its 42 split buffers fed by another 0.8 to 3.8 um away); the tile
+  passes its clock checks with them, and the partitions keep the midpoint
+  split.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
