@@ -336,4 +336,13 @@ midpoint split, so that their trees are unchanged). A session on the scratch
 build's ``4_cts.odb`` split the stacked chain's last net, 46 loads at
 73.4 ps, into 4 groups with its loads at 25.6 ps at most. A build of the
 top's clock tree stage with the fix, from the same ``3_place.odb``, was
-started at 15:47 in a scratch clone of ``a161f4f``.
+started at 15:47 in a scratch clone of ``a161f4f``, and the tile's clock tree
+stage with it, from ``route-11``'s ``3_place.odb``, at 16:10 in another, to
+show whether the tile's tree is unchanged; neither had ended when these
+records were written.
+
+The next sitting starts from the clone's state: the partitions' revisions
+built and signed off (the tile's revision B recorded), the top synthesized
+and placed. ``flow/cts.tcl`` changed after the tile's clock tree stage was
+built there, so ``make`` will take the tile again from that stage unless the
+tile's tree is shown byte for byte unchanged.

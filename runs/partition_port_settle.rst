@@ -603,7 +603,8 @@ repeats (+8.0 ps setup, +2.4 ps hold at FF, worst data pin 102.4 ps).
   ``revb-3`` as 2.12e-03). Figures: +7.3 ps setup at SS, +2.4 ps hold at FF,
   0.10% of cells moved, 26.10 mW, its goals (setup not below revision A's
   +5.0 ps, cells moved at most 3%) met. The run was made again with
-  ``--record`` in the clone, and ``runs/signoff.csv`` holds its figures.
+  ``--record`` in the clone on the same build (**SIGNOFF PASS**, 28 passed,
+  the same figures), and ``runs/signoff.csv`` holds them.
 * ``check-targets-revb``: utilization 51.88% (the target 52%), SLVT 0.83%,
   hold buffers 4.94% of cell area, and the 10 ps and 110 ps in both modes'
   SDCs: PASS. ``check-clock-slew-revb``: 61.1 ps at SS, 55.9 ps at FF, PASS.
