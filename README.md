@@ -103,7 +103,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2%; tile 100% and 99.4%; top 100% and 100% | sign-off of each level | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95%; tile 93.3%, control 90%; top 100%, control 75% | sign-off of each level | met |
-| CI time | about 20 minutes | 765 s, 19 steps passed, in a clean clone of `a788c20` beside an 8-thread detailed route (638 s in one of `b3fdc10` on an idle machine) | `.ci/run` | met |
+| CI time | about 20 minutes | 507 s wall clock (`ci: 19 passed, 0 failed in 506 s`) in a clean clone of `ba78677`, beside two clock tree stages (638 s in one of `b3fdc10` on an idle machine) | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -173,7 +173,7 @@ Closed:
   seen complete for both revisions of every level (204 files, from the
   builds in place and their sign-off folders, with the tile's earlier
   revision B `revb-3`).
-* CI at 765 s (commit `a788c20`, beside an 8-thread detailed route).
+* CI at 506 s (commit `ba78677`, beside two clock tree stages).
 * Proofs that no port shows the surviving mutants 2, 16, 96, 98, 105, 107
   and 109.
 
@@ -222,8 +222,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 638 s (19 passed, 0 failed) in a clean clone of commit `b3fdc10`,
-and 698 s in one of `2d0b8b8` beside the top's revision B run. It runs the model check, the unit
+it took 506 s (19 passed, 0 failed) in a clean clone of commit `ba78677`
+beside two 8-thread clock tree stages, and 638 s in one of `b3fdc10`. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
