@@ -341,8 +341,21 @@ stage with it, from ``route-11``'s ``3_place.odb``, at 16:10 in another, to
 show whether the tile's tree is unchanged; neither had ended when these
 records were written.
 
-The next sitting starts from the clone's state: the partitions' revisions
-built and signed off (the tile's revision B recorded), the top synthesized
-and placed. ``flow/cts.tcl`` changed after the tile's clock tree stage was
-built there, so ``make`` will take the tile again from that stage unless the
-tile's tree is shown byte for byte unchanged.
+The tile's clock tree stage with ``a161f4f`` ended at 16:33 in its scratch
+clone with a ``4_cts.odb`` byte for byte that of ``route-11``.
+
+Fifth run, fourth sitting, at commit ``2c31219``
+------------------------------------------------
+
+``flow/cts.tcl`` is an input of every level's clock tree stage, and it
+changed after the clone had built them. After ``git pull``, the clone's
+``make`` rebuilt the tile's and the transform's clock tree stages alone
+(``make LEVEL=search_tile build/search_tile/4_cts.odb``, and the same for
+the transform); both ``4_cts.odb`` files came out byte for byte as before
+(MD5 84d688d6... and 47bed99c...). Since no later stage's inputs changed in
+content, the partitions' later outputs and the top's stages before its clock
+tree were touched in their earlier order, so that ``make`` takes them as
+current; ``make -n signoff`` then listed the top's stages from its clock
+tree on and the sign-off runs and checks. The sitting started at 17:07 with
+an empty ``HOME``, as ``/usr/bin/time -v make signoff``; it was still in the
+top's clock tree stage when these records were written.

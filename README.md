@@ -197,9 +197,11 @@ Open (rows in `signoff/pending`):
   registers' mean arrival rose to 987.6 ps (831.0 ps in `route-4`), and the
   reset bound and `score_ready` read -76.3 and -21.7 ps at that stage. The
   top's clock stage now splits such a net into groups of 12 loads
-  (`flow/top_clock.tcl`, commit `a161f4f`); a build of that stage with the fix
-  was started and has not ended, and the top has not been built from
-  synthesis to sign-off on this flow. The top's revision B on the tile's
+  (`flow/top_clock.tcl`, commit `a161f4f`); the partitions' clock stages,
+  rebuilt with it, are byte for byte as before. The fourth sitting of the
+  fifth `make signoff` (commit `2c31219`) was building the top's clock stage
+  with the fix at landing, and the top has not been built from synthesis to
+  sign-off on this flow. The top's revision B on the tile's
   `revb-4` views has not been built either.
 * The tile's `route-11` tree holds stacked split buffers of the same kind
   (19 of its 42 split buffers fed by another 0.8 to 3.8 um away); the tile
