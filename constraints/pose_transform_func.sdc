@@ -33,22 +33,28 @@ foreach macro {fakeram7_64x256} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_delay 941
-# Every input is driven by a register of the top or of another partition, whose clock-to-output
-# at the fast corner is at least 29 ps, so inputs hold for 25 ps after the mean clock arrival.
+# An input driven by a register of the top holds for 25 ps after the mean clock arrival, since
+# those registers' clock-to-output at the fast corner is at least 29 ps. The reset pin is driven by
+# the top's reset synchronizer, whose second stage releases it at its clock-to-output; its assertion
+# is asynchronous and bounded by the top's reset constraints, which check no hold.
 set input_hold_delay 25
+# The top wires the scan inputs and the points straight from its own pins, whose minimum input delay
+# is 0 at the mean clock arrival, so these inputs are held for no time at all.
+set pin_hold_delay 0
 
 # reset and scan
 # The reset pin also clears the port handshakes directly, through five gates, so it gets 0.35 of the
 # period inside the partition. The top drives it from its reset synchronizer.
 set_input_delay {*}$outside -max 764 [get_ports rst_n]
 set_input_delay {*}$outside -max $port_delay [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min $input_hold_delay [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$outside -min $input_hold_delay [get_ports rst_n]
+set_input_delay {*}$outside -min $pin_hold_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # points
 set_input_delay {*}$outside -max $port_delay [get_ports {point_valid point_data[*]}]
-set_input_delay {*}$outside -min $input_hold_delay [get_ports {point_valid point_data[*]}]
+set_input_delay {*}$outside -min $pin_hold_delay [get_ports {point_valid point_data[*]}]
 set_output_delay {*}$outside -max $port_delay [get_ports point_ready]
 set_output_delay {*}$outside -min 0 [get_ports point_ready]
 

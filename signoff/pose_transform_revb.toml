@@ -54,8 +54,10 @@ reason = "scan flops are swapped in and chains stitched on the floorplan databas
 # the period between its pin and the register, so the outside gets the rest.
 # The reset pin, which also clears the port handshakes directly, keeps 0.35,
 # and the entries after the first hold the other inputs to 0.2.
-# Inputs hold 25 ps after the mean clock arrival, the least clock-to-output
-# of the top's registers that drive them.
+# Inputs that the top's registers drive hold 25 ps after the mean clock
+# arrival, the least clock-to-output of those registers. The points and the
+# scan inputs come straight from the top's pins, whose minimum input delay is 0,
+# and so does the reset in shift mode, through the top's test multiplexers.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -67,7 +69,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "point_*"
 modes = ["func"]
-input_ns = [0.025, 0.941]
+input_ns = [0.0, 0.941]
 output_ns = [0.0, 0.941]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
@@ -89,9 +91,41 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.025, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "point_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
