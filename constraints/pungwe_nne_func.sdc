@@ -44,6 +44,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # resets
 # Both resets are asynchronous and enter through two-flop synchronizers in each clock, so they are bounded like the crossings.
+# fabric_rst_n also reaches the AHB slave's clear, which the same bound times.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n fabric_rst_n}]
 # The synchronizers' first stages need no hold check from an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n fabric_rst_n}]

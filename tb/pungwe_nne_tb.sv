@@ -658,6 +658,30 @@ module pungwe_nne_tb;
     fill_busy = 1'b0;
   endtask
 
+  // AHB response in a fabric reset (interface, Resets): from the first fabric_clk edge after
+  // fabric_rst_n falls until the pin rises, the slave drives ahb_hreadyout high with OKAY, whatever
+  // access was under way and from any power-on state. Checked after every such edge of every run.
+  realtime fabric_fall_time = 0.0;
+  int reset_response_edges = 0;
+
+  always @(negedge fabric_rst_n) fabric_fall_time = $realtime;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n && $realtime > fabric_fall_time) begin
+      #(fabric_period / 4.0);
+      reset_response_edges++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        report_error($sformatf("ahb_hreadyout %b and ahb_hresp %b after a fabric edge in a fabric reset that began at %0.3f ns",
+                               ahb_hreadyout, ahb_hresp, fabric_fall_time));
+    end
+  end
+
+  // The master drives IDLE from the moment its reset falls (AMBA AHB, Clock and reset).
+  always @(negedge fabric_rst_n) begin
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  end
+
   // AHB master
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output ahb_result_t result);
@@ -1247,6 +1271,8 @@ module pungwe_nne_tb;
     $display("bench: a register read takes %0d fabric cycles", latency);
     end_scenario();
 
+    run_fabric_reset_sweep(latency);
+
     for (int domain = 0; domain < 3; domain++) begin
       for (int write = 0; write < 2; write++) begin
         for (int offset = 0; offset <= 2 * latency + 2; offset++) begin
@@ -1302,6 +1328,74 @@ module pungwe_nne_tb;
         end
       end
     end
+  endtask
+
+  // fabric_rst_n swept over the half cycles of a waiting register access
+  // The pin falls a random part of a half cycle after each half-cycle point from the fabric edge
+  // before the access's address phase to past its end, alone or with rst_n. The check after every
+  // fabric edge of the reset (above) judges the response; after the release, an access in the first
+  // fabric cycle is answered normally.
+  task automatic run_fabric_reset_sweep(int latency);
+    logic [31:0] value;
+    ahb_result_t result;
+    realtime fall_time;
+    realtime release_time;
+    for (int with_core = 0; with_core < 2; with_core++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int half = 0; half <= 2 * latency + 6; half++) begin
+          string access = write == 1 ? "write" : "read";
+          string resets = with_core == 1 ? "fabric reset with rst_n" : "fabric reset";
+          begin_scenario($sformatf("%s %0d half cycles into a register %s", resets, half, access));
+          write_register(TRUNC_OFFSET, 32'h0001_2345);
+          access_result = AHB_ABORTED;
+          access_done_cycle = 0;
+
+          // The access's address phase is taken at the second fabric edge from here.
+          @(posedge fabric_clk);
+          fork
+            begin
+              ahb_transfer(write[0], TRUNC_OFFSET, 32'h0006_789a, access_value, access_result);
+              access_done_cycle = fabric_cycle;
+            end
+          join_none
+          #(half * fabric_period / 2.0 + $urandom_range(450, 50) * fabric_period / 1000.0);
+          fall_time = $realtime;
+          if (with_core == 1)
+            rst_n = 1'b0;
+          fabric_rst_n = 1'b0;
+          fill_lost = 1'b1;
+          wait (access_done_cycle != 0);
+          repeat (RESET_FABRIC_CYCLES) @(posedge fabric_clk);
+
+          // Release rst_n first, so that the core domain answers the access after the fabric release.
+          if (with_core == 1) begin
+            rst_n = 1'b1;
+            expected.delete();
+            segments_done = 0;
+            core_release_cycle = fabric_cycle;
+            repeat (8) @(posedge fabric_clk);
+          end
+
+          // Release the pin in either half of a cycle; the master drives the address at the next
+          // falling edge, so it is taken at the first or the second edge after the release.
+          #($urandom_range(950, 50) * fabric_period / 1000.0);
+          release_time = $realtime;
+          fabric_rst_n = 1'b1;
+          ahb_transfer(1'b0, TRUNC_OFFSET, '0, value, result);
+          $display("bench: fall at %0.3f ns, the access ended %s; release at %0.3f ns, the next read %s 0x%08x",
+                   fall_time, access_result.name(), release_time, result.name(), value);
+          if (result != AHB_OKAY)
+            report_error($sformatf("the read in the first fabric cycle after the release ended %s", result.name()));
+          else if (with_core == 0 && value !== 32'h0001_2345 && !(write == 1 && value === 32'h0006_789a))
+            report_error($sformatf("TRUNC after the fabric reset reads 0x%08x", value));
+          else if (with_core == 1 && value !== TRUNC_RESET)
+            report_error($sformatf("TRUNC after the resets reads 0x%08x, expected 0x%08x", value, TRUNC_RESET));
+          clear_fill_lost();
+          end_scenario();
+        end
+      end
+    end
+    $display("bench: the AHB response was checked after %0d fabric edges in a fabric reset", reset_response_edges);
   endtask
 
   // background traffic for the reset tests

@@ -2,6 +2,8 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  // The reset pin itself, ahead of its synchronizer
+  input  logic        rst_pin_n,
   input  logic        core_rst_n,
 
   // AHB-Lite
@@ -38,6 +40,7 @@ module ahb_slave (
   logic   accept;
   logic   acknowledge_seen;
   logic [1:0] recent_accept;
+  logic   release_in_progress;
   logic   clear;
   logic   core_reset_registered_n;
   logic   core_reset_seen_n;
@@ -64,16 +67,20 @@ module ahb_slave (
   // Take NONSEQ and SEQ transfers
   assign accept = state == IDLE && ahb_hsel && ahb_htrans[1] && ahb_hready;
 
-  // Accept a transfer even while the synchronized reset is still held.
-  // The master may start one in the first cycle after fabric_rst_n rises,
-  // before the release has passed the synchronizer, and it issues only
-  // IDLE while the pin is low. A transfer seen in the last two cycles is
-  // therefore kept, and everything else is cleared.
+  // Accept a transfer even while the synchronized reset is still held at its
+  // release. The master may start one in the first cycle after fabric_rst_n
+  // rises, before the release has passed the synchronizer, and it issues only
+  // IDLE while the pin is low. While the pin is high again, a transfer taken
+  // in this cycle or in the last two is therefore kept. While the pin is low,
+  // everything is cleared at every edge, whatever was under way and from any
+  // power-on state, so that ahb_hreadyout is high with OKAY from the first
+  // edge after the pin falls.
   always_ff @(posedge clk) begin
     recent_accept <= {recent_accept[0], accept};
   end
 
-  assign clear = !rst_n && !accept && recent_accept == '0;
+  assign release_in_progress = rst_pin_n && (accept || recent_accept != '0);
+  assign clear = !rst_n && !release_in_progress;
 
   // Transfer sequence
   always_ff @(posedge clk) begin

@@ -175,6 +175,7 @@ module pungwe_nne
   ahb_slave u_ahb_slave (
     .clk(fabric_clk),
     .rst_n(fabric_reset_n),
+    .rst_pin_n(fabric_rst_n),
     .core_rst_n(core_reset_fabric_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
