@@ -214,7 +214,7 @@ SIGNOFF_LANES ?= 6
 SIGNOFF_LOG := build/make_signoff
 
 .PHONY: handoff handoff-views handoff-collect handoff-kit $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-revb-,$(LEVELS)) \
-  signoff signoff-levels signoff-flat-timing signoff-four-state signoff-handoff $(addprefix signoff-run-,$(LEVELS)) \
+  signoff signoff-levels signoff-flat-timing signoff-flat-timing-revb signoff-four-state signoff-handoff $(addprefix signoff-run-,$(LEVELS)) \
   $(addprefix signoff-checks-,$(LEVELS)) $(addprefix signoff-run-revb-,$(LEVELS)) $(addprefix signoff-checks-revb-,$(LEVELS))
 
 # Collect both revisions' views with the sign-off runs' parasitics and reports
@@ -258,7 +258,7 @@ handoff-pungwe_nne: $(addprefix handoff-,$(PARTITIONS))
 SIGNOFF_STEPS = $(foreach level,$(LEVELS),$(level).signoff $(level).check-targets $(level).check-clock-slew $(level).scan-shift) \
   pungwe_nne.flat-timing four-state \
   $(foreach level,$(LEVELS),$(level)_revb.signoff $(level)_revb.check-targets $(level)_revb.check-clock-slew \
-  $(level)_revb.scan-shift) handoff
+  $(level)_revb.scan-shift) pungwe_nne_revb.flat-timing handoff
 record_step = if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then echo "$(1) PASS" >> $(SIGNOFF_LOG)/outcomes; \
   else echo "$(1) FAIL" >> $(SIGNOFF_LOG)/outcomes; fi
 
@@ -274,6 +274,9 @@ $(addprefix signoff-checks-,$(LEVELS)): signoff-checks-%: handoff-%
 
 signoff-flat-timing: handoff-pungwe_nne
 	@$(call record_step,pungwe_nne.flat-timing,$(MAKE) LEVEL=pungwe_nne flat-timing)
+
+signoff-flat-timing-revb: handoff-revb-pungwe_nne
+	@$(call record_step,pungwe_nne_revb.flat-timing,$(MAKE) LEVEL=pungwe_nne flat-timing-revb)
 
 signoff-four-state:
 	@$(call record_step,four-state,bash tests/four_state/run.sh)
@@ -291,7 +294,7 @@ signoff-handoff: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-run-rev
 	@$(call record_step,handoff,$(MAKE) handoff-collect)
 
 signoff-levels: $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-checks-,$(LEVELS)) signoff-flat-timing signoff-four-state \
-  $(addprefix signoff-run-revb-,$(LEVELS)) $(addprefix signoff-checks-revb-,$(LEVELS)) signoff-handoff
+  $(addprefix signoff-run-revb-,$(LEVELS)) $(addprefix signoff-checks-revb-,$(LEVELS)) signoff-flat-timing-revb signoff-handoff
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); start=$$(date +%s); \

@@ -5,7 +5,7 @@ FLAT_DIR ?= build/flat_timing
 FLAT_MODES ?= func shift
 FLAT_SLACK_MARGIN ?= 0
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-revb
 
 ifeq ($(LEVEL),$(FLAT_LEVEL))
 
@@ -50,10 +50,20 @@ flat-timing: $(FLAT_SLOW_LIBS) $(FLAT_FAST_LIBS)
 	done; \
 	exit $$status
 
+# Revision B: every level's revision B netlist and parasitics, the top's built on the partitions'
+# revision B views, under revision B's SDCs (10 ps hold uncertainty, 110 ps transition)
+flat-timing-revb:
+	$(MAKE) flat-timing FLAT_DIR=build/flat_timing_revb FLAT_SDC_DIR=eco/constraints \
+	  FLAT_NETLISTS="$(foreach level,$(FLAT_TOP) $(BLOCKS),build/$(level)_revb/6_final.v)" \
+	  FLAT_SPEFS="$(foreach level,$(FLAT_TOP) $(BLOCKS),$(level) build/$(level)_revb/6_final.spef)"
+
 else
 
 # Time the levels from the top's settings
 flat-timing:
 	$(MAKE) LEVEL=$(FLAT_LEVEL) flat-timing
+
+flat-timing-revb:
+	$(MAKE) LEVEL=$(FLAT_LEVEL) flat-timing-revb
 
 endif
