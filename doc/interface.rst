@@ -196,7 +196,8 @@ Points
 ------
 
 A point is taken in each cycle where ``point_valid`` and ``point_ready`` are
-both high. Deliver a segment's points in strided azimuth order, so that each
+both high. ``point_valid`` may fall, and ``point_data`` change, before the
+point is taken. Deliver a segment's points in strided azimuth order, so that each
 group of four falls in four different quadrants, because the throughput
 figure rests on it. Set bit 54 on the last point of a segment. Segments of any
 length from one point up are accepted, one after another without a gap.
@@ -269,6 +270,8 @@ Fill address map
      - likelihood table, 64 x 64
      - 1
 
+Offset bits that the table does not name are ignored.
+
 Beat ``k`` of a word carries its bits ``64k + 63 : 64k``. Other addresses are
 ignored. A word is written when its last beat arrives, from the beats held for
 it since, so send the beats of a word in order, lowest first. Each partition
@@ -324,7 +327,9 @@ access waits with ``ahb_hreadyout`` low until the core domain has answered.
      - 3 ``FILL_IDLE``
      - read
      - 1
-     - the fill queue is empty and every taken beat has been written
+     - the fill queue is empty and every taken beat has been written,
+       counting every beat taken at or before the edge of the read's address
+       phase
    * - 0x004
      - ``TRUNC``
      - 23:0
@@ -373,7 +378,9 @@ Where requests meet
    * - An AHB register access and a core reset
      - An access waiting on the core domain when ``rst_n`` is asserted, or
        started while the core domain is in reset, ends with the two-cycle
-       ERROR response. A write then has no effect.
+       ERROR response. A write then has no effect. An access that the core
+       domain has answered before ``rst_n`` falls ends with OKAY, a read with
+       the value from before the reset.
    * - Fill beats and either reset
      - ``fill_stall`` is high while either reset is in progress. Beats not yet
        written to a macro when a reset starts are lost, including the two
@@ -414,7 +421,8 @@ behind the port.
        is set. Points, searches and scores go on.
      - ``fill_stall`` high; the AHB bus is in reset, so the master issues
        only IDLE transfers, and the slave drives ``ahb_hreadyout`` high with
-       OKAY
+       OKAY from the first ``fabric_clk`` edge after the pin falls, whatever
+       access was under way
    * - both
      - all of the above
      - all of the above

@@ -377,8 +377,9 @@ Fill against search
 A fill write has priority over a search access to the same macro in the same
 cycle. An operation that loses any of its accesses has no effect at all (no
 push, no update of ``best``, no change of node or depth) and is repeated whole
-in the context's next slot. Results are therefore those of the map as written
-at the time of each access.
+in the context's next slot. With ``LANES`` = 2 each slot of a leaf visit is an
+operation of its own. Results are therefore those of the map as written at the
+time of each access.
 
 Queue, contexts and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,9 +436,9 @@ not yet scored. It closes a segment when its last query has been routed and
 that count is zero. The 64 scores then leave in hypothesis order, read from
 the table in cycles when no result needs the read port. A bank is busy from
 its segment's first routed query until its last score has left. While a bank
-is busy with a closed segment, the router holds the next query of that
-parity, which is the first query of a new segment, and the credit links hold
-the transform behind it.
+is busy, with its segment closed or still searching, the router holds the next
+query of that parity, which is the first query of a new segment, and the
+credit links hold the transform behind it.
 
 Transform
 ---------
@@ -463,12 +464,17 @@ Throughput
 
 A tile completes one operation a cycle, and the block has 32 contexts, so one
 query every four cycles needs an average of 16 slots per query or fewer,
-counted on the busiest tile. The workload is one 128-point segment from a
-sensor near the map origin, delivered in strided azimuth order (successive
-points are a quarter turn apart, so each group of four covers all four
-quadrants), against 64 hypotheses close to the true pose. 8,192 queries at
-one per four cycles take 32,768 cycles, and the goal is a segment in under
-35,000 cycles.
+counted on the busiest tile. The goal holds for this workload: one 128-point
+segment against a map of a 22 x 18 m room around the map origin (a floor,
+walls 3.5 m high, four boxes, four pillars and a ramp) sampled on a 0.5 m
+voxel grid, each tile holding its quadrant extended by 2 m, at most 1,024
+points a tile. The sensor stands near the origin, 1.8 m above the floor, and
+its points come in strided azimuth order: successive points are a quarter
+turn apart, so that each group of four falls in the four quadrants under the
+true pose. The 64 hypotheses lie within 1.5 degrees of yaw, 0.5 degrees of
+tilt and 0.25 m of the true pose, which is hypothesis 0. 8,192 queries at one
+per four cycles take 32,768 cycles, and the goal is a segment in under 35,000
+cycles.
 
 The router sends in order, so a tile that falls behind holds the queries of
 the other tiles behind its own. Each group's four points go to four tiles,
@@ -531,6 +537,11 @@ is made harmless as follows:
   enable, they take its assertion at the edge after it falls, through one
   register, so that neither an ERROR response nor a register write that the
   reset leaves in place can be half done.
+* The AHB slave is cleared at every fabric edge while ``fabric_rst_n`` is low,
+  whatever access was under way. Only while the pin is high again and the
+  synchronized reset is still held does it keep a transfer taken in that
+  cycle or the two before, so that a transfer in the first cycle after the
+  release is answered normally.
 
 Floorplan
 ---------
@@ -724,6 +735,13 @@ clock trees. A longer top link gets a pipeline stage, which the credits
 absorb. An SRAM read leaves 1,176 ps less 35 ps uncertainty less about 240 ps
 of derated access, about 0.9 ns, to the first flop.
 
+For hold, a partition input that a register of the top drives changes no
+earlier than 25 ps after the mean clock arrival, the least clock-to-output of
+those registers at the fast corner. The scan inputs and the transform's
+points come straight from the top's pins, and in ``shift`` so does the
+reset, through the top's test multiplexers; these inputs may change at the
+mean arrival itself, as the top's pins may, so their minimum input delay is 0.
+
 Design for test
 ---------------
 
@@ -740,7 +758,8 @@ which halves the queue's area. Every clock gate is an ICG behind the
 RTL changes and freeze
 ----------------------
 
-The first full pass from trial netlist to GDS changed the RTL once:
+Before the freeze, the first full pass from trial netlist to GDS changed the
+RTL once:
 
 * **Resets asserted asynchronously** (top: ``reset_synchronizer``,
   ``pungwe_nne``, ``ahb_slave``, ``control_registers``). The reset
@@ -753,16 +772,26 @@ The first full pass from trial netlist to GDS changed the RTL once:
   modes). The synchronizer moved from the common units to the top, its only
   user.
 
-The partitions' RTL is unchanged. The top-level bench's scenario of resets in
-test mode now keeps ``scan_enable`` low: it raised it together with
-``test_mode`` and expected the ports to follow a reset, which a scan netlist,
-shifting its chains, does not do.
+The partitions' RTL has not changed since the trial netlist.
 
-The RTL is not ready to freeze. The top has been routed and signed off on the
-partitions' final views (run ``route-2``) and flat timing has run, but the
-sign-off's ``rtl`` check finds 1,021 of 2,330 registers whose next states
-differ from the RTL over random cycles, after 324 registers found no partner
-in the final netlist; equivalence with the synthesized netlist passes and the
-bench passes on the RTL and the synthesized netlist, and the cause has not
-been proved. Until it is, a change to the RTL or to the way synthesis keeps
-register names may still come.
+The RTL is frozen. Each change since the freeze is listed here with its
+reason:
+
+* **The AHB slave's clear at a fabric reset** (top: ``ahb_slave``,
+  ``pungwe_nne``). Reason: a failing test of the top-level bench. The slave
+  kept a transfer taken in the last two fabric cycles through its synchronous
+  clear, so that a transfer in the first cycle after ``fabric_rst_n`` rises is
+  answered while the synchronized reset is still held. The same exception held
+  the reset off at its assertion: after an access taken one or two edges
+  before the pin fell, or from a power-on state, ``ahb_hreadyout`` stayed low
+  or ``ahb_hresp`` rose for up to two fabric edges of the reset, against the
+  interface description (Resets) and the AMBA AHB specification (Clock and
+  reset). The exception now holds only while the pin is high again, which
+  the slave reads from the pin itself.
+
+Sign-off's ``rtl`` check compares each level's final netlist with the RTL
+register by register. It passes on both partitions. At the top it passed on
+the RTL before the change above (run ``route-5``), with the 16 compare points
+of ``ahb_hrdata`` resting on random simulation (64 runs of 20,000 cycles)
+rather than on a proof; the top's netlists of both revisions have not yet
+been built from the changed RTL.
