@@ -159,9 +159,9 @@ else
   run_task "$work" context_write.sby best_units_free FAIL || failed=$((failed + 1))
 fi
 
-# Build the stack-side units of mutant 98 (push from the cache valid alone)
-# and mutant 109 (no fill write to stack RAM 1) next to the RTL ones.
-echo "mutants: stack writes of mutants 98 and 109, against the tile"
+# Build the stack-side units of mutant 99 (push from the cache valid alone)
+# and mutant 110 (no fill write to stack RAM 1) next to the RTL ones.
+echo "mutants: stack writes of mutants 99 and 110, against the tile"
 work="$build/stack_write"
 mkdir -p "$work/push_from_cache" "$work/dropped_fill"
 cp tests/mutants/macro_outputs.v tests/mutants/lane_outputs.v tests/mutants/stack_write_check.sv \
