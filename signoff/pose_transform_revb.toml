@@ -137,14 +137,14 @@ start = "build/pose_transform/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B repairs hold and transition on revision A's routed database"
 
-# No loss of setup against revision A's sign-off (route-7), in each mode
+# No loss of setup against revision A's sign-off (route-8), in each mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.009793
+min = 0.009992
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.485234
+min = 1.489161
 
 # At most 3% of the instances move
 [[goal]]
