@@ -61,7 +61,7 @@ module crossing_tb;
   reset_synchronizer u_fabric_reset_core (.clk(clk), .test_mode(test_mode), .reset_in_n(fabric_rst_n), .reset_out_n(fabric_reset_core_n));
 
   ahb_slave u_ahb_slave (
-    .clk(fabric_clk), .rst_n(fabric_reset_n), .core_rst_n(core_reset_fabric_n),
+    .clk(fabric_clk), .rst_n(fabric_reset_n), .rst_pin_n(fabric_rst_n), .core_rst_n(core_reset_fabric_n),
     .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr), .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite),
     .ahb_hwdata(ahb_hwdata), .ahb_hready(ahb_hreadyout), .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp), .ahb_hrdata(ahb_hrdata),

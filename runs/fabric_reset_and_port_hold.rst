@@ -1,0 +1,102 @@
+The AHB slave in a fabric reset, the partitions' input hold budget and revision B's flat timing
+===============================================================================================
+
+One change laid out once: an RTL change at the top (the AHB slave's clear),
+the partitions' minimum input delay on the ports that the top wires straight
+from its pins, and a revision B step of flat timing in ``make signoff``. Each
+level is built again from synthesis in the main checkout's ``build/``, at its
+pinned thread count (tile 8, transform 4, top 8), starting from an empty
+folder.
+
+The AHB slave's clear at a fabric reset
+---------------------------------------
+
+The slave held its synchronous clear off while a transfer taken in the last
+two fabric cycles was under way, so that a transfer in the first cycle after
+``fabric_rst_n`` rises is answered while the synchronized reset is still
+held. At the assertion the same exception let an access taken one or two
+edges before the fall run on through CAPTURE, WAIT and ERROR for up to two
+edges of the reset, and a power-on value of ``recent_accept`` did the same.
+Commit ``df2812a`` keeps the exception only while the pin is high again.
+
+The top-level bench now checks, after every fabric edge at which
+``fabric_rst_n`` was already low, that ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is 0, in every run; its master drives IDLE from the moment the
+pin falls; and ``register_reset`` sweeps the fall over the half cycles of a
+waiting register access (read and write, alone and with ``rst_n``, 0 to 2 x
+latency + 6 half cycles after the fabric edge before the address phase),
+with a read in the first fabric cycle after the release.
+
+Run on the RTL before the change and after it, Verilator with the same flags
+as sign-off's bench and ``+verilator+rand+reset+2 +verilator+seed+7`` (a
+random power-on state), ``+test=register_reset +seed=7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Errors
+     - Where
+   * - before
+     - 52 (BENCH FAIL)
+     - the power-on reset (``ahb_hreadyout`` 0 with ``ahb_hresp`` 1 after
+       the first edge, then 1 and 1), the sweep from 2 to 6 half cycles in
+       both reset variants (``ahb_hreadyout`` 0 after the first two edges of
+       the reset), and the older register reset scenarios
+   * - after
+     - 0 (BENCH PASS)
+     - the response checked after 1,476 fabric edges in a fabric reset
+
+All twelve runs of the bench pass on the changed RTL, and sign-off's bench
+(16 items), coverage (100% of lines and branches) and mutants (100%, control
+75%) pass on it in CI's partial run of the top. Sign-off's bench starts from
+zeros; its gate-level simulation repeats every run from three random starts
+and from all ones, where the check after every fabric edge of a reset covers
+the power-on state. The change added one mutant to the top's draw ahead of
+the survivors, so 96, 98, 108 and 109 are now 97, 99, 109 and 110.
+
+The pin reaches the slave's ``state``, ``ahb_hreadyout`` and ``ahb_hresp``
+registers, which sign-off's crossing search sees: the configuration lists
+that crossing (scheme ``other``, ``func`` mode) with its reason, ahead of the
+reset pins' entry, and the SDC's reset bound times it.
+
+The partitions' input hold budget
+---------------------------------
+
+Every partition input had a minimum input delay of 25 ps after the mean clock
+arrival, on the ground that the top's registers drive them. The scan inputs,
+the transform's points, and in ``shift`` the reset (through the top's test
+multiplexers) come straight from the top's pins, whose minimum input delay is
+0, so they now get 0, in both revisions' SDCs and configurations; 25 ps stays
+for the inputs that a register drives.
+
+Transform ``route-8``
+~~~~~~~~~~~~~~~~~~~~~
+
+Built from synthesis on the new budget (commit ``f020a3b``'s constraints;
+flow unchanged since ``route-7``). The clock stage's hold repair inserted 346
+hold buffers. Sign-off (``signoff run signoff/pose_transform.toml -j 4``):
+**SIGNOFF PASS**, 29 passed, ``record`` within its band of ``route-7``'s
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-7`` (25 ps)
+     - ``route-8`` (0 ps on the pins' inputs)
+   * - setup at SS (``func``)
+     - +9.8 ps
+     - +10.0 ps
+   * - setup at SS (``shift``)
+     - +1,485.2 ps
+     - +1,489.2 ps
+   * - hold at FF
+     - +7.0 ps
+     - +7.0 ps
+   * - power
+     - 9.23 mW
+     - 9.23 mW
+   * - cell area
+     - 5,206.6 um2
+     - 5,206.9 um2
