@@ -100,3 +100,47 @@ figures.
    * - cell area
      - 5,206.6 um2
      - 5,206.9 um2
+
+The project's checks on ``route-8``: layout targets pass (utilization
+54.49%, SLVT 0.25%, hold buffers 0.86%), clock slew 48.2 ps at SS and 34.0 ps
+at FF, and scan shift (2 chains of 1,291 flops, 81 s).
+
+The inputs on the new budget, read by an OpenROAD session on sign-off's FF
+database, parasitics and ``func`` SDC (``report`` of the earliest path from
+each group of ports, not a sign-off check): ``point_*`` +18.6 ps (to
+``u_point_buffer/point_taken``), ``scan_in*`` +27.0 ps, ``rst_n`` +48.7 ps,
+``query_credit`` +44.2 ps, ``fill_*`` +46.8 ps.
+
+Transform ``revb-3``
+~~~~~~~~~~~~~~~~~~~~
+
+Revision B's ECO on ``route-8``, with the goals of its configuration brought
+to ``route-8``'s setup (+10.0 ps in ``func``, +1,489.2 ps in ``shift``; the
+slew mend stage, which reads them, ran again after the change and came out
+with the same figures). Sign-off: SIGNOFF FAIL on ``record`` alone
+(``moved_share`` 0.116% against ``revb-2``'s 0.030%), then a full run with
+``--record``: **SIGNOFF PASS**, 29 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``revb-2``
+     - ``revb-3``
+   * - setup at SS
+     - +14.8 ps
+     - +15.6 ps
+   * - hold at FF (10 ps uncertainty)
+     - +4.9 ps
+     - +5.1 ps
+   * - cells moved
+     - 0.03%
+     - 0.12%
+   * - power
+     - 9.23 mW
+     - 9.24 mW
+
+Its checks pass: layout targets (utilization 54.67%, SLVT 0.37%, hold
+buffers 0.96%), clock slew and scan shift (2 chains, 79 s). The inputs, read
+as for ``route-8`` under revision B's SDC: ``point_*`` +13.0 ps, ``scan_in*``
++22.0 ps, ``fill_*`` +19.1 ps.

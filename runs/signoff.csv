@@ -13,19 +13,19 @@ pose_transform,synth_cells,33323
 pose_transform,timed_endpoints,10864
 pose_transform,wire_length_um,125553
 pose_transform_revb,bench_segment_cycles,33500
-pose_transform_revb,cell_area_um2,5222.86
+pose_transform_revb,cell_area_um2,5224.36
 pose_transform_revb,core_area_um2,11197.4
 pose_transform_revb,die_area_um2,12149.2
 pose_transform_revb,excepted_endpoints,0
 pose_transform_revb,exceptions,4
-pose_transform_revb,hold_slack_ns,0.004916
-pose_transform_revb,moved_share,0.000295946
+pose_transform_revb,hold_slack_ns,0.005071
+pose_transform_revb,moved_share,0.00115841
 pose_transform_revb,period_ns,1.176
-pose_transform_revb,power_mw,9.2378
-pose_transform_revb,setup_slack_ns,0.014789
+pose_transform_revb,power_mw,9.23861
+pose_transform_revb,setup_slack_ns,0.015575
 pose_transform_revb,synth_cells,33323
 pose_transform_revb,timed_endpoints,10864
-pose_transform_revb,wire_length_um,125611
+pose_transform_revb,wire_length_um,125612
 pungwe_nne,bench_quadrant_segment_cycles,122537
 pungwe_nne,bench_segment_cycles,33500
 pungwe_nne,cell_area_um2,2619.49
