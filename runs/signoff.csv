@@ -1,17 +1,17 @@
 name,figure,value
 pose_transform,bench_segment_cycles,33500
-pose_transform,cell_area_um2,5206.62
+pose_transform,cell_area_um2,5206.85
 pose_transform,core_area_um2,11197.4
 pose_transform,die_area_um2,12149.2
 pose_transform,excepted_endpoints,0
 pose_transform,exceptions,4
-pose_transform,hold_slack_ns,0.007025
+pose_transform,hold_slack_ns,0.006964
 pose_transform,period_ns,1.176
-pose_transform,power_mw,9.23154
-pose_transform,setup_slack_ns,0.009793
+pose_transform,power_mw,9.23278
+pose_transform,setup_slack_ns,0.009992
 pose_transform,synth_cells,33323
 pose_transform,timed_endpoints,10864
-pose_transform,wire_length_um,125553
+pose_transform,wire_length_um,125450
 pose_transform_revb,bench_segment_cycles,33500
 pose_transform_revb,cell_area_um2,5224.36
 pose_transform_revb,core_area_um2,11197.4
