@@ -566,6 +566,36 @@ means the stage was not reached.
      - -
      - -
      - 2,554
+   * - ``route-8``
+     - ``pose_transform``
+     - from synthesis on the 0 ps minimum input delay of the points and scan inputs: GDS, views, checks, SIGNOFF PASS recorded (setup at SS, hold at FF)
+     - +10.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - -
+     - 5,207
+   * - ``revb-3``
+     - ``pose_transform``
+     - revision B on ``route-8``: GDS, views, checks, SIGNOFF PASS recorded (``record`` had failed on the moved share alone)
+     - +15.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - 5,224
+   * - ``route-12``
+     - ``search_tile``
+     - from synthesis on the 0 ps minimum input delay of the scan inputs, to the hold mend stage at landing (flow's report after the ECO)
+     - -0.1
+     - -0.1
+     - -19.9
+     - 0
+     - -
+     - -
+     - 6,952
 
 Records
 -------
@@ -642,3 +672,8 @@ Records
   route did not converge, the second, which routes every signal net again,
   and the second round on its extraction, whose flavour swaps keep their
   wires and whose wide rule takes the wires across a tile within 110 ps.
+* *The AHB slave in a fabric reset, the partitions' input hold budget and
+  revision B's flat timing* (``fabric_reset_and_port_hold.rst``): the bench
+  test that failed on the slave's clear before the RTL change, the
+  transform's ``route-8`` and ``revb-3`` and the tile's ``route-12`` on the
+  0 ps minimum input delay of the inputs that the top wires from its pins.

@@ -144,3 +144,44 @@ Its checks pass: layout targets (utilization 54.67%, SLVT 0.37%, hold
 buffers 0.96%), clock slew and scan shift (2 chains, 79 s). The inputs, read
 as for ``route-8`` under revision B's SDC: ``point_*`` +13.0 ps, ``scan_in*``
 +22.0 ps, ``fill_*`` +19.1 ps.
+
+Tile ``route-12``
+~~~~~~~~~~~~~~~~~
+
+Built from synthesis on the new budget (only ``scan_in`` changes at the tile;
+flow unchanged since ``route-11``), at 8 threads beside the transform's runs
+and CI. Stage times: synthesis to placement 7 minutes, clock stage 35,
+global route 38, detailed route 84, ECO 87 (most of it its detailed route),
+and the hold mend's reroute over 50 minutes; it was still in the hold mend
+stage when this record was written. The flow's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Slew pins
+   * - detailed route
+     - -25.7 ps (TNS -71.8)
+     - -3.3 ps
+     - 4
+   * - ECO
+     - -0.1 ps (TNS -0.1)
+     - -19.9 ps (TNS -79.0)
+     - 0
+
+The hold mend added 29 delay cells and left 4 endpoints under its port
+margin, at +5.7 to +19.9 ps of hold, where a delay cell would take setup
+below its reserve. The tile's views, sign-off and checks and its revision B
+``revb-5`` had not run.
+
+The top
+-------
+
+The top's synthesis from the changed RTL ran (``build/pungwe_nne/1_synth.v``:
+the slave's registers keep their names, ``state[0]``, ``state[1]``,
+``ahb_hreadyout``, ``ahb_hresp`` and ``recent_accept``, which the crossing
+entry names). Its layout waits for the tile's views, and its sign-off
+(``equiv`` and ``rtl`` against the changed RTL), flat timing of both
+revisions and its revision B have not run.
