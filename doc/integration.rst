@@ -101,7 +101,8 @@ Hold ``rst_n`` and ``fabric_rst_n`` each low for at least 10 cycles of
 ``fabric_clk`` (23.5 ns, or 20 cycles of ``clk``) with both clocks running.
 Each pin is synchronized inside the block and asserted asynchronously, so
 ``point_ready`` and ``score_valid`` fall and ``fill_stall`` rises as soon as a
-pin falls. In the ``shift`` mode the tester holds both pins high (Pungwe-NNE
+pin falls, and the AHB slave drives ``ahb_hreadyout`` high with OKAY from the
+first ``fabric_clk`` edge after ``fabric_rst_n`` falls. In the ``shift`` mode the tester holds both pins high (Pungwe-NNE
 interface, Resets).
 
 Power
