@@ -151,9 +151,10 @@ Tile ``route-12``
 Built from synthesis on the new budget (only ``scan_in`` changes at the tile;
 flow unchanged since ``route-11``), at 8 threads beside the transform's runs
 and CI. Stage times: synthesis to placement 7 minutes, clock stage 35,
-global route 38, detailed route 84, ECO 87 (most of it its detailed route),
-and the hold mend's reroute over 50 minutes; it was still in the hold mend
-stage when this record was written. The flow's report:
+global route 38, detailed route 84 and ECO 87 (most of it its detailed
+route). The hold mend stage had run 71 minutes when this record was written,
+its detailed route in its fourth pass (527 violations after the third), so
+the tile's build is the longest part of this pass. The flow's report:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,11 @@ stage when this record was written. The flow's report:
 The hold mend added 29 delay cells and left 4 endpoints under its port
 margin, at +5.7 to +19.9 ps of hold, where a delay cell would take setup
 below its reserve. The tile's views, sign-off and checks and its revision B
-``revb-5`` had not run.
+``revb-5`` had not run. Once its views stand, the same make goes on to
+revision B's ECO, and the top's build (``make LEVEL=pungwe_nne views``) and
+the tile's sign-off and checks were set to start; revision B's mend stage
+reads the goals of ``signoff/search_tile_revb.toml``, which still hold
+``route-11``'s setup and must follow ``route-12``'s sign-off first.
 
 The top
 -------
