@@ -588,14 +588,14 @@ means the stage was not reached.
      - 5,224
    * - ``route-12``
      - ``search_tile``
-     - from synthesis on the 0 ps minimum input delay of the scan inputs, to the hold mend stage at landing (flow's report after the ECO)
-     - -0.1
-     - -0.1
-     - -19.9
+     - from synthesis on the 0 ps minimum input delay of the scan inputs, to GDS and views (flow's final report; sign-off running at landing)
+     - -0.2
+     - -0.2
+     - -0.6
      - 0
      - -
      - -
-     - 6,952
+     - 6,954
 
 Records
 -------

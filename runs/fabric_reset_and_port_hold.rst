@@ -152,9 +152,9 @@ Built from synthesis on the new budget (only ``scan_in`` changes at the tile;
 flow unchanged since ``route-11``), at 8 threads beside the transform's runs
 and CI. Stage times: synthesis to placement 7 minutes, clock stage 35,
 global route 38, detailed route 84 and ECO 87 (most of it its detailed
-route). The hold mend stage had run 71 minutes when this record was written,
-its detailed route in its fourth pass (527 violations after the third), so
-the tile's build is the longest part of this pass. The flow's report:
+route), hold mend 77 (its detailed route took five passes), and finish, GDS
+and views 4, so the tile's build (5 h 33 min) is the longest part of this
+pass. The flow's report:
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +171,16 @@ the tile's build is the longest part of this pass. The flow's report:
      - -0.1 ps (TNS -0.1)
      - -19.9 ps (TNS -79.0)
      - 0
+   * - final (after the hold mend)
+     - -0.2 ps (TNS -0.2)
+     - -0.6 ps (TNS -0.6)
+     - 0
 
 The hold mend added 29 delay cells and left 4 endpoints under its port
 margin, at +5.7 to +19.9 ps of hold, where a delay cell would take setup
-below its reserve. The tile's views, sign-off and checks and its revision B
-``revb-5`` had not run. Once its views stand, the same make goes on to
-revision B's ECO, and the top's build (``make LEVEL=pungwe_nne views``) and
-the tile's sign-off and checks were set to start; revision B's mend stage
+below its reserve. The views stood at 04:55. The tile's sign-off and checks
+then started, and the same make went on to revision B's ECO; neither had
+ended at landing. Revision B's mend stage
 reads the goals of ``signoff/search_tile_revb.toml``, which still hold
 ``route-11``'s setup and must follow ``route-12``'s sign-off first.
 
@@ -187,6 +190,9 @@ The top
 The top's synthesis from the changed RTL ran (``build/pungwe_nne/1_synth.v``:
 the slave's registers keep their names, ``state[0]``, ``state[1]``,
 ``ahb_hreadyout``, ``ahb_hresp`` and ``recent_accept``, which the crossing
-entry names). Its layout waits for the tile's views, and its sign-off
+entry names). Its build on the transform's ``route-8`` and the tile's
+``route-12`` views started at 04:56 (``make LEVEL=pungwe_nne views``, 8
+threads) and had placed the design and started its clock tree stage at
+landing; its sign-off
 (``equiv`` and ``rtl`` against the changed RTL), flat timing of both
 revisions and its revision B have not run.

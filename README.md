@@ -60,17 +60,17 @@ The design is **not signed off**. Where each level stands:
   moved) and its checks. On the pins' inputs, hold at FF reads +18.6 ps
   (`point_*`) and +27.0 ps (`scan_in*`) in `route-8`, +13.0 and +22.0 ps in
   `revb-3`.
-* The **tile** is being built again from synthesis on the new budget
-  (`route-12`, flow unchanged since `route-11`). At landing it was in its
-  hold mend stage: after the ECO the flow's report read -0.1 ps of setup at
-  SS and -19.9 ps of hold at FF (utilization 51.7%), and the mend added 29
-  delay cells, leaving 4 endpoints under its port margin at +5.7 to +19.9 ps
-  of hold where a delay cell would take setup below its reserve. Its views,
-  sign-off and checks, and its revision B (`revb-5`), have not run;
-  `route-11`'s and `revb-4`'s figures were on the 25 ps budget and are not
-  this design's.
+* The **tile** was built again from synthesis on the new budget
+  (`route-12`, flow unchanged since `route-11`) to its GDS and views. The
+  flow's final report reads -0.2 ps of setup at SS and -0.6 ps of hold at FF
+  (utilization 51.7%), so it may miss by a fraction of a picosecond; its
+  sign-off run and checks had started and not ended at landing, and its
+  revision B (`revb-5`) was in its ECO stage. `route-11`'s and `revb-4`'s
+  figures were on the 25 ps budget and are not this design's.
 * The **top** has not been laid out on the changed RTL or on the partitions'
-  new views. Its last layout, `route-5` and `revb-4`, passed sign-off on the
+  new views: its build from the changed RTL on the transform's `route-8`
+  and the tile's `route-12` views had reached its clock tree stage at
+  landing. Its last layout, `route-5` and `revb-4`, passed sign-off on the
   RTL before the change (figures in `runs/signoff.csv` and in the table below,
   marked as that design's); its netlists, their proof against the changed
   RTL (sign-off's `equiv` and `rtl`), its sign-off and flat timing of both
@@ -84,7 +84,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on the changed RTL (sign-off's bench in CI) | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +10.0 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-8` | met |
-| Core clock, tile | 1.176 ns, hold at FF | not signed off on the new budget (`route-12` in its hold mend stage at landing) | tile `route-12` | open |
+| Core clock, tile | 1.176 ns, hold at FF | not signed off on the new budget; the flow's final report reads -0.2 ps setup at SS, -0.6 ps hold at FF | tile `route-12` | open |
 | Core clock, top | 1.176 ns, hold at FF | not measured on the changed RTL (`route-5`, the earlier design: +1.2 ps setup, +12.6 ps hold) | - | open |
 | Flat timing across the levels, revision A | 1.176 ns, hold at FF | not measured on this pass's levels (`route-5`, the earlier design: `func` +1.2 ps setup, +5.0 ps hold) | - | open |
 | Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | not run | - | open |
@@ -104,7 +104,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes on the changed RTL | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | transform 100% and 98.2% (`route-8`); top 100% and 100% on the changed RTL (CI's partial sign-off) | sign-off | met |
 | Mutants | 85% caught, control 70% | transform 100%, control 95% (`route-8`); top 100%, control 75% on the changed RTL (CI's partial sign-off) | sign-off | met |
-| CI time | about 20 minutes | 972 s wall clock (`ci: 19 passed, 0 failed in 972 s`) in a clean clone of `ba06786`, beside the tile's 8-thread ECO stage | `.ci/run` | met |
+| CI time | about 20 minutes | 787 s wall clock (`ci: 19 passed, 0 failed in 787 s`) in a clean clone of `59a7635`, beside the tile's 8-thread hold mend stage | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -151,8 +151,9 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* The tile on the new input hold budget: `route-12`'s build, sign-off and
-  checks, and its revision B `revb-5`.
+* The tile on the new input hold budget: `route-12`'s sign-off and checks
+  (its flow report reads -0.2 ps setup and -0.6 ps hold at FF), and its
+  revision B `revb-5`, whose goals must first take `route-12`'s setup.
 * The top on the changed RTL and the partitions' new views, both revisions:
   synthesis, layout, sign-off (with `equiv` and `rtl` against the changed
   RTL), its checks, and flat timing of both revisions; then `make signoff`
@@ -183,8 +184,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 972 s (19 passed, 0 failed) in a clean clone of commit `ba06786`
-beside the tile's 8-thread ECO stage. It runs the model check, the unit
+it took 787 s (19 passed, 0 failed) in a clean clone of commit `59a7635`
+beside the tile's 8-thread hold mend stage. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
