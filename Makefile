@@ -187,8 +187,17 @@ $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/5_3_route.odb flow/hold_mend.tcl flow/ho
 $(BUILD_DIR)/5_5_slew.odb: $(BUILD_DIR)/5_4_hold.odb flow/slew.tcl flow/slew_mend.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/slew.tcl $(call run_log,5_5_slew)
 
+# Slow the buffers of input paths that miss hold on the registers that sign-off times them from (the tile)
+PORT_HOLD_FROM ?= 5_4_hold
+# Shift mode is timed on the clock gates' views, as sign-off reads it (flow/kit.mk).
+$(BUILD_DIR)/5_6_ports.odb: $(BUILD_DIR)/$(PORT_HOLD_FROM).odb flow/port_hold.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
+  $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(LOG_DIR)
+	PORT_HOLD_FROM=$(PORT_HOLD_FROM) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" \
+	  $(OPENROAD) flow/port_hold.tcl $(call run_log,5_6_ports)
+
 # Fill the rows of the last routed stage
-FINISH_FROM ?= 5_4_hold
+# The tile fills after its port hold stage, and the top after its slew stage (flow/pungwe_nne.mk).
+FINISH_FROM ?= $(if $(filter search_tile,$(DESIGN)),5_6_ports,5_4_hold)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb flow/finish.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl $(call run_log,6_final)
 
