@@ -103,14 +103,14 @@ start = "build/search_tile/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B repairs hold and transition on revision A's routed database"
 
-# No loss of setup against revision A's sign-off (route-11), in each mode
+# No loss of setup against revision A's sign-off (route-12), in each mode
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.004993
+min = 0.006244
 
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
-min = 1.345419
+min = 1.341810
 
 # At most 3% of the instances move
 [[goal]]
