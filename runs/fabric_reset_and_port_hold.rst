@@ -178,11 +178,56 @@ pass. The flow's report:
 
 The hold mend added 29 delay cells and left 4 endpoints under its port
 margin, at +5.7 to +19.9 ps of hold, where a delay cell would take setup
-below its reserve. The views stood at 04:55. The tile's sign-off and checks
-then started, and the same make went on to revision B's ECO; neither had
-ended at landing. Revision B's mend stage
-reads the goals of ``signoff/search_tile_revb.toml``, which still hold
-``route-11``'s setup and must follow ``route-12``'s sign-off first.
+below its reserve. The views stood at 04:55.
+
+Its first sign-off run (stopped after the timing checks, since the layout was
+to change) failed on one endpoint only: ``scan_in[0]`` to
+``fill_addr_q[10]``'s scan input, -6.9 ps of hold at FF and -4.0 ps at TT,
+in both modes, with +6.2 ps of setup at SS. The project's checks passed on it
+(layout targets, clock slew, scan shift of both chains in 104 s). The hold
+mend had read +5.7 ps on that path: the partitions' stages pick the register
+that the port budgets count from when they read the SDC, before any
+parasitics, and sign-off picks it on the extracted layout, one corner at a
+time. At FF sign-off's reference register (``query_q[54]``) is clocked at
+202.8 ps and the capturing register at 245.8 ps.
+
+The tile's port hold stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage after the hold mend (``flow/port_hold.tcl``, ``5_6_ports``, commit
+``29acbd9``) reads the hold mend's extraction, reads each mode's constraints
+again on it, and swaps the buffers on an input's path to slower flavours of
+the same footprint (SL, L, R) while the path misses a 10 ps port margin at FF
+and setup through the buffer keeps a reserve. It changes no wire or
+placement, so only fill, GDS and views follow it. Three tries on
+``route-12``'s hold mend database, each about three minutes:
+
+* Stock Liberty views in shift mode: the registers behind the clock gates had
+  no clock arrival there, the reference fell early, shift read -20.8 ps on
+  the same path and dozens of input misses that sign-off does not show, and
+  the stage made 158 swaps that took functional setup to -13.8 ps (each swap
+  was checked against setup in the mode it was made in). Not kept.
+* The clock gates' views, as revision B's ECO and sign-off read them, shift
+  first and then functional mode, which takes back any shift swap under its
+  setup reserve: the flow read -5.3 ps on the path (sign-off -6.9), three
+  swaps, one taken back at 16.0 ps of functional setup against a 20 ps
+  reserve, and +2.3 ps left.
+* The same with a 10 ps reserve, since no wire changes and the block's worst
+  setup is +6.2 ps: four swaps on three buffers (``holdcell_grt_12810341``
+  HB1xp67 L to R, ``holdcell_grt_1510228`` BUFx3 SL to L to R, ``input5178``
+  BUFx2 L to R), +4.5 ps of hold on the path and +6.2 ps of functional setup
+  at SS in the flow. This is the committed stage.
+
+The second sign-off run, on the swapped layout (``signoff run
+signoff/search_tile.toml -j 4``, 2,946 s), ended in **SIGNOFF PASS**, 29
+passed, its ``record`` check within tolerance of ``route-11``'s figures (so
+``runs/signoff.csv`` was not written again): **+2.8 ps** of hold at FF (both
+modes), +6.2 ps of functional setup at SS (+1,341.8 ps in shift), 26.08 mW,
+IR drop 0.70%, lines and branches 100% and 99.4%, mutants 93.3% (control
+90.0%), no DRC or router violations. Its checks passed again (SLVT 302 cells, 0.60%; hold buffers 4.84%;
+clock slew; scan shift of both chains). Revision B's goals in
+``signoff/search_tile_revb.toml`` now hold these setup figures (commit
+``3c221f0``).
 
 The top
 -------
