@@ -58,18 +58,18 @@ pungwe_nne_revb,synth_cells,12183
 pungwe_nne_revb,timed_endpoints,11031
 pungwe_nne_revb,wire_length_um,286800
 search_tile,bench_segment_cycles,33500
-search_tile,cell_area_um2,6883.83
+search_tile,cell_area_um2,6883.5
 search_tile,core_area_um2,16796.2
 search_tile,die_area_um2,17934.6
 search_tile,excepted_endpoints,0
 search_tile,exceptions,4
-search_tile,hold_slack_ns,0.005183
+search_tile,hold_slack_ns,0.002813
 search_tile,period_ns,1.176
-search_tile,power_mw,26.0777
-search_tile,setup_slack_ns,0.004993
+search_tile,power_mw,26.0801
+search_tile,setup_slack_ns,0.006244
 search_tile,synth_cells,45527
 search_tile,timed_endpoints,23390
-search_tile,wire_length_um,262403
+search_tile,wire_length_um,262442
 search_tile_revb,bench_segment_cycles,33500
 search_tile_revb,cell_area_um2,6908.18
 search_tile_revb,core_area_um2,16796.2
