@@ -220,8 +220,9 @@ placement, so only fill, GDS and views follow it. Three tries on
 
 The second sign-off run, on the swapped layout (``signoff run
 signoff/search_tile.toml -j 4``, 2,946 s), ended in **SIGNOFF PASS**, 29
-passed, its ``record`` check within tolerance of ``route-11``'s figures (so
-``runs/signoff.csv`` was not written again): **+2.8 ps** of hold at FF (both
+passed, its ``record`` check within tolerance of ``route-11``'s figures; a
+second run with ``--record`` on the same layout (SIGNOFF PASS, 28 passed)
+wrote ``route-12``'s figures into ``runs/signoff.csv``: **+2.8 ps** of hold at FF (both
 modes), +6.2 ps of functional setup at SS (+1,341.8 ps in shift), 26.08 mW,
 IR drop 0.70%, lines and branches 100% and 99.4%, mutants 93.3% (control
 90.0%), no DRC or router violations. Its checks passed again (SLVT 302 cells, 0.60%; hold buffers 4.84%;
