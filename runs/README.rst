@@ -588,12 +588,22 @@ means the stage was not reached.
      - 5,224
    * - ``route-12``
      - ``search_tile``
-     - from synthesis on the 0 ps minimum input delay of the scan inputs, to GDS and views (flow's final report; sign-off running at landing)
-     - -0.2
-     - -0.2
-     - -0.6
+     - from synthesis on the 0 ps minimum input delay of the scan inputs, to GDS and views; sign-off failed on one input's hold (-6.9 ps at FF)
+     - +6.2
+     - 0
+     - -6.9
+     - 0
      - 0
      - -
+     - 6,954
+   * - ``route-12``
+     - ``search_tile``
+     - the port hold stage (four flavour swaps on ``scan_in[0]``'s path), GDS, views, checks, sign-off (PASS, recorded)
+     - +6.2
+     - 0
+     - +2.8
+     - 0
+     - 0
      - -
      - 6,954
 
@@ -676,4 +686,6 @@ Records
   revision B's flat timing* (``fabric_reset_and_port_hold.rst``): the bench
   test that failed on the slave's clear before the RTL change, the
   transform's ``route-8`` and ``revb-3`` and the tile's ``route-12`` on the
-  0 ps minimum input delay of the inputs that the top wires from its pins.
+  0 ps minimum input delay of the inputs that the top wires from its pins,
+  and the tile's port hold stage, which swaps buffers on an input's path to
+  slower flavours where sign-off's reference register reads a hold miss.
