@@ -57,8 +57,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_swapped_wires $swapped_cells
 global_route -start_incremental
+# Delay cells that setup paths still cannot carry, in either mode
+set taken_out [take_out_delay_cells [expr {[revb_goal setup_slack_func_SS_ns] + 2.0}] 5.0]
 lassign [mend_slew_drivers $drivers $target] sized inserted left
 lassign [route_mended_cells $before $reports/revb_mend_drc.rpt] placed routed violations
+if {[llength $taken_out] > 0 && $routed == 0} {
+  error "revision B mend: the nets of the delay cells taken out were not routed again"
+}
 check_swapped_wires $swapped_cells
 
 # Fill the rows
@@ -77,7 +82,7 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 
 # Report both modes on extracted parasitics
 read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
-set edits "$setup_swaps setup flavour swaps; slew mend $swapped flavour swaps, $sized size steps, $inserted buffers, $routed nets routed again, $violations violations"
+set edits "$setup_swaps setup flavour swaps; [llength $taken_out] delay cells taken out; slew mend $swapped flavour swaps, $sized size steps, $inserted buffers, $routed nets routed again, $violations violations"
 if {[llength $left] > 0} {
   append edits "; left over the target on their estimates: [join $left {, }]"
 }

@@ -86,3 +86,84 @@ proc swap_setup {margin hold_margin tag} {
   }
   return $swaps
 }
+
+# Take out revision B's delay cells on setup paths that flavour swaps leave under a margin (ps)
+# A delay cell goes where both modes keep the hold margin at its loads without it; otherwise it goes back
+# where it stood. On the tile's revb-5 the ECO put two delay cells (holdcell_revb_func_*, an HB1 in SLVT,
+# and holdcell_revb_shift_*, a BUFx4) in front of query_valid_q for hold on its estimates; on the routed
+# extraction the path read -11.6 ps of setup and every cell on it was SLVT already, while its hold read
+# +47.2 ps in func and +23.0 ps in shift at FF with both in place. Run inside the incremental global
+# route: the net that takes over a removed cell's loads loses its wires and is routed again.
+# Returns the names of the nets to route again.
+proc take_out_delay_cells {margin hold_margin} {
+  set block [ord::get_db_block]
+  read_mode func
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match holdcell_revb_* [file tail $name]] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  set routed {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set output_name [$output getName]
+    set loads {}
+    set load_pins {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+        lappend load_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set setup_before [get_property [get_pins [lindex $load_pins 0]] slack_max]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    # est::estimate_parasitic_net crashed here (in computeAverageCutResistance) on the tile's revb-5; the
+    # placement source estimates the changed net when timing is next read.
+    sta::delays_invalid
+    set worst_hold {}
+    foreach mode {shift func} {
+      read_mode $mode
+      foreach pin $load_pins {
+        set hold [get_property [get_pins $pin] slack_min]
+        if {$worst_hold eq "" || $hold < $worst_hold} {
+          set worst_hold $hold
+        }
+      }
+    }
+    set setup_after [get_property [get_pins [lindex $load_pins 0]] slack_max]
+    if {$worst_hold >= $hold_margin && $setup_after > $setup_before} {
+      puts [format "delay cell %s (%s) taken out: setup %.1f to %.1f ps, hold %.1f ps in both modes" \
+        $name $master $setup_before $setup_after $worst_hold]
+      lappend routed [$input getName]
+      set wire [$input getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    } else {
+      insert_buffer -buffer_cell [get_full_name [lindex [get_lib_cells */$master] 0]] -net [$input getName] \
+        -load_pins $load_pins -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name $output_name
+      sta::delays_invalid
+      puts [format "delay cell %s (%s) kept: hold %.1f ps without it" $name $master $worst_hold]
+    }
+  }
+  read_mode func
+  return $routed
+}
