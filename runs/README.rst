@@ -606,6 +606,16 @@ means the stage was not reached.
      - 0
      - -
      - 6,954
+   * - ``revb-5``
+     - ``search_tile``
+     - revision B on route-12, the mend taking out one delay cell, GDS, views (sign-off running at landing)
+     - +8.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - -
+     - 6,977
 
 Records
 -------

@@ -230,6 +230,36 @@ clock slew; scan shift of both chains). Revision B's goals in
 ``signoff/search_tile_revb.toml`` now hold these setup figures (commit
 ``3c221f0``).
 
+Tile ``revb-5``
+~~~~~~~~~~~~~~~
+
+Revision B's ECO on ``route-12``'s final database (started at 05:57, 8
+threads, 5_eco at 08:03): +9.3 ps of functional setup at SS and +5.0 ps of
+hold at FF (10 ps uncertainty) on its estimates, 33 delay cells in shift
+mode and 5 in functional mode, 0.07% of cells moved. Its mend, on the ECO's
+extraction, read -11.6 ps of setup at SS: ``query_valid`` to
+``query_valid_q``, through two of the ECO's delay cells, every cell on the
+path in SLVT already, so its flavour swaps took it only to -7.0 ps, under
+revision A's +6.2 ps (first mend, 08:05 to 08:39, not kept). A session on
+that layout read +47.2 ps of hold at the register in func and +23.0 ps in
+shift at FF with both cells in place.
+
+Commit ``6b2ddf1`` lets the mend take out such a delay cell where both modes
+keep 5 ps of hold without it. Its first try stopped on a crash in
+``est::estimate_parasitic_net`` on the changed net (signal 11 in
+``computeAverageCutResistance``); the committed form leaves the estimate to
+the placement source. The mend then took out ``holdcell_revb_shift_2210694``
+(setup at the register -7.0 to +18.9 ps, hold +9.3 ps) and put the other back
+(0.3 ps of hold without it). Its report: **+8.8 ps** of setup at SS, +4.7 ps
+of hold at FF in both modes, worst data slew 101.4 ps, 6 nets routed again
+with no violation, utilization 51.9%. The views stood at 10:04; the sign-off
+run (``--record``, 6 jobs) and checks started at 10:40 and had not ended at
+landing.
+
+The transform's revision B mend, built again with the new step, found no
+cell to take out and wrote the same DEF, netlist and timing views byte for
+byte as ``revb-3``'s (md5 compared), so its sign-off stands.
+
 The top
 -------
 
@@ -237,8 +267,13 @@ The top's synthesis from the changed RTL ran (``build/pungwe_nne/1_synth.v``:
 the slave's registers keep their names, ``state[0]``, ``state[1]``,
 ``ahb_hreadyout``, ``ahb_hresp`` and ``recent_accept``, which the crossing
 entry names). Its build on the transform's ``route-8`` and the tile's
-``route-12`` views started at 04:56 (``make LEVEL=pungwe_nne views``, 8
-threads) and had placed the design and started its clock tree stage at
-landing; its sign-off
-(``equiv`` and ``rtl`` against the changed RTL), flat timing of both
-revisions and its revision B have not run.
+``route-12`` views was started again at 05:57, once the tile's port hold
+stage had changed its views (``make LEVEL=pungwe_nne views``, 8 threads),
+placed the design by 06:00, and was still in its clock tree stage at
+landing. That stage's global routes took 25 to 35 minutes each, with the
+router disabling the clock's non-default rule on ``fabric_clk`` and two
+clock nets for congestion; a scratch global route of the placed design
+without the tree (2 threads, 100 congestion iterations) took 23 s and ended
+with no overflow, from 3,015 overflows before its iterations. The cause was
+not looked into further. Its sign-off (``equiv`` and ``rtl`` against the
+changed RTL), flat timing of both revisions and its revision B have not run.

@@ -50,7 +50,10 @@ This pass makes one change, laid out again at every level it touches
 * **Revision B's flat timing** (commit `79ca4db`): `make signoff` runs flat
   timing on revision B's netlists, parasitics and SDCs as well.
 
-The design is **not signed off**. Where each level stands:
+The design is **not signed off**. Where each level stands (the figures come
+from builds of this checkout's `build/`: the transform's at commit `f020a3b`,
+whose flow files the later commits leave unchanged for it, the tile's
+`route-12` at `29acbd9` and its `revb-5` at `6b2ddf1`):
 
 * The **transform**, both revisions, built again from synthesis on the new
   budget: `route-8` passes sign-off with `--record` (**SIGNOFF PASS**, 28
@@ -60,21 +63,31 @@ The design is **not signed off**. Where each level stands:
   moved) and its checks. On the pins' inputs, hold at FF reads +18.6 ps
   (`point_*`) and +27.0 ps (`scan_in*`) in `route-8`, +13.0 and +22.0 ps in
   `revb-3`.
-* The **tile** was built again from synthesis on the new budget
-  (`route-12`, flow unchanged since `route-11`) to its GDS and views. The
-  flow's final report reads -0.2 ps of setup at SS and -0.6 ps of hold at FF
-  (utilization 51.7%), so it may miss by a fraction of a picosecond; its
-  sign-off run and checks had started and not ended at landing, and its
-  revision B (`revb-5`) was in its ECO stage. `route-11`'s and `revb-4`'s
-  figures were on the 25 ps budget and are not this design's.
+* The **tile**, built again from synthesis on the new budget (`route-12`),
+  missed hold on one input in its first sign-off (`scan_in[0]` to
+  `fill_addr_q[10]`, -6.9 ps at FF), which the flow had read as +5.7 ps. A
+  new stage after the hold mend (`flow/port_hold.tcl`, commit `29acbd9`)
+  reads each mode's constraints on the extracted layout and swaps buffers
+  on such a path to slower flavours of the same footprint; four swaps on
+  three buffers, no wire changed. `route-12` with it passes sign-off with
+  `--record` (**SIGNOFF PASS**, 28 passed: +6.2 ps setup at SS, +2.8 ps hold
+  at FF, 26.08 mW) and its checks. Its revision B (`revb-5`)
+  read -7.1 ps of setup at SS after its mend, where the ECO's two delay
+  cells in front of `query_valid_q` cost more on the routed wires than on
+  their estimates; the mend now takes out such a cell where both modes keep
+  5 ps of hold without it (commit `6b2ddf1`), and `revb-5` built with it
+  reads +8.8 ps of setup at SS and +4.7 ps of hold at FF (10 ps
+  uncertainty) in the flow's report, no pin over 110 ps. Its sign-off and
+  checks started at 10:40 and had not ended at landing.
 * The **top** has not been laid out on the changed RTL or on the partitions'
   new views: its build from the changed RTL on the transform's `route-8`
-  and the tile's `route-12` views had reached its clock tree stage at
-  landing. Its last layout, `route-5` and `revb-4`, passed sign-off on the
-  RTL before the change (figures in `runs/signoff.csv` and in the table below,
-  marked as that design's); its netlists, their proof against the changed
-  RTL (sign-off's `equiv` and `rtl`), its sign-off and flat timing of both
-  revisions are open.
+  and the tile's `route-12` views (started again at 05:57 once the tile's
+  views had changed) was still in its clock tree stage at landing, whose
+  global routes took 25 to 35 minutes each. Its last layout, `route-5` and
+  `revb-4`, passed sign-off on the RTL before the change (figures in
+  `runs/signoff.csv` and in the table below, marked as that design's); its
+  netlists, their proof against the changed RTL (sign-off's `equiv` and
+  `rtl`), its sign-off and flat timing of both revisions are open.
 * Revision B's flat timing has not run: it needs the top's revision B on the
   partitions' revision B views.
 
@@ -84,27 +97,27 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 |---|---|---|---|---|
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on the changed RTL (sign-off's bench in CI) | met |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +10.0 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-8` | met |
-| Core clock, tile | 1.176 ns, hold at FF | not signed off on the new budget; the flow's final report reads -0.2 ps setup at SS, -0.6 ps hold at FF | tile `route-12` | open |
+| Core clock, tile | 1.176 ns, hold at FF | +6.2 ps setup at SS, +2.8 ps hold at FF (sign-off, recorded) | tile `route-12` with its port hold stage | met |
 | Core clock, top | 1.176 ns, hold at FF | not measured on the changed RTL (`route-5`, the earlier design: +1.2 ps setup, +12.6 ps hold) | - | open |
 | Flat timing across the levels, revision A | 1.176 ns, hold at FF | not measured on this pass's levels (`route-5`, the earlier design: `func` +1.2 ps setup, +5.0 ps hold) | - | open |
 | Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | not run | - | open |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +15.6 ps setup, +5.1 ps hold, 0.12% moved (sign-off, recorded) | transform `revb-3` on `route-8` | met |
-| Revision B, tile | as above | not built on the new budget | tile `revb-5` | open |
+| Revision B, tile | as above | not signed off; the flow's report reads +8.8 ps setup at SS (goal +6.2 ps), +4.7 ps hold at FF, no pin over 110 ps | tile `revb-5` | open |
 | Revision B, top | as above | not built on the changed RTL (`revb-4`, the earlier design: +8.4 ps setup, +0.7 ps hold, 0.92% moved) | - | open |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | not measured on the changed RTL (`route-5`: 64.1 ps at SS) | - | open |
-| Utilization at the final layout | tiles 52%, transform 55% | transform 54.49% (revision B 54.67%); tile not at its final layout | transform `route-8`, `revb-3` | transform met, tile open |
+| Utilization at the final layout | tiles 52%, transform 55% | tile 51.70%, transform 54.49% (revision B 54.67%) | tile `route-12`, transform `route-8`, `revb-3` | met |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149 (`route-8`), top 116,460 um2 (the L's bounding box, `route-5`); the floorplans are unchanged | floorplans | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs (`route-5`; the floorplan is unchanged) | top `check-targets` | met |
-| SLVT share | at most 35% of cells | transform 0.25% (revision B 0.37%); tile and top open | `check-targets` | transform met |
-| Hold buffers | under 8% of cell area | transform 0.86% (revision B 0.96%); tile and top open | `check-targets` | transform met |
-| Clock-net slew | 80 ps at SS on the final layout | transform 48.2 ps at SS, 34.0 ps at FF (revision B 48.2 and 34.1 ps); tile and top open | `check-clock-slew` | transform met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met in both revisions | sign-off | transform met |
-| Static IR drop | top 2%, partitions 1% | transform 0.66% (VSS), 0.61% (VDD) | sign-off of `route-8` | transform met |
-| Scan shift | every chain flushed | transform 2 chains (81 s; revision B 79 s) | `scan-shift` | transform met |
+| SLVT share | at most 35% of cells | tile 0.60% (`route-12`), transform 0.25% (revision B 0.37%); top open | `check-targets` | partitions met |
+| Hold buffers | under 8% of cell area | tile 4.84% (`route-12`), transform 0.86% (revision B 0.96%); top open | `check-targets` | partitions met |
+| Clock-net slew | 80 ps at SS on the final layout | tile 62.1 ps at SS, 56.8 ps at FF (`route-12`); transform 48.2 and 34.0 ps (revision B 48.2 and 34.1 ps); top open | `check-clock-slew` | partitions met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met in both revisions, tile in revision A | sign-off | transform and tile revision A met |
+| Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`); top open | sign-off | partitions met |
+| Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s), transform 2 chains (81 s; revision B 79 s); top open | `scan-shift` | partitions met |
 | Four-state check | no unknown control output after reset | passes on the changed RTL | Icarus, `tests/four_state` | met |
-| Coverage | 90% of lines and branches | transform 100% and 98.2% (`route-8`); top 100% and 100% on the changed RTL (CI's partial sign-off) | sign-off | met |
-| Mutants | 85% caught, control 70% | transform 100%, control 95% (`route-8`); top 100%, control 75% on the changed RTL (CI's partial sign-off) | sign-off | met |
-| CI time | about 20 minutes | 787 s wall clock (`ci: 19 passed, 0 failed in 787 s`) in a clean clone of `59a7635`, beside the tile's 8-thread hold mend stage | `.ci/run` | met |
+| Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`); top 100% and 100% on the changed RTL (CI's partial sign-off) | sign-off | met |
+| Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`); top 100%, control 75% on the changed RTL (CI's partial sign-off) | sign-off | met |
+| CI time | about 20 minutes | 872 s wall clock (`ci: 19 passed, 0 failed in 872 s`) in a clean clone of `3d823eb`, beside the top's clock tree stage and the tile's revision B ECO | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -145,15 +158,16 @@ Closed:
 * The transform: revision A (`route-8`) and revision B (`revb-3`), each with
   GDS, views, project checks and SIGNOFF PASS with its figures recorded, on
   the new input hold budget.
+* The tile's revision A (`route-12`, with its port hold stage): GDS, views,
+  project checks and SIGNOFF PASS with its figures recorded.
 * `make signoff` with a revision B step of flat timing.
 * Proofs that no port shows the surviving mutants 2, 16, 97, 99, 105, 107
   and 110.
 
 Open (rows in `signoff/pending`):
 
-* The tile on the new input hold budget: `route-12`'s sign-off and checks
-  (its flow report reads -0.2 ps setup and -0.6 ps hold at FF), and its
-  revision B `revb-5`, whose goals must first take `route-12`'s setup.
+* The tile's revision B `revb-5` on the new budget: its sign-off and checks
+  (the flow's report reads +8.8 ps setup and +4.7 ps hold at FF).
 * The top on the changed RTL and the partitions' new views, both revisions:
   synthesis, layout, sign-off (with `equiv` and `rtl` against the changed
   RTL), its checks, and flat timing of both revisions; then `make signoff`
@@ -164,9 +178,14 @@ Open (rows in `signoff/pending`):
   clock nets split into groups of at most 12 loads) after a build on
   `route-11`'s views stacked eight split buffers on the hub's tap net, has
   not run to its end.
-* The tile's `route-11` tree held stacked split buffers of the same kind (19
-  of its 42 split buffers fed by another 0.8 to 3.8 um away); the partitions
-  keep the midpoint split.
+* The tile's tree holds stacked split buffers of the same kind: in
+  `route-12`, 19 of its 62 split buffers (`clkbuf_wire_*`, `clkbuf_route_*`)
+  are fed by another 0.6 to 2.8 um away; the partitions keep the midpoint
+  split, and the tile passes its clock checks with them.
+* The partitions' stages pick the register that port budgets count from
+  before parasitics are read, so their hold reading on inputs can differ
+  from sign-off's by several picoseconds (12.6 ps on `route-12`); the tile's
+  port hold stage mends it after the fact, the transform needed nothing.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
@@ -184,8 +203,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 787 s (19 passed, 0 failed) in a clean clone of commit `59a7635`
-beside the tile's 8-thread hold mend stage. It runs the model check, the unit
+it took 872 s (19 passed, 0 failed) in a clean clone of commit `3d823eb`
+beside the top's clock tree stage and the tile's revision B ECO. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
