@@ -482,8 +482,18 @@ and each tile gets the 64 hypotheses of one point, which cost about the same.
 The query queue must therefore let the faster tiles run well ahead. The
 model's cycle-by-cycle estimate of the workload segment is 35,774 cycles with
 a queue of 8 queries, 34,470 with 16 and 33,487 with 32, so ``QUEUE_DEPTH`` is
-32, which leaves 4% of margin. The busiest tile's own 32,545 slots set the
-floor. The one-quadrant worst case takes an estimated 122,526 cycles.
+32, which leaves 4% of margin on that one draw of the scan and the
+hypotheses. The busiest tile's own 32,545 slots set the floor. The
+one-quadrant worst case takes an estimated 122,526 cycles.
+
+The goal does not hold for the workload as a whole. Over 200 draws of it (100
+draws of the scan and the hypotheses in the room of the test cases, and 100
+rooms with the objects placed elsewhere), the model gives 31,917 to 36,307
+cycles, median 34,040, and 35 draws take 35,000 cycles or more, because the
+busiest tile's average moves between draws by more than the margin and reaches
+16.1 to 16.9 slots a query on the largest; the RTL takes 36,320 cycles on the
+largest (``python3 model/throughput.py --draws 1-100``,
+``tests/throughput/run_draws.sh``).
 
 Clocks, resets and modes
 ------------------------

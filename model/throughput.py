@@ -2,10 +2,13 @@
 # Segment throughput estimate
 
 import argparse
+import math
 import statistics
 import sys
 from collections import defaultdict, deque
 from pathlib import Path
+
+import numpy as np
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -199,10 +202,137 @@ def report(name, one_quadrant, depths):
             f"minimum), {held + exact_held} slots held by a full result register")
 
 
+# draws of the Throughput section's workload
+
+GOAL_CYCLES = 35000
+
+
+def drawn_scene(seed):
+    """A room that fits the Throughput section's description, with its objects placed by a seed.
+
+    The floor and walls are the standard room's. Four boxes (0.8 to 2.0 m a side, 0.8 to 1.5 m
+    high), four pillars (0.4 m square, floor to wall height) and a ramp (2 m wide, 3 m long,
+    rising 20 degrees towards +y) stand at drawn places at least 0.5 m from the walls and 2 m
+    from the sensor, and apart from each other.
+    """
+    generator = np.random.default_rng(seed)
+    scene = synthetic.build_scene()[:5]
+    placed = []
+
+    def place(half_x, half_y):
+        while True:
+            x = generator.uniform(-synthetic.ROOM_X_M + 0.5 + half_x, synthetic.ROOM_X_M - 0.5 - half_x)
+            y = generator.uniform(-synthetic.ROOM_Y_M + 0.5 + half_y, synthetic.ROOM_Y_M - 0.5 - half_y)
+            sensor = synthetic.TRUE_POSITION_M
+            if abs(x - sensor[0]) < 2.0 + half_x and abs(y - sensor[1]) < 2.0 + half_y:
+                continue
+            if any(abs(x - px) < half_x + hx + 0.3 and abs(y - py) < half_y + hy + 0.3
+                   for px, py, hx, hy in placed):
+                continue
+            placed.append((x, y, half_x, half_y))
+            return x, y
+
+    for _ in range(4):
+        size_x, size_y = generator.uniform(0.8, 2.0, 2)
+        height = generator.uniform(0.8, 1.5)
+        x, y = place(size_x / 2, size_y / 2)
+        scene += synthetic.box(x, y, size_x, size_y, height)
+    for _ in range(4):
+        x, y = place(0.2, 0.2)
+        scene += synthetic.box(x, y, 0.4, 0.4, synthetic.WALL_HEIGHT_M)[1:]
+    slope = math.radians(20.0)
+    half_length = 1.5
+    x, y = place(1.0, half_length * math.cos(slope))
+    scene.append(synthetic.Rectangle((x, y, half_length * math.sin(slope)), (1.0, 0, 0),
+                                     (0, half_length * math.cos(slope), half_length * math.sin(slope)),
+                                     (0, -math.sin(slope), math.cos(slope))))
+    return scene
+
+
+def draw_cycles(scene, images, scan_seed, hypothesis_seed, depth):
+    """Cycles of one segment and the busiest tile's slots per query, for one draw."""
+    points = synthetic.strided_scan(scene, 128, scan_seed)
+    run = model.run_top(synthetic.hypotheses(seed=hypothesis_seed), synthetic.point_words(points), images)
+    slots = [f.slots if f is not None else 0 for f in run.results]
+    cycles, _ = simulate(run.queries, slots, depth)
+    per_tile = tile_figures(run, slots)
+    busiest = max(statistics.mean(counts) for counts in per_tile if counts)
+    return cycles, busiest
+
+
+def report_draws(name, figures):
+    cycles = sorted(c for _, c, _ in figures)
+    worst = max(figures, key=lambda f: f[1])
+    over = sum(1 for c in cycles if c >= GOAL_CYCLES)
+    log(f"{name}: {len(cycles)} draws, {cycles[0]:,} to {cycles[-1]:,} cycles, median "
+        f"{statistics.median(cycles):,.0f}; {over} at {GOAL_CYCLES:,} or more; the largest is {worst[0]} "
+        f"({worst[1]:,} cycles, busiest tile {worst[2]:.2f} slots per query)")
+
+
+def draws(first, last, depth):
+    """The segment over draws of the workload: scans and hypotheses in the standard room, then rooms."""
+    scene, images, _ = synthetic.standard_map()
+    figures = []
+    for s in range(first, last + 1):
+        cycles, busiest = draw_cycles(scene, images, s, s + 100, depth)
+        figures.append((f"scan seed {s}, hypothesis seed {s + 100}", cycles, busiest))
+        log(f"standard room, scan seed {s}, hypothesis seed {s + 100}: {cycles:,} cycles, "
+            f"busiest tile {busiest:.2f} slots per query")
+    report_draws(f"standard room, QUEUE_DEPTH {depth}", figures)
+
+    room_figures = []
+    for r in range(first, last + 1):
+        room = drawn_scene(1000 + r)
+        coords, codes, forced = synthetic.map_points(room)
+        room_images, _ = synthetic.build_tile_images(coords, codes, forced)
+        cycles, busiest = draw_cycles(room, room_images, r, r + 100, depth)
+        room_figures.append((f"room seed {1000 + r}, scan seed {r}, hypothesis seed {r + 100}", cycles, busiest))
+        log(f"room seed {1000 + r}, scan seed {r}, hypothesis seed {r + 100}: {cycles:,} cycles, "
+            f"busiest tile {busiest:.2f} slots per query")
+    report_draws(f"drawn rooms, QUEUE_DEPTH {depth}", room_figures)
+    report_draws(f"all draws, QUEUE_DEPTH {depth}", figures + room_figures)
+
+
+def write_draw_case(folder, draw):
+    """The top-level workload case for one draw, as tests/cases/workload under a folder.
+
+    A draw is S (the standard room, scan seed S, hypothesis seed S + 100) or room:S (room seed
+    1000 + S as well). The top-level bench reads the case from tests/cases/workload under its
+    working folder (tests/throughput/run_draws.sh).
+    """
+    import make_cases
+    seed = int(draw.split(":")[-1])
+    if draw.startswith("room:"):
+        scene = drawn_scene(1000 + seed)
+        coords, codes, forced = synthetic.map_points(scene)
+        images, _ = synthetic.build_tile_images(coords, codes, forced)
+    else:
+        scene, images, _ = synthetic.standard_map()
+    make_cases.CASES = Path(folder) / "tests" / "cases"
+    make_cases.CASES.mkdir(parents=True, exist_ok=True)
+    points = synthetic.point_words(synthetic.strided_scan(scene, 128, seed))
+    case = make_cases.TopCase("workload", f"draw {draw}", synthetic.hypotheses(seed=seed + 100), points, images)
+    case.write()
+    slots = [f.slots if f is not None else 0 for f in case.run.results]
+    cycles, _ = simulate(case.run.queries, slots, 32)
+    log(f"draw {draw}: model {cycles:,} cycles at QUEUE_DEPTH 32")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Segment throughput estimate")
     parser.add_argument("--depths", default="8,16,32")
+    parser.add_argument("--draws", metavar="FIRST-LAST",
+                        help="instead, the segment at QUEUE_DEPTH 32 over draws FIRST to LAST of the workload")
+    parser.add_argument("--write-case", nargs=2, metavar=("FOLDER", "DRAW"),
+                        help="instead, write one draw's workload case under FOLDER (DRAW: S or room:S)")
     arguments = parser.parse_args()
+    if arguments.write_case:
+        write_draw_case(*arguments.write_case)
+        return
+    if arguments.draws:
+        first, last = (int(v) for v in arguments.draws.split("-"))
+        draws(first, last, 32)
+        return
     depths = [int(d) for d in arguments.depths.split(",")]
 
     report("workload", False, depths)

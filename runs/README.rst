@@ -616,6 +616,26 @@ means the stage was not reached.
      - 0
      - -
      - 6,977
+   * - ``draws-1``
+     - all
+     - model: the workload segment over 200 draws (standard room and drawn rooms), 31,917 to 36,307 cycles, median 34,040, 35 at 35,000 or more
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``draws-2``
+     - all
+     - RTL bench on seven draws: 32,906 to 36,320 cycles, six at 35,000 or more, every score right
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -699,3 +719,6 @@ Records
   0 ps minimum input delay of the inputs that the top wires from its pins,
   and the tile's port hold stage, which swaps buffers on an input's path to
   slower flavours where sign-off's reference register reads a hold miss.
+* *Throughput over draws of the workload* (``throughput_draws.rst``):
+  ``draws-1`` and ``draws-2``, the segment goal missed over draws of the
+  workload in the model and in RTL.

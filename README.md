@@ -95,7 +95,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Segment of 128 points x 64 hypotheses | under 35,000 cycles | 33,500 cycles, and the bench fails 35,000 or more | bench `test=workload` on the changed RTL (sign-off's bench in CI) | met |
+| Segment of 128 points x 64 hypotheses | under 35,000 cycles on the workload | over 200 draws of the workload (100 scans and hypotheses in the cases' room, 100 drawn rooms): 31,917 to 36,307 cycles in the model, median 34,040, 35 draws at 35,000 or more; RTL 36,320 on the largest and 35,712 on the largest in the cases' room. The `workload` case (one draw) takes 33,500 | `draws-1` (`model/throughput.py --draws 1-100`), `draws-2` (`tests/throughput/run_draws.sh`) | missed |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +10.0 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-8` | met |
 | Core clock, tile | 1.176 ns, hold at FF | +6.2 ps setup at SS, +2.8 ps hold at FF (sign-off, recorded) | tile `route-12` with its port hold stage | met |
 | Core clock, top | 1.176 ns, hold at FF | not measured on the changed RTL (`route-5`, the earlier design: +1.2 ps setup, +12.6 ps hold) | - | open |
@@ -244,6 +244,13 @@ The reference model and the test cases it writes:
 
     python3 model/throughput.py
     python3 model/make_cases.py
+
+The segment over draws of the workload, in the model and in RTL (not in CI; the
+RTL script exits 1 when a draw takes 35,000 cycles or more, as the draws it
+names here do):
+
+    python3 model/throughput.py --draws 1-100
+    tests/throughput/run_draws.sh 11 97 49 75 38 6 room:97
 
 ## Layout of the repository
 
