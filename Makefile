@@ -184,7 +184,7 @@ $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/5_3_route.odb flow/hold_mend.tcl flow/ho
 	$(OPENROAD) flow/hold_mend.tcl $(call run_log,5_4_hold)
 
 # Mend the signal pins that the hold mend's routing left over the slew limit (the top, FINISH_FROM)
-$(BUILD_DIR)/5_5_slew.odb: $(BUILD_DIR)/5_4_hold.odb flow/slew.tcl flow/slew_mend.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
+$(BUILD_DIR)/5_5_slew.odb: $(BUILD_DIR)/5_4_hold.odb flow/slew.tcl flow/slew_mend.tcl eco/revb_swaps.tcl flow/routing_layers.tcl flow/report.tcl flow/load.tcl $(FUNC_SDC) $(DRIVER_SDC) | $(LOG_DIR)
 	$(OPENROAD) flow/slew.tcl $(call run_log,5_5_slew)
 
 # Slow the buffers of input paths that miss hold on the registers that sign-off times them from (the tile)

@@ -26,6 +26,19 @@ est::set_parasitics_src placement
 read_mode func
 report_mode func
 
+# Nets that the ECO left without wires
+# The ECO's incremental global route gives no guides to some nets of its own, and its detailed route
+# then leaves them open: on the tile's route-12 the ECO's database had holdnet_revb_final_110751, from
+# a delay cell of its final hold pass to reset_registered_n's scan input 0.2 um away, without wires,
+# and the revb-5 sign-off read it as open. The mend routes such nets with the nets that it changes.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [pin_count $net] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "revision B mend: [llength $unrouted] nets without wires from the ECO: [join $unrouted {, }]"
+
 # Mend target
 # Revision B's SDC sets 110 ps on signal nets. The mend takes every net over 10 ps lower, because a net
 # that it changes is routed again and can come out longer than its estimate, and sign-off extracts the
@@ -60,7 +73,7 @@ global_route -start_incremental
 # Delay cells that setup paths still cannot carry, in either mode
 set taken_out [take_out_delay_cells [expr {[revb_goal setup_slack_func_SS_ns] + 2.0}] 5.0]
 lassign [mend_slew_drivers $drivers $target] sized inserted left
-lassign [route_mended_cells $before $reports/revb_mend_drc.rpt] placed routed violations
+lassign [route_mended_cells $before $reports/revb_mend_drc.rpt [lsort -unique [concat $taken_out $unrouted]]] placed routed violations
 if {[llength $taken_out] > 0 && $routed == 0} {
   error "revision B mend: the nets of the delay cells taken out were not routed again"
 }

@@ -397,6 +397,12 @@ dict for {name terms} [net_signatures] {
     dict set nets $name [$block findNet $name]
   }
 }
+# and the nets that the ECO left without wires
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [pin_count $net] >= 2 && [$net getWire] eq "NULL"} {
+    dict set nets [$net getName] $net
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -405,6 +411,14 @@ dict for {name net} $nets {
 }
 puts "revision B repair: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/revb_repair_congestion.rpt
+# A net that the incremental global route leaves without guides gets guides over its pins
+# (add_pin_guides, flow/slew_mend.tcl), as the detailed route leaves such a net open.
+dict for {name net} $nets {
+  if {[pin_count $net] >= 2 && [llength [$net getGuides]] == 0} {
+    add_pin_guides $net
+    puts "revision B repair: net $name given guides over its pins"
+  }
+}
 detailed_route -output_drc $reports/revb_repair_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "revision B repair: $violations routing violations"

@@ -93,7 +93,9 @@ proc swap_setup {margin hold_margin tag} {
 # and holdcell_revb_shift_*, a BUFx4) in front of query_valid_q for hold on its estimates; on the routed
 # extraction the path read -11.6 ps of setup and every cell on it was SLVT already, while its hold read
 # +47.2 ps in func and +23.0 ps in shift at FF with both in place. Run inside the incremental global
-# route: the net that takes over a removed cell's loads loses its wires and is routed again.
+# route: the net that takes over a removed cell's loads loses its wires and is routed again, with
+# guides of its own where the incremental global route gives it none (route_mended_cells,
+# flow/slew_mend.tcl).
 # Returns the names of the nets to route again.
 proc take_out_delay_cells {margin hold_margin} {
   set block [ord::get_db_block]
@@ -151,7 +153,7 @@ proc take_out_delay_cells {margin hold_margin} {
     if {$worst_hold >= $hold_margin && $setup_after > $setup_before} {
       puts [format "delay cell %s (%s) taken out: setup %.1f to %.1f ps, hold %.1f ps in both modes" \
         $name $master $setup_before $setup_after $worst_hold]
-      lappend routed [$input getName]
+      lappend routed [list [[[lindex $loads 0] getInst] getName] [[[lindex $loads 0] getMTerm] getName]]
       set wire [$input getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -165,5 +167,20 @@ proc take_out_delay_cells {margin hold_margin} {
     }
   }
   read_mode func
-  return $routed
+  # A later cell's edit can replace the net that took over a removed cell's loads (a kept cell goes back
+  # on new nets), so the nets are found from the loads at the end.
+  set nets {}
+  foreach load $routed {
+    lassign $load inst_name pin_name
+    set load_inst [$block findInst $inst_name]
+    if {$load_inst eq "NULL"} {
+      # a delay cell taken out or put back later, whose nets are routed as a changed cell's
+      continue
+    }
+    set net [[$load_inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getName] ni $nets} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
 }

@@ -162,8 +162,13 @@ proc mend_slew_drivers {drivers target} {
 # Unchanged cells are locked, so that their wires stay valid and they count as unmoved; a flavour swap
 # keeps its cell's place and wires. The incremental global route must have started before these edits
 # and after the swaps.
+# Nets named in extra_nets, whose cells stay, are routed again as well. The incremental global route
+# gives no guides to some of the nets that it is to route: on the tile's revb-5 the net that took over a
+# removed delay cell's load, 0.2 um from its driver, got none, the detailed route left it open and
+# sign-off read the open. Such a net gets guides on M1 to M3 over its pins' gcells, and every net of two
+# pins or more must have wires after the detailed route.
 # Returns {cells placed, nets routed again, routing violations}.
-proc route_mended_cells {before drc_report} {
+proc route_mended_cells {before drc_report {extra_nets {}}} {
   set block [ord::get_db_block]
   set changed {}
   set locked {}
@@ -206,8 +211,25 @@ proc route_mended_cells {before drc_report} {
       odb::dbWire_destroy $wire
     }
   }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "slew mend: no net $name to route again"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set nets $name $net
+  }
   puts "slew mend: [llength $changed] cells placed, [dict size $nets] nets to route again"
   global_route -end_incremental
+  dict for {name net} $nets {
+    if {[pin_count $net] >= 2 && [llength [$net getGuides]] == 0} {
+      add_pin_guides $net
+      puts "slew mend: net $name given guides over its pins"
+    }
+  }
   set violations 0
   if {[dict size $nets] > 0} {
     detailed_route -output_drc $drc_report -verbose 1
@@ -215,11 +237,64 @@ proc route_mended_cells {before drc_report} {
   } else {
     close [open $drc_report w]
   }
+  dict for {name net} $nets {
+    if {[pin_count $net] >= 2 && [$net getWire] eq "NULL"} {
+      error "slew mend: net $name is not routed"
+    }
+  }
   puts "slew mend: $violations routing violations"
   if {$violations > 0} {
     error "slew mend left $violations routing violations"
   }
   return [list [llength $changed] [dict size $nets] $violations]
+}
+
+# The number of a net's instance and block pins
+proc pin_count {net} {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+# Guides on M1 to M3 over the gcells of a net's pins
+proc add_pin_guides {net} {
+  set block [ord::get_db_block]
+  set tech [[$block getDataBase] getTech]
+  set box {}
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    lappend box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set b [$bterm getBBox]
+    lappend box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap b $box {lindex $b 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap b $box {lindex $b 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap b $box {lindex $b 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap b $box {lindex $b 3}]]
+  # widen to the gcell grid
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set gx0 [lindex $xs 0]
+  set gx1 [lindex $xs end]
+  foreach x $xs {
+    if {$x <= $x0} { set gx0 $x }
+    if {$x >= $x1} { set gx1 $x; break }
+  }
+  set gy0 [lindex $ys 0]
+  set gy1 [lindex $ys end]
+  foreach y $ys {
+    if {$y <= $y0} { set gy0 $y }
+    if {$y >= $y1} { set gy1 $y; break }
+  }
+  if {$gx1 <= $gx0 || $gy1 <= $gy0} {
+    error "slew mend: no gcells over the pins of [$net getName]"
+  }
+  set rect [odb::Rect]
+  $rect init $gx0 $gy0 $gx1 $gy1
+  foreach {layer via} {M1 M2 M2 M3 M3 M3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+  }
 }
 
 # Note each cell's master and place
