@@ -2,8 +2,8 @@
 # The hold mend routes every signal net again, and the top's route-5 then kept one pin over the 150 ps
 # limit (trunk_34_36340/A at 154.0 ps, behind a BUFx3 of the fill trunk in RVT driving 24 fF). This stage
 # swaps flavours on setup paths under 5 ps, mends such drivers in place (flow/slew_mend.tcl) or buffers a
-# flop's net, and routes only the nets that it changed. With no path under 5 ps and no pin over the
-# target it changes nothing and routes nothing.
+# flop's net, routes only the nets that it changed, and routes a clock net with a pin over 70 ps again
+# across M1 to M6. With nothing under those marks it changes nothing and routes nothing.
 source flow/load.tcl
 source flow/report.tcl
 source flow/slew_mend.tcl
@@ -80,44 +80,70 @@ proc buffer_flop_drivers {drivers target} {
   return [list $inserted $left]
 }
 
-# A register whose clock pin reads over a clock target (ps, at SS) moves to its leaf buffer
+# Clock nets with a pin over a clock target (ps, at SS), routed again across M1 to M6
 # Sign-off holds clock pins to 60 ps at TT. On the top's run on the changed AHB slave one register of
-# tile 1's result buffer, placed 12 um east of its leaf buffer in the channel beside tile 3 while the
-# other 11 sinks stood in a column beside the buffer, read 95.7 ps at TT and 104.0 ps at SS on its clock
-# pin; no other clock pin read over 60 ps at TT. The register is placed at its leaf buffer and
-# legalized with the other changed cells, and its nets are routed again. Returns the registers moved.
-proc move_clock_sinks {target} {
-  set block [ord::get_db_block]
-  set moved 0
+# tile 1's result buffer, 12 um east of its leaf buffer in the channel beside tile 3, read 95.7 ps at TT
+# and 104.0 ps at SS on its clock pin, 3.5 kohm from the buffer: the detailed route took its branch
+# about 100 um round, down to y = 80 um and back up, since M2 to M4 between the buffer and the register
+# are full (1,035 cells over that 10 x 17 um). Moved to its leaf buffer, the register was legalized back
+# onto its own site, the only free one within 14 um, and read 105.3 ps. No other clock pin read over
+# 60 ps at TT. Such a net loses its wires and its guides and is routed again inside guides from M1 to M6
+# over its pins' gcells, so that the branch can cross the full layers on M5 and M6.
+# Returns the names of the nets.
+proc clock_nets_over {target} {
+  set nets {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $target} {
       continue
     }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
+    set name [get_full_name $net]
+    if {$name ni $nets} {
+      lappend nets $name
+      puts [format "clock route: %s at %.1f ps on net %s" [get_full_name $pin] [get_property $pin slew_max] $name]
     }
-    if {$driver eq ""} {
-      puts "slew mend: clock pin [get_full_name $pin] has no driving cell, left"
-      continue
-    }
-    set start [get_property $pin slew_max]
-    lassign [$driver getLocation] x y
-    # Its nets keep their extracted parasitics until they are routed again: est::estimate_parasitic_net
-    # on them crashed with signal 11 (in computeAverageCutResistance), as it had on the tile's revb-5.
-    $inst setLocation $x $y
-    incr moved
-    puts [format "slew mend: clock pin %s at %.1f ps: register moved to its leaf buffer %s" \
-      [get_full_name $pin] $start [$driver getName]]
   }
-  return $moved
+  return $nets
+}
+
+proc route_clock_nets_wide {names drc_report} {
+  set block [ord::get_db_block]
+  set tech [[$block getDataBase] getTech]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # guides from M1 to M6 over the gcells of the net's pins (add_pin_guides, flow/slew_mend.tcl, gives M1 to M3)
+    add_pin_guides $net
+    set box [[lindex [$net getGuides] 0] getBox]
+    foreach {layer via} {M4 M5 M5 M6 M6 M6} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+    }
+    puts "clock route: net $name guided from M1 to M6 over [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "clock route: $violations routing violations"
+  if {$violations > 0} {
+    error "clock route left $violations routing violations"
+  }
+  foreach name $names {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "clock route: net $name is not routed"
+    }
+  }
+  return [llength $names]
 }
 
 # Mend target
@@ -140,26 +166,27 @@ puts "setup swaps: $setup_swaps"
 report_worst_slack -max -digits 1
 
 set drivers [slew_drivers $target]
+set clock_nets [clock_nets_over 70.0]
 lassign [swap_slew_drivers $drivers $target] swapped swapped_cells
 check_swapped_wires $swapped_cells
 global_route -start_incremental
-set moved [move_clock_sinks 70.0]
 lassign [mend_slew_drivers $drivers $target] sized inserted left
 lassign [buffer_flop_drivers $drivers $target] flop_buffers left
 lassign [route_mended_cells $before $reports/5_5_slew_drc.rpt] placed routed violations
 check_swapped_wires $swapped_cells
+set clock_routed [route_clock_nets_wide $clock_nets $reports/5_5_slew_clock_drc.rpt]
 
 # Save before extraction, which drops the router's patches
 write_db $::env(BUILD_DIR)/5_5_slew.odb
 
 # Report on extracted parasitics
-if {$routed > 0} {
+if {$routed + $clock_routed > 0} {
   read_extracted_parasitics $::env(BUILD_DIR)/5_5_slew.spef
   read_constraints_again
 }
 report_stage 5_5_slew
 set summary [open $reports/5_5_slew_summary.rpt a]
-puts $summary "$setup_swaps setup flavour swaps; $moved registers moved to their leaf buffers; slew mend $swapped flavour swaps, $sized size steps, [expr {$inserted + $flop_buffers}] buffers ($flop_buffers beside flops), $routed nets routed again, $violations violations"
+puts $summary "$setup_swaps setup flavour swaps; $clock_routed clock nets routed again from M1 to M6; slew mend $swapped flavour swaps, $sized size steps, [expr {$inserted + $flop_buffers}] buffers ($flop_buffers beside flops), $routed nets routed again, $violations violations"
 if {[llength $left] > 0} {
   puts $summary "left over the target on their estimates: [join $left {, }]"
 }
