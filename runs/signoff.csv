@@ -71,16 +71,16 @@ search_tile,synth_cells,45527
 search_tile,timed_endpoints,23390
 search_tile,wire_length_um,262442
 search_tile_revb,bench_segment_cycles,33500
-search_tile_revb,cell_area_um2,6908.18
+search_tile_revb,cell_area_um2,6906.9
 search_tile_revb,core_area_um2,16796.2
 search_tile_revb,die_area_um2,17934.6
 search_tile_revb,excepted_endpoints,0
 search_tile_revb,exceptions,4
-search_tile_revb,hold_slack_ns,0.002404
-search_tile_revb,moved_share,0.00102445
+search_tile_revb,hold_slack_ns,0.004686
+search_tile_revb,moved_share,0.000729251
 search_tile_revb,period_ns,1.176
-search_tile_revb,power_mw,26.0968
-search_tile_revb,setup_slack_ns,0.007338
+search_tile_revb,power_mw,26.0986
+search_tile_revb,setup_slack_ns,0.008678
 search_tile_revb,synth_cells,45527
 search_tile_revb,timed_endpoints,23390
-search_tile_revb,wire_length_um,263524
+search_tile_revb,wire_length_um,263351
