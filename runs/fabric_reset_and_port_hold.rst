@@ -252,28 +252,109 @@ the placement source. The mend then took out ``holdcell_revb_shift_2210694``
 (setup at the register -7.0 to +18.9 ps, hold +9.3 ps) and put the other back
 (0.3 ps of hold without it). Its report: **+8.8 ps** of setup at SS, +4.7 ps
 of hold at FF in both modes, worst data slew 101.4 ps, 6 nets routed again
-with no violation, utilization 51.9%. The views stood at 10:04; the sign-off
-run (``--record``, 6 jobs) and checks started at 10:40 and had not ended at
-landing.
+with no violation, utilization 51.9%. The views stood at 10:04. Its sign-off
+(``--record``, 6 jobs) ended in SIGNOFF FAIL on routing, LVS and parasitics:
+the net ``holdnet_revb_final_110751``, from ``holdcell_revb_final_110706/Y``
+to ``reset_registered_n``'s scan input 0.2 um away, had no wires. The ECO's
+own database (``5_eco.odb``) already held it without wires, and a probe of the
+mend up to its detailed route showed that the incremental global route gave it
+no guides, so the detailed route never saw it. The other 26 groups passed.
+
+Tile ``revb-6``
+~~~~~~~~~~~~~~~
+
+Commit ``a96fcad``: the mend now routes the nets that the ECO left without
+wires with the nets that it changes, gives guides over the pins' gcells (M1 to
+M3) to any such net that the incremental global route leaves without, finds
+the nets that take over a removed delay cell's loads from those loads at the
+end (its first try stopped on a name that the put-back cell had replaced), and
+fails if a net of two pins or more has no wires after the detailed route. On
+the same ECO database it took out the same delay cell, reported one net
+without wires from the ECO and gave it guides, routed 7 nets with no
+violation, and wrote the same figures: +8.8 ps of setup at SS and +4.7 ps of
+hold at FF in the flow. Sign-off (``--record``, 6 jobs): **SIGNOFF PASS**, 29
+passed::
+
+   figures: bench_segment_cycles=33500 synth_cells=45527 die_area_um2=17935 core_area_um2=16796 cell_area_um2=6906.9 wire_length_um=2.6335e+05 power_mw=26.099 period_ns=1.176 setup_slack_ns=0.008678 hold_slack_ns=0.004686 timed_endpoints=23390 exceptions=4 excepted_endpoints=0 moved_share=0.00072925
+   SIGNOFF PASS search_tile_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The transform's revision B mend, built again with both changes, found no net
+without wires and no cell to take out, and wrote the same DEF, netlist and
+timing views byte for byte as ``revb-3``'s (md5 compared), so its sign-off
+stands.
 
 The transform's revision B mend, built again with the new step, found no
 cell to take out and wrote the same DEF, netlist and timing views byte for
-byte as ``revb-3``'s (md5 compared), so its sign-off stands.
+byte as ``revb-3``'s (md5 compared).
 
 The top
 -------
+
+Top ``route-6``
+~~~~~~~~~~~~~~~
 
 The top's synthesis from the changed RTL ran (``build/pungwe_nne/1_synth.v``:
 the slave's registers keep their names, ``state[0]``, ``state[1]``,
 ``ahb_hreadyout``, ``ahb_hresp`` and ``recent_accept``, which the crossing
 entry names). Its build on the transform's ``route-8`` and the tile's
-``route-12`` views was started again at 05:57, once the tile's port hold
-stage had changed its views (``make LEVEL=pungwe_nne views``, 8 threads),
-placed the design by 06:00, and was still in its clock tree stage at
-landing. That stage's global routes took 25 to 35 minutes each, with the
-router disabling the clock's non-default rule on ``fabric_clk`` and two
-clock nets for congestion; a scratch global route of the placed design
-without the tree (2 threads, 100 congestion iterations) took 23 s and ended
-with no overflow, from 3,015 overflows before its iterations. The cause was
-not looked into further. Its sign-off (``equiv`` and ``rtl`` against the
-changed RTL), flat timing of both revisions and its revision B have not run.
+``route-12`` views (``make LEVEL=pungwe_nne views``, 8 threads) started at
+05:57, placed the design by 06:00 and wrote its views at 13:35. Its clock tree
+stage took until 10:03: that stage's global routes took 25 to 35 minutes each,
+with the router disabling the clock's non-default rule on ``fabric_clk`` and
+two clock nets for congestion, where a scratch global route of the placed
+design without the tree (2 threads, 100 congestion iterations) took 23 s and
+ended with no overflow. The cause was not looked into further.
+
+Its flow report read -4.8 ps of setup at SS and six pins over 150 ps. Its
+sign-off (6 jobs) failed on three groups and passed the rest, ``equiv`` and
+``rtl`` against the changed RTL and ``crossings`` with the new entry among
+them:
+
+* slack: -5.2 ps at SS, ``score_ready`` through the score output's handshake
+  into ``u_likelihood_table/written[112]``, behind an OR3x1 and an OA211x2 in
+  RVT;
+* electrical: six pins up to 230.8 ps at SS, on the QN nets of three
+  registers of tile 1's result buffer (an SDFHx1 in SLVT already);
+* clocks: 95.7 ps at TT (at most 60 ps) on the clock pin of one of them,
+  ``storage[1][8]``.
+
+The three registers stand in the hub beside tile 3, where 1,035 cells crowd a
+10 x 17 um patch; the detailed route took the clock branch to ``storage[1][8]``
+about 100 um round (down to y = 80 um and back up, 3.5 kohm from its leaf
+buffer 12 um away), and the data nets that cross the same patch likewise ran
+slow. The slew stage (``flow/slew.tcl``) was changed in four tries on the hold
+mend's database, each 20 to 40 minutes:
+
+1. Flavour swaps on setup paths under 5 ps before the slew mend (7 swaps), and
+   a BUFx2 beside each flop whose net stays over the target after its swaps
+   (3 buffers): +11.1 ps of setup, worst data pin 136.3 ps, but the clock pin
+   still at 104.0 ps at SS.
+2. Also moving a register whose clock pin reads over 70 ps to its leaf
+   buffer: stopped on a crash in ``est::estimate_parasitic_net`` on the moved
+   register's nets (signal 11 in ``computeAverageCutResistance``).
+3. The same move without the estimate: legalization put the register back on
+   its own site, the only free one within 14 um of the buffer, and the pin
+   read 105.3 ps.
+4. Instead of the move, the clock net with such a pin loses its wires and
+   guides and is routed again inside guides from M1 to M6 over its pins'
+   gcells (commit ``0356366``), so that the branch can cross
+   the full patch on M5 and M6: worst clock pin **60.5 ps at SS**, 53.1 ps at
+   FF (``check-clock-slew``), worst data pin 136.0 ps, +11.2 ps of setup.
+
+The fourth is ``route-6``. Its checks: ``check-targets`` PASS (channels 10.80
+um, SLVT 1.08%, hold buffers 2.17%), ``check-clock-slew`` PASS, flat timing of
+revision A PASS (``func`` +10.8 ps setup at SS, +5.4 ps hold at FF; ``shift``
++743.5 ps and +5.4 ps; 1,010 s).
+
+Sign-off of ``route-6`` (``--record``, 6 jobs, beside the tile's revision B
+sign-off and the top's revision B build): **SIGNOFF PASS**, 29 passed, with
+``equiv`` and ``rtl`` against the changed RTL (``rtl``: 16 of 7,961 compare
+points, ``ahb_hrdata``, rest on 20,000 random cycles rather than a proof) and
+``crossings`` with the entry for ``fabric_rst_n`` into the slave's registers::
+
+   figures: ... cell_area_um2=2635.4 wire_length_um=2.878e+05 power_mw=124.53 period_ns=1.176 setup_slack_ns=0.010769 hold_slack_ns=0.014778 ...
+   SIGNOFF PASS pungwe_nne: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst slack by mode in that run: ``func`` +10.8 ps setup at SS, +14.8 ps hold
+at FF; ``shift`` +743.5 ps and +14.8 ps. These are revision B's goals
+(``signoff/pungwe_nne_revb.toml``). ``scan-shift`` PASS: 12 of 12 chains, 394 s.

@@ -28,19 +28,19 @@ pose_transform_revb,timed_endpoints,10864
 pose_transform_revb,wire_length_um,125612
 pungwe_nne,bench_quadrant_segment_cycles,122537
 pungwe_nne,bench_segment_cycles,33500
-pungwe_nne,cell_area_um2,2619.49
+pungwe_nne,cell_area_um2,2635.44
 pungwe_nne,core_area_um2,113470
 pungwe_nne,die_area_um2,116460
-pungwe_nne,excepted_endpoints,694
+pungwe_nne,excepted_endpoints,702
 pungwe_nne,exceptions,16
-pungwe_nne,hold_slack_ns,0.012562
+pungwe_nne,hold_slack_ns,0.014778
 pungwe_nne,max_delays_ns,1.176
 pungwe_nne,period_ns,1.176
-pungwe_nne,power_mw,124.222
-pungwe_nne,setup_slack_ns,0.001152
+pungwe_nne,power_mw,124.525
+pungwe_nne,setup_slack_ns,0.010769
 pungwe_nne,synth_cells,12183
 pungwe_nne,timed_endpoints,11031
-pungwe_nne,wire_length_um,282664
+pungwe_nne,wire_length_um,287804
 pungwe_nne_revb,bench_quadrant_segment_cycles,122537
 pungwe_nne_revb,bench_segment_cycles,33500
 pungwe_nne_revb,cell_area_um2,2700.1
