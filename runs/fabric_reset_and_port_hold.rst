@@ -352,7 +352,7 @@ sign-off and the top's revision B build): **SIGNOFF PASS**, 29 passed, with
 points, ``ahb_hrdata``, rest on 20,000 random cycles rather than a proof) and
 ``crossings`` with the entry for ``fabric_rst_n`` into the slave's registers::
 
-   figures: ... cell_area_um2=2635.4 wire_length_um=2.878e+05 power_mw=124.53 period_ns=1.176 setup_slack_ns=0.010769 hold_slack_ns=0.014778 ...
+   figures: ... cell_area_um2=2635.4 wire_length_um=2.878e+05 power_mw=124.52 period_ns=1.176 setup_slack_ns=0.010769 hold_slack_ns=0.014778 ...
    SIGNOFF PASS pungwe_nne: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Worst slack by mode in that run: ``func`` +10.8 ps setup at SS, +14.8 ps hold
