@@ -800,8 +800,8 @@ reason:
   the slave reads from the pin itself.
 
 Sign-off's ``rtl`` check compares each level's final netlist with the RTL
-register by register. It passes on both partitions. At the top it passed on
-the RTL before the change above (run ``route-5``), with the 16 compare points
-of ``ahb_hrdata`` resting on random simulation (64 runs of 20,000 cycles)
-rather than on a proof; the top's netlists of both revisions have not yet
-been built from the changed RTL.
+register by register, and ``equiv`` compares the synthesized netlist with the
+final one. Both pass on both revisions of both partitions and of the top,
+whose netlists are built from the changed RTL (runs ``route-6`` and
+``revb-5``); at the top the 16 compare points of ``ahb_hrdata`` rest on random
+simulation (20,000 cycles) rather than on a proof.

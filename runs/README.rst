@@ -608,7 +608,7 @@ means the stage was not reached.
      - 6,954
    * - ``revb-5``
      - ``search_tile``
-     - revision B on route-12, the mend taking out one delay cell, GDS, views (sign-off running at landing)
+     - revision B on route-12, the mend taking out one delay cell, GDS, views; sign-off failed on a net that the ECO had left open
      - +8.8
      - 0
      - +4.7
@@ -616,6 +616,46 @@ means the stage was not reached.
      - 0
      - -
      - 6,977
+   * - ``revb-6``
+     - ``search_tile``
+     - revision B on route-12, the mend routing the ECO's open net: GDS, views, checks, SIGNOFF PASS recorded
+     - +8.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - -
+     - 6,977
+   * - ``route-6``
+     - ``pungwe_nne``
+     - from synthesis on the changed RTL and the partitions' new views, to GDS and views; sign-off failed on -5.2 ps of setup, six data pins over 150 ps and one clock pin at 95.7 ps at TT
+     - -5.2
+     - -5.2
+     - +14.7
+     - 0
+     - 0
+     - -
+     - 2,793
+   * - ``route-6``
+     - ``pungwe_nne``
+     - the slew stage with setup swaps, flop buffers and the clock net routed again across M1 to M6: GDS, views, checks, flat timing, SIGNOFF PASS recorded
+     - +10.8
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - -
+     - 2,793
+   * - ``revb-5``
+     - ``pungwe_nne``
+     - revision B on route-6 and the partitions' revb-3 and revb-6 views: GDS, views, flat timing; sign-off failed on 21 pins over 110 ps, on setup against route-6 (+7.7 against +10.8 ps) and on the tile's abstract
+     - +7.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - -
+     - 2,879
    * - ``draws-1``
      - all
      - model: the workload segment over 200 draws (standard room and drawn rooms), 31,917 to 36,307 cycles, median 34,040, 35 at 35,000 or more

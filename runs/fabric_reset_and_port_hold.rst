@@ -358,3 +358,56 @@ points, ``ahb_hrdata``, rest on 20,000 random cycles rather than a proof) and
 Worst slack by mode in that run: ``func`` +10.8 ps setup at SS, +14.8 ps hold
 at FF; ``shift`` +743.5 ps and +14.8 ps. These are revision B's goals
 (``signoff/pungwe_nne_revb.toml``). ``scan-shift`` PASS: 12 of 12 chains, 394 s.
+
+Top ``revb-5``
+~~~~~~~~~~~~~~
+
+Revision B of the top on ``route-6``, the transform's ``revb-3`` and the
+tile's ``revb-6`` views (``make LEVEL=pungwe_nne revb-views``, 8 threads,
+goals from ``route-6``'s sign-off): the ECO (about 36 minutes) read -44.0 ps
+of setup in ``func`` at SS and 151 pins over 110 ps on its routed extraction;
+the second round (about 33 minutes) swapped 15 cells for setup and 110 for
+slew, sized 14 registers, split 9 wires, routed 104 nets again with no
+violation, and reported::
+
+   setup  slow  wns      16.1 ps  tns         0.0 ps
+   hold   fast  wns       6.4 ps  tns         0.0 ps
+   slew   worst clock   61.7 ps  data  151.3 ps
+   max slew violations at the slow corner: 21
+
+Revision B's flat timing (``make LEVEL=pungwe_nne flat-timing-revb``, first
+run of the step, 910 s) passed: ``func`` +7.7 ps setup at SS and +1.8 ps hold
+at FF with 10 ps uncertainty, ``shift`` +752.7 ps and +1.8 ps.
+
+Sign-off (``--record``, 8 jobs) failed on two groups:
+
+* electrical: 21 pins over 110 ps at SS, up to 151.3 ps
+  (``u_result_merge/g_tile[2].u_result_buffer/storage[1][24]/SI`` behind
+  ``hold9914``), 4 at TT and FF (``u_likelihood_table/written[3]/SI`` at
+  127.9 ps at TT), all from nine drivers in the hub patch beside tile 3 that
+  crowds ``route-6``: hold cells, result-buffer registers, a NAND2 of tile 1's
+  result buffer and the segment tracker's registers. The second round mends
+  them on estimates, and the routed wires in the patch run longer.
+* macros: the tile's revision B LEF differs from the abstract that the top's
+  revision B was laid out with in 11 obstructions (on LVTN, LVTP, RVTN,
+  RVTP, SLVTN and 6 more, as sign-off lists them), whose lower edge lies
+  at 0.301 um in the
+  tile's revision B views and at 0.256 um in revision A's. The top's ECO
+  starts from revision A's database, which keeps revision A's partition
+  abstracts; which of the tile's revision B edits moved the edge was not
+  looked into. The earlier design's ``revb-4`` passed this group.
+
+The other groups passed, among them ``frozen``, ``equiv`` and ``rtl`` against
+the changed RTL, ``crossings``, ``slack`` (+7.7 ps of ``func`` setup at SS,
++6.4 ps of hold at FF with 10 ps uncertainty), ``lvs``, ``gatesim`` and
+``ir``; ``goals`` compares the +7.7 ps with ``route-6``'s +10.8 ps, which the
+flow's report, on its own reference register for the port budgets, read as
++16.1 ps (``score_ready`` into ``u_segment_tracker/segments[12]``). Checks:
+``check-targets`` PASS (SLVT 1.93%, hold buffers 2.22%, 10 ps hold
+uncertainty and 110 ps transition in both SDCs), ``check-clock-slew`` PASS
+(61.7 ps at SS, 54.0 ps at FF), ``scan-shift`` PASS (12 chains, 297 s).
+
+Not tried on this layout: a slew pass on the routed extraction of the top's
+revision B like revision A's slew stage, a top placement that leaves room in
+the hub beside tile 3, and rebuilding the top's revision B database on the
+partitions' revision B abstracts.

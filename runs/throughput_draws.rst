@@ -48,8 +48,8 @@ Results
    run_draws: draw room:97: RTL 36320 cycles (model 36,307 cycles); bench failed, 1 errors: ... took 36320 cycles
 
 In every RTL run the bench's only error is the segment goal: all 8,192 scores
-matched the model's. The RTL took 13 cycles more than the model on each of
-the seven draws.
+matched the model's. The RTL took 12 to 14 cycles more than the model on
+each of the seven draws.
 
 .. list-table::
    :header-rows: 1

@@ -12,26 +12,26 @@ transform are hardened partitions under the top.
 
 ![Routed top: the four tiles and the transform in grey, the top's cells coloured by unit](doc/images/pungwe_nne_routed.png)
 
-The picture shows the routed top of run `route-5` of `pungwe_nne`, drawn by
-`scripts/layout_picture.py` from its `6_final.odb`. It was built on the RTL
-before the AHB slave change below and on the partitions' earlier views; the
-top has not yet been laid out again on this pass's changes. The partitions
-stand in two rows: tiles 0 and 1 in the north row, and the transform, tiles 2
-and 3 and the hub in the south row, with the notch for the CPU cluster's L2
-in the northeast. The top's own cells stand in the 10.8 um channels and in
-the hub (the likelihood table's register file is the grey block at the hub's
-south end); red is fill and the top's unassigned buffers, the result merge is
-yellow and the query router blue (the script colours the units by their cell
-count). A port strip of 7.56 um on the west edge holds the points' port
-buffers. `doc/images/` also holds the top's revision B (`revb-4`,
-`pungwe_nne_revb_routed.png`, drawn the same way, where the count puts the
-query router in yellow and the result merge in blue), the routed tile
-(`route-9`) and transform (`route-7`) and the placed levels.
+The picture shows the routed top of run `route-6` of `pungwe_nne`, drawn by
+`scripts/layout_picture.py` from its `6_final.odb`. The partitions stand in
+two rows: tiles 0 and 1 in the north row, and the transform, tiles 2 and 3
+and the hub in the south row, with the notch for the CPU cluster's L2 in the
+northeast. The top's own cells stand in the 10.8 um channels and in the hub
+on the east edge (the likelihood table's register file is the grey block at
+the hub's south end); red is fill and the top's unassigned buffers, the query
+router yellow, the result merge blue, the fill FIFO green and the likelihood
+table orange (the script colours the units by their cell count). A port
+strip of 7.56 um on the west edge holds the points' port buffers.
+`doc/images/` also holds the top's revision B of the earlier design
+(`revb-4`, `pungwe_nne_revb_routed.png`), the routed tile (`route-9`) and
+transform (`route-7`) and the placed levels, drawn the same way from earlier
+runs.
 
 ## Status
 
 This pass makes one change, laid out again at every level it touches
-(`runs/fabric_reset_and_port_hold.rst`):
+(`runs/fabric_reset_and_port_hold.rst`), and measures the throughput goal
+again:
 
 * **The AHB slave in a fabric reset** (commit `df2812a`, an RTL change after
   the freeze, listed in the specification's RTL changes): `ahb_hreadyout` is
@@ -49,11 +49,17 @@ This pass makes one change, laid out again at every level it touches
   for the inputs that the top's registers drive.
 * **Revision B's flat timing** (commit `79ca4db`): `make signoff` runs flat
   timing on revision B's netlists, parasitics and SDCs as well.
+* **Throughput over draws of the workload** (`runs/throughput_draws.rst`):
+  the segment goal was marked met on one draw of the workload; over 200
+  draws it is missed (below).
 
-The design is **not signed off**. Where each level stands (the figures come
-from builds of this checkout's `build/`: the transform's at commit `f020a3b`,
-whose flow files the later commits leave unchanged for it, the tile's
-`route-12` at `29acbd9` and its `revb-5` at `6b2ddf1`):
+The design is **not signed off**: the top's revision B fails sign-off on
+transition, on setup against revision A and on the tile's abstract. Where
+each level stands (the figures come from builds of this checkout's `build/`
+and are recorded in `runs/signoff.csv`: the transform's at commit `f020a3b`,
+its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
+`29acbd9` and `revb-6` at `a96fcad`; the top's `route-6` at `0356366` and
+`revb-5` at `5336122`; the throughput draws at `74f87d7`):
 
 * The **transform**, both revisions, built again from synthesis on the new
   budget: `route-8` passes sign-off with `--record` (**SIGNOFF PASS**, 28
@@ -66,30 +72,47 @@ whose flow files the later commits leave unchanged for it, the tile's
 * The **tile**, built again from synthesis on the new budget (`route-12`),
   missed hold on one input in its first sign-off (`scan_in[0]` to
   `fill_addr_q[10]`, -6.9 ps at FF), which the flow had read as +5.7 ps. A
-  new stage after the hold mend (`flow/port_hold.tcl`, commit `29acbd9`)
-  reads each mode's constraints on the extracted layout and swaps buffers
-  on such a path to slower flavours of the same footprint; four swaps on
-  three buffers, no wire changed. `route-12` with it passes sign-off with
-  `--record` (**SIGNOFF PASS**, 28 passed: +6.2 ps setup at SS, +2.8 ps hold
-  at FF, 26.08 mW) and its checks. Its revision B (`revb-5`)
-  read -7.1 ps of setup at SS after its mend, where the ECO's two delay
-  cells in front of `query_valid_q` cost more on the routed wires than on
-  their estimates; the mend now takes out such a cell where both modes keep
-  5 ps of hold without it (commit `6b2ddf1`), and `revb-5` built with it
-  reads +8.8 ps of setup at SS and +4.7 ps of hold at FF (10 ps
-  uncertainty) in the flow's report, no pin over 110 ps. Its sign-off and
-  checks started at 10:40 and had not ended at landing.
-* The **top** has not been laid out on the changed RTL or on the partitions'
-  new views: its build from the changed RTL on the transform's `route-8`
-  and the tile's `route-12` views (started again at 05:57 once the tile's
-  views had changed) was still in its clock tree stage at landing, whose
-  global routes took 25 to 35 minutes each. Its last layout, `route-5` and
-  `revb-4`, passed sign-off on the RTL before the change (figures in
-  `runs/signoff.csv` and in the table below, marked as that design's); its
-  netlists, their proof against the changed RTL (sign-off's `equiv` and
-  `rtl`), its sign-off and flat timing of both revisions are open.
-* Revision B's flat timing has not run: it needs the top's revision B on the
-  partitions' revision B views.
+  stage after the hold mend (`flow/port_hold.tcl`) reads each mode's
+  constraints on the extracted layout and swaps buffers on such a path to
+  slower flavours of the same footprint. `route-12` with it passes sign-off
+  with `--record` (**SIGNOFF PASS**, 28 passed: +6.2 ps setup at SS, +2.8 ps
+  hold at FF, 26.08 mW) and its checks. Its revision B `revb-6` passes with
+  `--record` (**SIGNOFF PASS**, 29 passed: +8.7 ps setup at SS, +4.7 ps hold
+  at FF with 10 ps uncertainty, 0.07% of cells moved) and its checks
+  (utilization 51.87%, clock slew 61.0 ps at SS, 2 scan chains). Its mend
+  takes out a delay cell of the ECO that setup cannot carry where both modes
+  keep 5 ps of hold without it, and routes a net that the ECO had left open
+  (the earlier `revb-5` failed sign-off on it).
+* The **top**, laid out again from synthesis on the changed RTL and the
+  partitions' new views (`route-6`), passes sign-off with `--record`
+  (**SIGNOFF PASS**, 29 passed: +10.8 ps setup at SS, +14.8 ps hold at FF,
+  124.5 mW), with `equiv` and `rtl` against the changed RTL and `crossings`
+  with the entry for `fabric_rst_n` into the slave's registers, and its
+  checks (`check-targets`, `check-clock-slew` 60.5 ps at SS, `scan-shift` 12
+  chains) and revision A's flat timing (`func` +10.8 ps setup at SS, +5.4 ps
+  hold at FF). Its slew stage now swaps flavours on setup paths under 5 ps,
+  buffers a flop's slow net and routes a clock net with a slow pin again
+  across M1 to M6: the hub beside tile 3 is crowded (1,035 cells over a 10 x
+  17 um patch), and the first sign-off of the layout failed on -5.2 ps of
+  setup, six data pins up to 230.8 ps and one clock pin at 95.7 ps at TT.
+* The top's **revision B** (`revb-5`, on `route-6` and the partitions'
+  `revb-3` and `revb-6` views) leaves 21 pins over the 110 ps limit in the
+  flow's report, up to 151.3 ps, from nine drivers in the same crowded hub
+  (hold cells, result-buffer registers, a NAND2 of tile 1's result buffer, the
+  segment tracker): its repair mends them on estimates, and the routed wires
+  in the hub run longer. Setup +16.1 ps at SS and hold +6.4 ps at FF in the
+  flow's report. Its sign-off fails on three groups: transition (those
+  pins: 21 over at SS, 4 at TT and FF), setup against its goal (+7.7 ps at
+  SS from `score_ready` into the segment tracker, where revision A's
+  sign-off read +10.8 ps; the flow's reference register for the port budget
+  differs from sign-off's), and the tile's abstract (the tile's revision B
+  LEF moves the lower edge of 11 obstructions from 0.256 to 0.301 um, and the
+  top's ECO keeps revision A's partition abstracts in its database). Its
+  other groups pass, with `equiv`, `rtl` and `crossings` against the changed
+  RTL, hold +6.4 ps at FF with 10 ps uncertainty.
+* **Revision B's flat timing** ran for the first time and passes: `func`
+  +7.7 ps setup at SS, +1.8 ps hold at FF with 10 ps uncertainty; `shift`
+  +752.7 ps and +1.8 ps.
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -98,34 +121,34 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Segment of 128 points x 64 hypotheses | under 35,000 cycles on the workload | over 200 draws of the workload (100 scans and hypotheses in the cases' room, 100 drawn rooms): 31,917 to 36,307 cycles in the model, median 34,040, 35 draws at 35,000 or more; RTL 36,320 on the largest and 35,712 on the largest in the cases' room. The `workload` case (one draw) takes 33,500 | `draws-1` (`model/throughput.py --draws 1-100`), `draws-2` (`tests/throughput/run_draws.sh`) | missed |
 | Core clock, transform, SS and FF, both modes | 1.176 ns, hold at FF | +10.0 ps setup at SS, +7.0 ps hold (sign-off, recorded) | transform `route-8` | met |
 | Core clock, tile | 1.176 ns, hold at FF | +6.2 ps setup at SS, +2.8 ps hold at FF (sign-off, recorded) | tile `route-12` with its port hold stage | met |
-| Core clock, top | 1.176 ns, hold at FF | not measured on the changed RTL (`route-5`, the earlier design: +1.2 ps setup, +12.6 ps hold) | - | open |
-| Flat timing across the levels, revision A | 1.176 ns, hold at FF | not measured on this pass's levels (`route-5`, the earlier design: `func` +1.2 ps setup, +5.0 ps hold) | - | open |
-| Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | not run | - | open |
+| Core clock, top | 1.176 ns, hold at FF | +10.8 ps setup at SS, +14.8 ps hold at FF (sign-off, recorded) | top `route-6` | met |
+| Flat timing across the levels, revision A | 1.176 ns, hold at FF | `func` +10.8 ps setup at SS, +5.4 ps hold at FF; `shift` +743.5 ps and +5.4 ps | `make LEVEL=pungwe_nne flat-timing` on `route-6`, `route-12`, `route-8` | met |
+| Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | `func` +7.7 ps setup at SS, +1.8 ps hold at FF; `shift` +752.7 ps and +1.8 ps | `make LEVEL=pungwe_nne flat-timing-revb` on `revb-5`, `revb-6`, `revb-3` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +15.6 ps setup, +5.1 ps hold, 0.12% moved (sign-off, recorded) | transform `revb-3` on `route-8` | met |
-| Revision B, tile | as above | not signed off; the flow's report reads +8.8 ps setup at SS (goal +6.2 ps), +4.7 ps hold at FF, no pin over 110 ps | tile `revb-5` | open |
-| Revision B, top | as above | not built on the changed RTL (`revb-4`, the earlier design: +8.4 ps setup, +0.7 ps hold, 0.92% moved) | - | open |
-| Top clock tree | sign-off's clock checks, 80 ps clock slew | not measured on the changed RTL (`route-5`: 64.1 ps at SS) | - | open |
-| Utilization at the final layout | tiles 52%, transform 55% | tile 51.70%, transform 54.49% (revision B 54.67%) | tile `route-12`, transform `route-8`, `revb-3` | met |
-| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149 (`route-8`), top 116,460 um2 (the L's bounding box, `route-5`); the floorplans are unchanged | floorplans | met |
-| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs (`route-5`; the floorplan is unchanged) | top `check-targets` | met |
-| SLVT share | at most 35% of cells | tile 0.60% (`route-12`), transform 0.25% (revision B 0.37%); top open | `check-targets` | partitions met |
-| Hold buffers | under 8% of cell area | tile 4.84% (`route-12`), transform 0.86% (revision B 0.96%); top open | `check-targets` | partitions met |
-| Clock-net slew | 80 ps at SS on the final layout | tile 62.1 ps at SS, 56.8 ps at FF (`route-12`); transform 48.2 and 34.0 ps (revision B 48.2 and 34.1 ps); top open | `check-clock-slew` | partitions met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | transform met in both revisions, tile in revision A | sign-off | transform and tile revision A met |
-| Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`); top open | sign-off | partitions met |
-| Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s), transform 2 chains (81 s; revision B 79 s); top open | `scan-shift` | partitions met |
+| Revision B, tile | as above | +8.7 ps setup at SS (goal +6.2 ps), +4.7 ps hold at FF, no pin over 110 ps, 0.07% moved (sign-off, recorded) | tile `revb-6` on `route-12` | met |
+| Revision B, top | as above | 21 pins over 110 ps at SS, up to 151.3 ps; +7.7 ps setup at SS against revision A's +10.8 ps; +6.4 ps hold at FF; the tile's abstract differs from its revision B LEF (sign-off) | top `revb-5` on `route-6` | missed |
+| Top clock tree | sign-off's clock checks, 80 ps clock slew | sign-off's clock checks pass (at most 60 ps at TT on every clock pin); 60.5 ps at SS, 53.1 ps at FF | top `route-6`, `check-clock-slew` | met |
+| Utilization at the final layout | tiles 52%, transform 55% | tile 51.70% (revision B 51.87%), transform 54.49% (revision B 54.67%) | tile `route-12`, `revb-6`, transform `route-8`, `revb-3` | met |
+| Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149 (`route-8`), top 116,460 um2 (the L's bounding box, `route-6`) | floorplans | met |
+| Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs (`route-6`) | top `check-targets` | met |
+| SLVT share | at most 35% of cells | tile 0.60% (`route-12`; revision B 0.79%), transform 0.25% (revision B 0.37%), top 1.08% (`route-6`) | `check-targets` | met |
+| Hold buffers | under 8% of cell area | tile 4.84% (`route-12`; revision B 4.95%), transform 0.86% (revision B 0.96%), top 2.17% (`route-6`) | `check-targets` | met |
+| Clock-net slew | 80 ps at SS on the final layout | tile 62.1 ps at SS, 56.8 ps at FF (`route-12`; revision B 61.0 and 55.7 ps); transform 48.2 and 34.0 ps (revision B 48.2 and 34.1 ps); top 60.5 and 53.1 ps (`route-6`) | `check-clock-slew` | met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | met in both revisions of the partitions and in the top's revision A; the top's revision B has 21 pins over, up to 151.3 ps | sign-off | missed at the top's revision B |
+| Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`), top 1.02% of VDD, 0.90% of VSS (`route-6`) | sign-off | met |
+| Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s; revision B 123 s), transform 2 chains (81 s; revision B 79 s), top 12 chains (`route-6`, 394 s) | `scan-shift` | met |
 | Four-state check | no unknown control output after reset | passes on the changed RTL | Icarus, `tests/four_state` | met |
-| Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`); top 100% and 100% on the changed RTL (CI's partial sign-off) | sign-off | met |
-| Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`); top 100%, control 75% on the changed RTL (CI's partial sign-off) | sign-off | met |
-| CI time | about 20 minutes | 872 s wall clock (`ci: 19 passed, 0 failed in 872 s`) in a clean clone of `3d823eb`, beside the top's clock tree stage and the tile's revision B ECO | `.ci/run` | met |
+| Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`), top 100% and 100% (`route-6`) | sign-off | met |
+| Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`), top 100%, control 75% (`route-6`) | sign-off | met |
+| CI time | about 20 minutes | 729 s wall clock (`ci: 19 passed, 0 failed in 729 s`) in a clean clone of `3ab6066`, beside the top's revision B sign-off and flat timing | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
 and transition limit in its SDCs), `check-clock-slew` (every clock-tree pin at
 SS and FF in both modes on the extracted SPEF), `scan-shift`, `flat-timing`
 of each revision and the four-state check. Each was seen to fail on a bad
-input; the revision B step of `flat-timing` runs the same script on other
-files and has not run yet.
+input; the revision B step of `flat-timing` runs the same script on revision
+B's files and passes on them.
 
 Surviving mutants (`tests/mutants/README.rst`): the top's control mutant 109
 is caught by a bench that releases `rst_n` at random points of the period
@@ -158,26 +181,38 @@ Closed:
 * The transform: revision A (`route-8`) and revision B (`revb-3`), each with
   GDS, views, project checks and SIGNOFF PASS with its figures recorded, on
   the new input hold budget.
-* The tile's revision A (`route-12`, with its port hold stage): GDS, views,
-  project checks and SIGNOFF PASS with its figures recorded.
-* `make signoff` with a revision B step of flat timing.
+* The tile: revision A (`route-12`, with its port hold stage) and revision B
+  (`revb-6`), each with GDS, views, project checks and SIGNOFF PASS with its
+  figures recorded.
+* The top's revision A (`route-6`) on the changed RTL and the partitions'
+  new views: GDS, views, project checks and SIGNOFF PASS with its figures
+  recorded, with `equiv` and `rtl` against the changed RTL.
+* Flat timing of both revisions across the levels, and `make signoff` with a
+  revision B step of it.
 * Proofs that no port shows the surviving mutants 2, 16, 97, 99, 105, 107
   and 110.
 
 Open (rows in `signoff/pending`):
 
-* The tile's revision B `revb-5` on the new budget: its sign-off and checks
-  (the flow's report reads +8.8 ps setup and +4.7 ps hold at FF).
-* The top on the changed RTL and the partitions' new views, both revisions:
-  synthesis, layout, sign-off (with `equiv` and `rtl` against the changed
-  RTL), its checks, and flat timing of both revisions; then `make signoff`
-  from a clean checkout and the release. No `make signoff` from a clean
-  checkout has run to its end on this flow (the last complete one is that of
-  commit `f223b33`, 16,113 s, `runs/make_signoff.rst`).
-* The top's clock stage from synthesis, fixed in commit `a161f4f` (long
-  clock nets split into groups of at most 12 loads) after a build on
-  `route-11`'s views stacked eight split buffers on the hub's tap net, has
-  not run to its end.
+* The top's revision B (`revb-5`): sign-off fails on transition (21 pins
+  over 110 ps in the crowded hub beside tile 3), on setup against revision A
+  (+7.7 against +10.8 ps) and on the tile's abstract, which the top's ECO
+  keeps from revision A while the tile's revision B LEF moves 11
+  obstructions' lower edge (row `revision_b`). Its `check-targets`,
+  `check-clock-slew` (61.7 ps at SS) and `scan-shift` (12 chains) pass.
+* The segment goal over draws of the workload: 35 of 200 draws take 35,000
+  cycles or more, the largest 36,320 in RTL (row `segment_cycles`).
+* `make signoff` from a clean checkout and the release. No `make signoff`
+  from a clean checkout has run to its end on this flow (the last complete
+  one is that of commit `f223b33`, 16,113 s, `runs/make_signoff.rst`); this
+  pass ran its steps one by one in place.
+* The top's crowded hub: beside tile 3, 1,035 cells stand over a 10 x 17 um
+  patch, where routes detour; the top's slew stage mends what it meets there
+  in revision A, and the top's placement was not changed.
+* The top's clock tree stage: its global routes took 25 to 35 minutes each on
+  `route-6`, with the router disabling the clock's non-default rule on
+  `fabric_clk` and two clock nets for congestion; the cause was not looked
+  into.
 * The tile's tree holds stacked split buffers of the same kind: in
   `route-12`, 19 of its 62 split buffers (`clkbuf_wire_*`, `clkbuf_route_*`)
   are fed by another 0.6 to 2.8 um away; the partitions keep the midpoint
@@ -203,8 +238,8 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 872 s (19 passed, 0 failed) in a clean clone of commit `3d823eb`
-beside the top's clock tree stage and the tile's revision B ECO. It runs the model check, the unit
+it took 729 s (19 passed, 0 failed) in a clean clone of commit `3ab6066`
+beside the top's revision B sign-off and flat timing. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
