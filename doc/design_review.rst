@@ -170,7 +170,9 @@ testbench; model runs by the command that makes them.
      - serious
      - The model simulates in-order routing with credits and queue depths and
        sets ``QUEUE_DEPTH`` from segment cycles.
-     - ``python3 model/throughput.py``, bench ``test=workload``
+     - ``python3 model/throughput.py``, bench ``test=workload``; over draws
+       of the workload ``python3 model/throughput.py --draws 1-100`` and
+       ``tests/throughput/run_draws.sh``, where 35 of 200 draws miss the goal
    * - S4
      - After a pop the register that holds the smallest plane distance on the
        stack still holds the popped value, so the search ends later than the
