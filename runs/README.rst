@@ -648,7 +648,7 @@ means the stage was not reached.
      - 2,793
    * - ``revb-5``
      - ``pungwe_nne``
-     - revision B on route-6 and the partitions' revb-3 and revb-6 views: GDS, views, flat timing; sign-off failed on 21 pins over 110 ps, on setup against route-6 (+7.7 against +10.8 ps) and on the tile's abstract
+     - revision B on route-6 and the partitions' revb-3 and revb-6 views: GDS, views, flat timing; sign-off failed on 21 pins over 110 ps, on setup against route-6 (+7.7 against +10.8 ps), on the tile's abstract and on the transform's rewritten GDS
      - +7.7
      - 0
      - +6.4

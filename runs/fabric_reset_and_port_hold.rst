@@ -379,7 +379,14 @@ Revision B's flat timing (``make LEVEL=pungwe_nne flat-timing-revb``, first
 run of the step, 910 s) passed: ``func`` +7.7 ps setup at SS and +1.8 ps hold
 at FF with 10 ps uncertainty, ``shift`` +752.7 ps and +1.8 ps.
 
-Sign-off (``--record``, 8 jobs) failed on two groups:
+Sign-off (``--record``, 8 jobs, 2,793 s to its DRC) ended in SIGNOFF FAIL,
+26 passed, failed: electrical, macros, levels and goals::
+
+   figures: ... cell_area_um2=2720.9 wire_length_um=2.9339e+05 power_mw=115.45 period_ns=1.176 setup_slack_ns=0.007746 hold_slack_ns=0.006361 ... moved_share=0.0097176
+   fail setup_slack_func_SS_ns: 0.007746 (at least 0.010769)
+   fail pose_transform: no run of its own has judged this GDS; see 'signoff help levels'
+
+The groups:
 
 * electrical: 21 pins over 110 ps at SS, up to 151.3 ps
   (``u_result_merge/g_tile[2].u_result_buffer/storage[1][24]/SI`` behind
@@ -391,18 +398,25 @@ Sign-off (``--record``, 8 jobs) failed on two groups:
 * macros: the tile's revision B LEF differs from the abstract that the top's
   revision B was laid out with in 11 obstructions (on LVTN, LVTP, RVTN,
   RVTP, SLVTN and 6 more, as sign-off lists them), whose lower edge lies
-  at 0.301 um in the
-  tile's revision B views and at 0.256 um in revision A's. The top's ECO
+  at 0.301 um in the tile's revision B views and at 0.256 um in revision A's. The top's ECO
   starts from revision A's database, which keeps revision A's partition
   abstracts; which of the tile's revision B edits moved the edge was not
   looked into. The earlier design's ``revb-4`` passed this group.
+* levels: the transform's revision B GDS was written again when its mend was
+  rebuilt (DEF, netlist and views byte for byte as ``revb-3``'s), and no
+  run of its own had judged the new file. The transform's revision B
+  sign-off, run again on it afterwards (``--record``, 10 jobs), ended in
+  SIGNOFF PASS, 29 passed, with the same figures; the top's revision B
+  sign-off was not run again.
+* goals: +7.7 ps of ``func`` setup at SS against ``route-6``'s +10.8 ps,
+  from ``score_ready`` into ``u_segment_tracker/segments[12]``, which the
+  flow's report, on its own reference register for the port budgets, read
+  as +16.1 ps.
 
-The other groups passed, among them ``frozen``, ``equiv`` and ``rtl`` against
-the changed RTL, ``crossings``, ``slack`` (+7.7 ps of ``func`` setup at SS,
-+6.4 ps of hold at FF with 10 ps uncertainty), ``lvs``, ``gatesim`` and
-``ir``; ``goals`` compares the +7.7 ps with ``route-6``'s +10.8 ps, which the
-flow's report, on its own reference register for the port budgets, read as
-+16.1 ps (``score_ready`` into ``u_segment_tracker/segments[12]``). Checks:
+The other 26 groups passed, among them ``frozen``, ``equiv`` and ``rtl``
+against the changed RTL, ``crossings``, ``slack`` (+6.4 ps of hold at FF with
+10 ps uncertainty), ``drc``, ``lvs``, ``gatesim``, ``ir`` and ``mutants``.
+Checks:
 ``check-targets`` PASS (SLVT 1.93%, hold buffers 2.22%, 10 ps hold
 uncertainty and 110 ps transition in both SDCs), ``check-clock-slew`` PASS
 (61.7 ps at SS, 54.0 ps at FF), ``scan-shift`` PASS (12 chains, 297 s).

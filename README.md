@@ -54,7 +54,8 @@ again:
   draws it is missed (below).
 
 The design is **not signed off**: the top's revision B fails sign-off on
-transition, on setup against revision A and on the tile's abstract. Where
+transition, on setup against revision A, on the tile's abstract and on the
+transform's rebuilt GDS. Where
 each level stands (the figures come from builds of this checkout's `build/`
 and are recorded in `runs/signoff.csv`: the transform's at commit `f020a3b`,
 its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
@@ -101,15 +102,18 @@ its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
   (hold cells, result-buffer registers, a NAND2 of tile 1's result buffer, the
   segment tracker): its repair mends them on estimates, and the routed wires
   in the hub run longer. Setup +16.1 ps at SS and hold +6.4 ps at FF in the
-  flow's report. Its sign-off fails on three groups: transition (those
+  flow's report. Its sign-off (`--record`) fails on four groups: transition (those
   pins: 21 over at SS, 4 at TT and FF), setup against its goal (+7.7 ps at
   SS from `score_ready` into the segment tracker, where revision A's
   sign-off read +10.8 ps; the flow's reference register for the port budget
   differs from sign-off's), and the tile's abstract (the tile's revision B
   LEF moves the lower edge of 11 obstructions from 0.256 to 0.301 um, and the
-  top's ECO keeps revision A's partition abstracts in its database). Its
-  other groups pass, with `equiv`, `rtl` and `crossings` against the changed
-  RTL, hold +6.4 ps at FF with 10 ps uncertainty.
+  top's ECO keeps revision A's partition abstracts in its database), and
+  `levels` (the transform's revision B GDS, written again when its mend was
+  rebuilt byte for byte in DEF, netlist and views, has not been judged by a
+  run of its own then; the transform's revision B sign-off has since passed on it, with `--record`, 29 passed, and the top's revision B sign-off was not run again). Its other 26 groups pass, with `equiv`,
+  `rtl` and `crossings` against the changed RTL, hold +6.4 ps at FF with 10
+  ps uncertainty and 0.97% of cells moved.
 * **Revision B's flat timing** ran for the first time and passes: `func`
   +7.7 ps setup at SS, +1.8 ps hold at FF with 10 ps uncertainty; `shift`
   +752.7 ps and +1.8 ps.
@@ -196,9 +200,10 @@ Open (rows in `signoff/pending`):
 
 * The top's revision B (`revb-5`): sign-off fails on transition (21 pins
   over 110 ps in the crowded hub beside tile 3), on setup against revision A
-  (+7.7 against +10.8 ps) and on the tile's abstract, which the top's ECO
+  (+7.7 against +10.8 ps), on the tile's abstract, which the top's ECO
   keeps from revision A while the tile's revision B LEF moves 11
-  obstructions' lower edge (row `revision_b`). Its `check-targets`,
+  obstructions' lower edge, and on `levels` for the transform's rewritten
+  GDS (row `revision_b`). Its `check-targets`,
   `check-clock-slew` (61.7 ps at SS) and `scan-shift` (12 chains) pass.
 * The segment goal over draws of the workload: 35 of 200 draws take 35,000
   cycles or more, the largest 36,320 in RTL (row `segment_cycles`).
