@@ -55,8 +55,7 @@ again:
 
 The design is **not signed off**: the top's revision B fails sign-off on
 transition, on setup against revision A, on the tile's abstract and on the
-transform's rebuilt GDS. Where
-each level stands (the figures come from builds of this checkout's `build/`
+transform's rewritten GDS. Where each level stands (the figures come from builds of this checkout's `build/`
 and are recorded in `runs/signoff.csv`: the transform's at commit `f020a3b`,
 its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
 `29acbd9` and `revb-6` at `a96fcad`; the top's `route-6` at `0356366` and
@@ -106,14 +105,16 @@ its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
   pins: 21 over at SS, 4 at TT and FF), setup against its goal (+7.7 ps at
   SS from `score_ready` into the segment tracker, where revision A's
   sign-off read +10.8 ps; the flow's reference register for the port budget
-  differs from sign-off's), and the tile's abstract (the tile's revision B
-  LEF moves the lower edge of 11 obstructions from 0.256 to 0.301 um, and the
+  differs from sign-off's), the tile's abstract (the tile's revision B LEF
+  moves the lower edge of 11 obstructions from 0.256 to 0.301 um, and the
   top's ECO keeps revision A's partition abstracts in its database), and
   `levels` (the transform's revision B GDS, written again when its mend was
-  rebuilt byte for byte in DEF, netlist and views, has not been judged by a
-  run of its own then; the transform's revision B sign-off has since passed on it, with `--record`, 29 passed, and the top's revision B sign-off was not run again). Its other 26 groups pass, with `equiv`,
-  `rtl` and `crossings` against the changed RTL, hold +6.4 ps at FF with 10
-  ps uncertainty and 0.97% of cells moved.
+  rebuilt byte for byte in DEF, netlist and views, had been judged by no run
+  of its own; the transform's revision B sign-off has since passed on it with
+  `--record`, 29 passed, and the top's revision B sign-off was not run
+  again). Its other 26 groups pass, with `equiv`, `rtl` and `crossings`
+  against the changed RTL, hold +6.4 ps at FF with 10 ps uncertainty and
+  0.97% of cells moved.
 * **Revision B's flat timing** ran for the first time and passes: `func`
   +7.7 ps setup at SS, +1.8 ps hold at FF with 10 ps uncertainty; `shift`
   +752.7 ps and +1.8 ps.
