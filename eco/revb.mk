@@ -46,16 +46,38 @@ $(REVB_DIR)/5_eco.odb: $(BUILD_DIR)/6_final.odb eco/revb.tcl eco/revb_modes.tcl 
 	  $(OPENROAD) eco/revb.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb.log
 
 # Slew mend on the ECO's routed database
+REVB_STAGE_INPUTS := eco/revb_modes.tcl flow/slew_mend.tcl flow/load.tcl flow/report.tcl flow/routing_layers.tcl \
+  $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
+  $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) signoff/$(DESIGN)_revb.toml
+ifeq ($(BLOCKS),)
+# A partition mends slew on the nets that its ECO changed (eco/revb_mend.tcl).
+$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb eco/revb_mend.tcl eco/revb_swaps.tcl $(REVB_STAGE_INPUTS) | $(REVB_LOG_DIR)
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb_mend.tcl 2>&1 | \
+	  tee $(REVB_LOG_DIR)/revb_mend.log
+else
 # At the top, whose ECO routes every signal net again, a second round repairs setup, hold and slew on the
 # ECO's extraction and routes only the nets that it changes (eco/revb_repair.tcl); it reads revision A's
 # setup figures from the goals of revision B's sign-off configuration.
-REVB_FINAL_SCRIPT := $(if $(BLOCKS),eco/revb_repair.tcl,eco/revb_mend.tcl)
-REVB_FINAL_INPUTS := $(if $(BLOCKS),flow/hold.tcl flow/repeaters.tcl flow/clock_wires.tcl,eco/revb_swaps.tcl) signoff/$(DESIGN)_revb.toml
-$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_eco.odb $(REVB_FINAL_SCRIPT) $(REVB_FINAL_INPUTS) eco/revb_modes.tcl flow/slew_mend.tcl \
-  flow/load.tcl flow/report.tcl flow/routing_layers.tcl $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(DRIVER_SDC) \
-  $(call revb_block_libs,slow) $(call revb_block_libs,fast) $(GATE_SLOW_LIBS) $(GATE_FAST_LIBS) | $(REVB_LOG_DIR)
-	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) $(REVB_FINAL_SCRIPT) 2>&1 | \
-	  tee $(REVB_LOG_DIR)/$(notdir $(basename $(REVB_FINAL_SCRIPT))).log
+REVB_TOP_INPUTS := eco/revb_round.tcl flow/hold.tcl flow/repeaters.tcl flow/clock_wires.tcl $(REVB_STAGE_INPUTS)
+$(REVB_DIR)/5_repair.odb: $(REVB_DIR)/5_eco.odb eco/revb_repair.tcl $(REVB_TOP_INPUTS) | $(REVB_LOG_DIR)
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb_repair.tcl 2>&1 | \
+	  tee $(REVB_LOG_DIR)/revb_repair.log
+
+# Rounds on the second round's routed extraction (eco/revb_slew.tcl), then the partitions' revision B abstracts
+# The ECO and its rounds route against the partitions' abstracts that revision A's database holds. The
+# tile's revision B abstract draws the lower edge of its obstructions 0.045 um higher, so the final
+# database is read again from its DEF with revision B's abstracts (eco/revb_abstracts.tcl), once
+# scripts/check_abstracts.py has found each partition's pins unchanged and every obstruction of revision B
+# inside one of revision A's, so that the routing keeps clear of revision B's obstructions too.
+REVB_A_BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+$(REVB_DIR)/6_final.odb: $(REVB_DIR)/5_repair.odb eco/revb_slew.tcl eco/revb_abstracts.tcl scripts/check_abstracts.py \
+  $(REVB_TOP_INPUTS) $(REVB_A_BLOCK_LEFS) $(REVB_BLOCK_LEFS) | $(REVB_LOG_DIR)
+	$(REVB_ENV) SLOW_LIBS="$(GATE_SLOW_LIBS)" FAST_LIBS="$(GATE_FAST_LIBS)" $(OPENROAD) eco/revb_slew.tcl 2>&1 | \
+	  tee $(REVB_LOG_DIR)/revb_slew.log
+	python3 scripts/check_abstracts.py $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef build/$(b)_revb/views/$(b).lef) 2>&1 | \
+	  tee $(REVB_LOG_DIR)/check_abstracts.log
+	$(REVB_ENV) BLOCK_LEFS="$(REVB_BLOCK_LEFS)" $(OPENROAD) eco/revb_abstracts.tcl 2>&1 | tee $(REVB_LOG_DIR)/revb_abstracts.log
+endif
 
 # GDS
 $(REVB_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(REVB_BLOCK_LEFS) | $(REVB_LOG_DIR)

@@ -8,7 +8,8 @@
 # (runs/top_revision_b.rst). This round repairs on that routing's extraction, as the top's own ECO
 # takes a second round, and routes again only the nets at the cells that it changes, among the wires
 # left in place. It then mends slew as eco/revb_mend.tcl does, splits the wires that stay over the
-# target at their route's midpoint, steps flops up in size, and writes revision B's final database.
+# target at their route's midpoint, and steps flops up in size. Its routed database goes on to the rounds
+# on its own extraction (eco/revb_slew.tcl).
 source flow/load.tcl
 source flow/report.tcl
 source flow/hold.tcl
@@ -16,6 +17,7 @@ source flow/repeaters.tcl
 source flow/clock_wires.tcl
 source flow/slew_mend.tcl
 source eco/revb_modes.tcl
+source eco/revb_round.tcl
 set ::clock_tree_built 1
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -36,18 +38,8 @@ est::set_parasitics_src placement
 set ::refresh_estimates 1
 
 # Setup targets
-# Revision B keeps revision A's setup at SS in each mode: the goals in revision B's sign-off
-# configuration hold revision A's signed-off figures. The round repairs to 5 ps over them, since the
-# nets that it routes again can come out longer than their estimates.
-proc revb_goal {figure} {
-  set file [open signoff/$::env(DESIGN)_revb.toml]
-  set text [read $file]
-  close $file
-  if {![regexp "figure = \"$figure\"\\s*\nmin = (\[-0-9.e\]+)" $text -> value]} {
-    error "revision B repair: no goal on $figure in signoff/$::env(DESIGN)_revb.toml"
-  }
-  return [expr {1000.0 * $value}]
-}
+# Revision B keeps revision A's setup at SS in each mode (revb_goal). The round repairs to 5 ps over
+# them, since the nets that it routes again can come out longer than their estimates.
 set func_margin [expr {[revb_goal setup_slack_func_SS_ns] + 5.0}]
 set shift_margin [expr {[revb_goal setup_slack_shift_SS_ns] + 5.0}]
 puts [format "setup repaired to %.1f ps in func and %.1f ps in shift" $func_margin $shift_margin]
@@ -56,77 +48,6 @@ read_mode shift
 report_mode shift
 read_mode func
 report_mode func
-
-# Flavour swaps on the setup paths under a margin (ps), keeping each cell's footprint, place and wires
-# Each cell on a path under the margin, worst stage first, goes one step to a faster flavour (RVT to
-# LVT to SLVT) where that raises the endpoint's slack and leaves the cell's own hold slack at the hold
-# margin or more; otherwise it goes back. Delay cells, flops and partitions are left alone. On the ECO's
-# layout the first try of this round had repaired setup with sizing and buffering as well: the nets at
-# the changed cells were routed again, and setup fell from +13.1 ps on their estimates to -5.3 ps, where one
-# swap of the result merge's OR4x2 from RVT to LVT alone took the same path from -1.1 to +31.8 ps.
-# Returns the number of swaps.
-proc swap_setup {margin hold_margin tag} {
-  set flavours {R L SL}
-  set swaps 0
-  for {set pass 1} {$pass <= 8} {incr pass} {
-    set ends {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-      set cells {}
-      foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
-          continue
-        }
-        set inst [$pin instance]
-        if {$inst eq "NULL" || [get_full_name $inst] eq ""} {
-          continue
-        }
-        lappend cells [list [get_full_name $inst] [get_full_name $pin]]
-      }
-      lappend ends [list [get_full_name [$path_end pin]] $cells]
-    }
-    if {[llength $ends] == 0} {
-      break
-    }
-    set done 0
-    foreach end $ends {
-      lassign $end endpoint cells
-      set end_pin [get_pins $endpoint]
-      # Worst stage first: the output pins' slews stand in for their stage delays
-      set ranked {}
-      foreach cell $cells {
-        lassign $cell name output
-        lappend ranked [list $name $output [get_property [get_pins $output] slew_max]]
-      }
-      foreach cell [lsort -real -decreasing -index 2 $ranked] {
-        if {[get_property $end_pin slack_max] >= $margin} {
-          break
-        }
-        lassign $cell name output
-        set master [get_property [get_cells $name] ref_name]
-        if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base flavour] || [regexp {^(HB|SDF|DFF|ICG|DHL|DLL)} $base]} {
-          continue
-        }
-        set faster [get_lib_cells -quiet */${base}_ASAP7_75t_[lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]]
-        if {[llength $faster] == 0} {
-          continue
-        }
-        set slack [get_property $end_pin slack_max]
-        replace_cell $name [get_full_name [lindex $faster 0]]
-        if {[get_property $end_pin slack_max] > $slack + 0.5 && [get_property [get_pins $output] slack_min] >= $hold_margin} {
-          incr swaps
-          incr done
-        } else {
-          replace_cell $name [get_full_name [lindex [get_lib_cells */$master] 0]]
-        }
-      }
-    }
-    puts "setup swaps ($tag) pass $pass: $done swaps on [llength $ends] endpoints under $margin ps"
-    if {$done == 0} {
-      break
-    }
-  }
-  return $swaps
-}
 
 # Swap flavours first, before the incremental route starts
 # A flavour swap keeps the cell's footprint and pins, so its nets keep their wires, as long as the
@@ -137,6 +58,11 @@ set setup_swaps [swap_setup $func_margin 5.0 func]
 read_mode shift
 incr setup_swaps [swap_setup $shift_margin 5.0 shift]
 read_mode func
+# Paths from the ports also carry the later reference register that sign-off picks (port_setup_offset).
+set port_offset [port_setup_offset]
+if {$port_offset > 0} {
+  incr setup_swaps [swap_setup [expr {$func_margin + $port_offset}] 5.0 func_ports [all_inputs -no_clocks]]
+}
 report_mode func
 set limit 110.0
 set target [expr {$limit - 10.0}]
@@ -155,23 +81,6 @@ puts "flavour swaps before routing: $setup_swaps for setup, $swapped for slew, [
 # Then add and resize cells on the incremental route
 # Every net at a cell that is added, resized, swapped or moved from here on loses its wires below and is
 # routed again on the incremental global route; the swapped cells above keep theirs.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $terms]
-  }
-  return $signatures
-}
 set before [cell_places]
 set connections [net_signatures]
 remove_fillers
@@ -214,15 +123,6 @@ report_mode func
 create_ndr -name revb_wide -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set ::wide_nets {}
 set ::split_areas [placement_areas]
-proc crosses_without_site {driver} {
-  set net [get_nets -of_objects $driver]
-  set load_iterms {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    lappend load_iterms [sta::sta_to_db_pin $pin]
-  }
-  set found [route_midpoint [sta::sta_to_db_net $net] [sta::sta_to_db_pin $driver] $load_iterms $::split_areas]
-  return [expr {[llength $found] > 0 && [lindex $found 0] < 0}]
-}
 set drivers [slew_drivers $target]
 # A net over the target that crosses a partition is put on the wide rule before its driver is sized: sized
 # on its placement estimate, such a driver looks within the target, and the net is routed again narrow.
@@ -236,72 +136,8 @@ dict for {name driver} $drivers {
 }
 lassign [mend_slew_drivers $drivers $target] sized inserted left
 
-# Step the flops that are still over the target up in size
-# On the ECO's layout the result buffers' SDFHx1 and SDFHx2 flops in SLVT drove their long QN wires
-# at up to 120.2 ps, and the slew mend has no size step for a flop.
-proc flop_size_step {driver target} {
-  set inst [$driver instance]
-  set master [get_property $inst ref_name]
-  if {![regexp {^(SDFH|SDFL|DFFHQN|DFFLQN)x([0-9])_ASAP7_75t_(L|R|SL)$} $master -> kind size flavour]} {
-    return 0
-  }
-  set steps 0
-  while {[driver_net_slew $driver] > $target && $size < 4} {
-    incr size
-    set bigger [get_lib_cells -quiet */${kind}x${size}_ASAP7_75t_$flavour]
-    if {[llength $bigger] == 0} {
-      continue
-    }
-    replace_cell [get_full_name $inst] [get_full_name [lindex $bigger 0]]
-    incr steps
-  }
-  return $steps
-}
-
-# Split the wires that stay over the target at their route's midpoint
-# A channel wire between two repeaters stayed at 100 to 118 ps on a BUFx24 after the ECO's mend: its
-# resistance, not the driver, sets its slew. As the top's ECO splits its long wires (flow/eco.tcl), a
-# buffer goes on the guide nearest halfway along the route to the farthest slow load, at a site where one
-# can stand, and takes the loads behind it; the new repeaters are then sized for their load.
-proc split_slew_wire {driver target index} {
-  set net [get_nets -of_objects $driver]
-  set pins {}
-  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if {[get_property $load slew_max] > $target} {
-      lappend pins $load
-    }
-  }
-  if {[llength $pins] == 0} {
-    set pins [get_pins -quiet -of_objects $net -filter "direction==input"]
-  }
-  set load_iterms {}
-  foreach pin $pins {
-    lappend load_iterms [sta::sta_to_db_pin $pin]
-  }
-  set found [route_midpoint [sta::sta_to_db_net $net] [sta::sta_to_db_pin $driver] $load_iterms $::split_areas]
-  if {[llength $found] == 0 || [lindex $found 0] < 0} {
-    # No buffer can stand on the way across a partition, so the wire is drawn wider on M6 and M7
-    assign_ndr -ndr revb_wide -net [get_full_name $net]
-    lappend ::wide_nets [get_full_name $net]
-    puts "slew split: no place for a buffer on the route of [get_full_name $net], drawn on the wide rule"
-    return 0
-  }
-  lassign $found middle middle_x middle_y length path distance parent boxes
-  set loads [loads_behind $net $middle $distance $parent $boxes]
-  if {[llength $loads] == 0} {
-    puts "slew split: leaving [get_full_name $net]: no load behind its midpoint"
-    return 0
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [list [expr {$middle_x / double($dbu)}] [expr {$middle_y / double($dbu)}]]
-  puts [format "slew split: %s (%.1f ps) for %d loads at %s, %.1f um along its route of %.1f um" [get_full_name $net] \
-    [driver_net_slew $driver] [llength $loads] $location [expr {[dict get $distance $middle] / double($dbu)}] \
-    [expr {$length / double($dbu)}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$::env(FLOP_VT_TAG) -net [get_full_name $net] -load_pins $loads \
-    -location $location -buffer_name split_revb_$index -net_name net_split_revb_$index
-  return 1
-}
-
+# Step the flops still over the target up in size, and split the wires that stay over it at their
+# route's midpoint (flop_size_step and split_slew_wire, eco/revb_round.tcl)
 set repeaters [cell_names]
 set flop_steps 0
 set splits 0
@@ -492,10 +328,8 @@ global_connect
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/6_final.odb
-write_def $::env(BUILD_DIR)/6_final.def
-write_verilog $::env(BUILD_DIR)/6_final.v
+write_db $::env(BUILD_DIR)/5_repair.odb
 
 # Report both modes on extracted parasitics
-read_extracted_parasitics $::env(BUILD_DIR)/6_final.spef
-report_revb revb $counts
+read_extracted_parasitics $::env(BUILD_DIR)/5_repair.spef
+report_revb revb_repair $counts

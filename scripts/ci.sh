@@ -39,6 +39,7 @@ quick_checks() {
   step transform_unit bash tests/transform/run.sh
   step top_unit bash tests/top_unit/run.sh
   step four_state bash tests/four_state/run.sh
+  step abstract_check_fails bash tests/checks/check_abstracts_fails.sh
 }
 
 # function sign-off at every level
