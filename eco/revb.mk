@@ -65,8 +65,8 @@ $(REVB_DIR)/5_repair.odb: $(REVB_DIR)/5_eco.odb eco/revb_repair.tcl $(REVB_TOP_I
 
 # Rounds on the second round's routed extraction (eco/revb_slew.tcl), then the partitions' revision B abstracts
 # The ECO and its rounds route against the partitions' abstracts that revision A's database holds. The
-# tile's revision B abstract draws the lower edge of its obstructions 0.045 um higher, so the final
-# database is read again from its DEF with revision B's abstracts (eco/revb_abstracts.tcl), once
+# tile's revision B abstract draws the lower edge of its obstructions 0.045 um higher, so the partitions'
+# instances in the final database take revision B's abstracts (eco/revb_abstracts.tcl), once
 # scripts/check_abstracts.py has found each partition's pins unchanged and every obstruction of revision B
 # inside one of revision A's, so that the routing keeps clear of revision B's obstructions too.
 REVB_A_BLOCK_LEFS := $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)

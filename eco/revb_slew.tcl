@@ -96,24 +96,13 @@ proc round_due {} {
   return [list $due $figures $offset [expr {min($func_hold, $shift_hold)}]]
 }
 
-# Write the final database, DEF, netlist and counts
+# Write the final database, DEF and netlist
 # They are written before each extraction, which drops the router's patches: a DEF written after it kept
 # none of the 29,823 patch shapes of revb-5's nets.
 proc save_final {} {
-  set block [ord::get_db_block]
   write_db $::env(BUILD_DIR)/6_final.odb
   write_def $::env(BUILD_DIR)/6_final.def
   write_verilog $::env(BUILD_DIR)/6_final.v
-  # Cells and routed signal nets, for the check of the database read again from the DEF (eco/revb_abstracts.tcl)
-  set routed_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr routed_nets
-    }
-  }
-  set file [open $::env(BUILD_DIR)/6_final.counts w]
-  puts $file "[llength [$block getInsts]] $routed_nets"
-  close $file
 }
 
 set rounds 0
