@@ -43,20 +43,20 @@ pungwe_nne,timed_endpoints,11031
 pungwe_nne,wire_length_um,287804
 pungwe_nne_revb,bench_quadrant_segment_cycles,122537
 pungwe_nne_revb,bench_segment_cycles,33500
-pungwe_nne_revb,cell_area_um2,2720.95
+pungwe_nne_revb,cell_area_um2,2721.37
 pungwe_nne_revb,core_area_um2,113470
 pungwe_nne_revb,die_area_um2,116460
 pungwe_nne_revb,excepted_endpoints,702
 pungwe_nne_revb,exceptions,16
-pungwe_nne_revb,hold_slack_ns,0.006361
+pungwe_nne_revb,hold_slack_ns,0.006621
 pungwe_nne_revb,max_delays_ns,1.176
-pungwe_nne_revb,moved_share,0.00971765
+pungwe_nne_revb,moved_share,0.00976953
 pungwe_nne_revb,period_ns,1.176
-pungwe_nne_revb,power_mw,115.449
-pungwe_nne_revb,setup_slack_ns,0.007746
+pungwe_nne_revb,power_mw,124.688
+pungwe_nne_revb,setup_slack_ns,0.019014
 pungwe_nne_revb,synth_cells,12183
 pungwe_nne_revb,timed_endpoints,11031
-pungwe_nne_revb,wire_length_um,293392
+pungwe_nne_revb,wire_length_um,293379
 search_tile,bench_segment_cycles,33500
 search_tile,cell_area_um2,6883.5
 search_tile,core_area_um2,16796.2
