@@ -803,5 +803,5 @@ Sign-off's ``rtl`` check compares each level's final netlist with the RTL
 register by register, and ``equiv`` compares the synthesized netlist with the
 final one. Both pass on both revisions of both partitions and of the top,
 whose netlists are built from the changed RTL (runs ``route-6`` and
-``revb-5``); at the top the 16 compare points of ``ahb_hrdata`` rest on random
+``revb-6``); at the top the 16 compare points of ``ahb_hrdata`` rest on random
 simulation (20,000 cycles) rather than on a proof.

@@ -656,6 +656,16 @@ means the stage was not reached.
      - 0
      - -
      - 2,879
+   * - ``revb-6``
+     - ``pungwe_nne``
+     - revision B on revb-5's ECO database: sign-off's port reference in the setup swaps, a round on the routed extraction, the partitions' revision B abstracts; GDS, views, checks, flat timing, SIGNOFF PASS recorded
+     - +19.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - -
+     - 2,879
    * - ``draws-1``
      - all
      - model: the workload segment over 200 draws (standard room and drawn rooms), 31,917 to 36,307 cycles, median 34,040, 35 at 35,000 or more

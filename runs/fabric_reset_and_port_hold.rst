@@ -425,3 +425,83 @@ Not tried on this layout: a slew pass on the routed extraction of the top's
 revision B like revision A's slew stage, a top placement that leaves room in
 the hub beside tile 3, and rebuilding the top's revision B database on the
 partitions' revision B abstracts.
+
+Top ``revb-6``
+~~~~~~~~~~~~~~
+
+Revision B of the top on the same ECO database as ``revb-5`` (its
+``5_eco.odb`` was not rebuilt), with the three causes of ``revb-5``'s
+sign-off failure mended (commits ``a54cb23`` and ``736bc48``, 8 threads):
+
+* Setup against revision A. The SDC takes the port budgets from the register
+  whose clock arrives nearest the mean (``at_mean_arrival``). Sign-off times
+  one corner a session and picks that register at SS alone; the flow, with
+  the slow and the fast corner loaded, picks the one nearest at both. A
+  diagnostic session on ``revb-5``'s database and extraction found sign-off's
+  pick (``u_score_output/drain_hypothesis[3]``) 8.3 ps later at SS than the
+  flow's (``u_score_output/queue[3][1]``), which is the whole gap between the
+  flow's +16.1 ps and sign-off's +7.7 ps. ``port_setup_offset``
+  (``eco/revb_round.tcl``) now computes both picks, and the second round and
+  the new round swap flavours on paths from the ports up to the goal, 5 ps
+  and that offset.
+* Transition. A new stage, ``eco/revb_slew.tcl``, takes one round on the
+  second round's routed extraction: flavour swaps first (which keep wires),
+  then, on the incremental route, size steps, a buffer beside a delay cell,
+  flop size steps and wire splits for the nets still over 100 ps, and routes
+  only the changed nets again. A trial on ``revb-5``'s database (in a scratch
+  folder, 6 threads) took the worst data pin from 151.3 ps to 102.6 ps. Its
+  DEF, written after the extraction, had lost the router's 29,823 patch
+  shapes (the extraction orders the wires and drops them), so the stage
+  writes the database, DEF and netlist before it extracts, and takes one
+  round a session.
+* The tile's abstract. ``scripts/check_abstracts.py`` finds each partition's
+  revision B LEF with the same pins as revision A's and every obstruction
+  inside one of revision A's (PASS for both partitions; the tile's lower
+  obstruction edge moves from 0.256 to 0.301 um, inside). The database then
+  takes revision B's abstracts (``eco/revb_abstracts.tcl``). The first form
+  read the final database again from its DEF with revision B's LEFs: its
+  sign-off passed (30 passed, same figures as below), but that database had
+  no module hierarchy, and the flow's SPEF, whose names divide the hierarchy
+  with ``/``, missed over a thousand nets in the views and in
+  ``check-clock-slew``, which failed on four clock nets read as bare. The
+  final form keeps the database, reads each revision B LEF into a library of
+  its own, swaps the instances to it (same place, checked) and destroys
+  revision A's master. Its first GDS stream stopped on the LEF copies, which
+  stood in the DEF's folder, where the stream reads every LEF; the copies
+  moved to a folder of their own, and the database, whose content does not
+  depend on where the copies stand, was kept (its date was set forward
+  rather than rebuilt; DEF and netlist were byte for byte the first form's).
+
+The second round read, on its extraction::
+
+   setup  slow  wns      24.8 ps  tns         0.0 ps
+   hold   fast  wns       6.4 ps  tns         0.0 ps
+   slew   worst clock   61.7 ps  data  151.3 ps
+   max slew violations at the slow corner: 21
+
+and the round on that extraction (``revb_summary.rpt``)::
+
+   before the round: func setup 24.8 ps (from ports 18.9 ps at sign-off's reference, offset 8.3 ps), ... worst data slew 151.3 ps, 21 pins over the limit
+   round 1: 7 flavour swaps, 0 size steps, 2 buffers, 3 flop size steps, 2 wires split, 0 on the wide rule, 7 cells placed, 22 nets routed again, 0 violations
+   after the round: func setup 24.9 ps (from ports 19.1 ps at sign-off's reference, offset 8.4 ps), shift setup 752.7 ps, hold 6.6 / 6.6 ps at FF, worst data slew 102.6 ps, 0 pins over the limit
+
+(its "cells added 235" counts the fill placed again). Revision B's flat timing
+(``make LEVEL=pungwe_nne flat-timing-revb``, 1,005 s, on the same netlist and
+SPEF as the final database's, byte for byte but for the SPEF's date) passed:
+``func`` +17.3 ps setup at SS, +1.4 ps hold at FF with 10 ps uncertainty;
+``shift`` +752.7 ps and +1.4 ps.
+
+Sign-off (``--record``, 10 jobs, 1,932 s to its DRC): **SIGNOFF PASS**, 30
+passed::
+
+   figures: ... cell_area_um2=2721.4 wire_length_um=2.9338e+05 power_mw=124.69 period_ns=1.176 setup_slack_ns=0.019014 hold_slack_ns=0.006621 ... moved_share=0.0097695
+   SIGNOFF PASS pungwe_nne_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``func`` +19.0 ps setup at SS (``score_ready`` into
+``u_score_output/queue[2][16]``; goal +10.8 ps), +6.6 ps hold at FF; no pin
+over 110 ps (worst 102.6 ps at SS); ``macros`` finds no difference from
+either partition's revision B LEF; ``levels`` reads both partitions'
+revision B sign-offs as PASS; IR 1.03% (VDD) and 0.90% (VSS); 0.98% of cells
+moved. Checks: ``check-targets`` PASS (SLVT 1.96%, hold buffers 2.22%),
+``check-clock-slew`` PASS (61.7 ps at SS, 54.0 ps at FF), ``scan-shift``
+PASS (12 chains).

@@ -22,8 +22,8 @@ the hub's south end); red is fill and the top's unassigned buffers, the query
 router yellow, the result merge blue, the fill FIFO green and the likelihood
 table orange (the script colours the units by their cell count). A port
 strip of 7.56 um on the west edge holds the points' port buffers.
-`doc/images/` also holds the top's revision B of the earlier design
-(`revb-4`, `pungwe_nne_revb_routed.png`), the routed tile (`route-9`) and
+`doc/images/` also holds the top's revision B (`revb-6`,
+`pungwe_nne_revb_routed.png`), the routed tile (`route-9`) and
 transform (`route-7`) and the placed levels, drawn the same way from earlier
 runs.
 
@@ -53,13 +53,16 @@ again:
   the segment goal was marked met on one draw of the workload; over 200
   draws it is missed (below).
 
-The design is **not signed off**: the top's revision B fails sign-off on
-transition, on setup against revision A, on the tile's abstract and on the
-transform's rewritten GDS. Where each level stands (the figures come from builds of this checkout's `build/`
-and are recorded in `runs/signoff.csv`: the transform's at commit `f020a3b`,
-its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
-`29acbd9` and `revb-6` at `a96fcad`; the top's `route-6` at `0356366` and
-`revb-5` at `5336122`; the throughput draws at `74f87d7`):
+Every level passes sign-off in both revisions, each in a run of its own with
+its figures recorded, and the project's checks and both revisions' flat
+timing pass. The design is **not released**: no `make signoff` from a clean
+checkout has run to its end on this flow, and the segment goal is missed over
+draws of the workload (below). Where each level stands (the figures come from
+builds of this checkout's `build/` and are recorded in `runs/signoff.csv`:
+the transform's at commit `f020a3b`, its revision B rebuilt byte for byte at
+`a96fcad`; the tile's `route-12` at `29acbd9` and `revb-6` at `a96fcad`; the
+top's `route-6` at `0356366` and `revb-6` at `736bc48`; the throughput draws
+at `74f87d7`):
 
 * The **transform**, both revisions, built again from synthesis on the new
   budget: `route-8` passes sign-off with `--record` (**SIGNOFF PASS**, 28
@@ -95,29 +98,23 @@ its revision B rebuilt byte for byte at `a96fcad`; the tile's `route-12` at
   across M1 to M6: the hub beside tile 3 is crowded (1,035 cells over a 10 x
   17 um patch), and the first sign-off of the layout failed on -5.2 ps of
   setup, six data pins up to 230.8 ps and one clock pin at 95.7 ps at TT.
-* The top's **revision B** (`revb-5`, on `route-6` and the partitions'
-  `revb-3` and `revb-6` views) leaves 21 pins over the 110 ps limit in the
-  flow's report, up to 151.3 ps, from nine drivers in the same crowded hub
-  (hold cells, result-buffer registers, a NAND2 of tile 1's result buffer, the
-  segment tracker): its repair mends them on estimates, and the routed wires
-  in the hub run longer. Setup +16.1 ps at SS and hold +6.4 ps at FF in the
-  flow's report. Its sign-off (`--record`) fails on four groups: transition (those
-  pins: 21 over at SS, 4 at TT and FF), setup against its goal (+7.7 ps at
-  SS from `score_ready` into the segment tracker, where revision A's
-  sign-off read +10.8 ps; the flow's reference register for the port budget
-  differs from sign-off's), the tile's abstract (the tile's revision B LEF
-  moves the lower edge of 11 obstructions from 0.256 to 0.301 um, and the
-  top's ECO keeps revision A's partition abstracts in its database), and
-  `levels` (the transform's revision B GDS, written again when its mend was
-  rebuilt byte for byte in DEF, netlist and views, had been judged by no run
-  of its own; the transform's revision B sign-off has since passed on it with
-  `--record`, 29 passed, and the top's revision B sign-off was not run
-  again). Its other 26 groups pass, with `equiv`, `rtl` and `crossings`
-  against the changed RTL, hold +6.4 ps at FF with 10 ps uncertainty and
-  0.97% of cells moved.
-* **Revision B's flat timing** ran for the first time and passes: `func`
-  +7.7 ps setup at SS, +1.8 ps hold at FF with 10 ps uncertainty; `shift`
-  +752.7 ps and +1.8 ps.
+* The top's **revision B** (`revb-6`, on `route-6` and the partitions'
+  `revb-3` and `revb-6` views) passes sign-off with `--record` (**SIGNOFF
+  PASS**, 30 passed: +19.0 ps setup at SS against revision A's +10.8 ps,
+  +6.6 ps hold at FF with 10 ps uncertainty, no pin over 110 ps, 0.98% of
+  cells moved, 124.7 mW), with `equiv`, `rtl` and `crossings` against the
+  changed RTL, and its checks (`check-targets`, `check-clock-slew` 61.7 ps at
+  SS, `scan-shift` 12 chains). Three mends took it there from `revb-5`, which
+  failed on 21 pins over 110 ps, on +7.7 ps of setup and on the tile's
+  abstract: a round on the routed extraction (`eco/revb_slew.tcl`) mends the
+  slow nets that the crowded hub beside tile 3 gives (worst pin from 151.3 to
+  102.6 ps); the setup swaps count the later reference register that sign-off
+  picks for the port budgets at SS alone (8.3 ps later than the flow's
+  two-corner pick); and the partitions' instances take their revision B
+  abstracts once `scripts/check_abstracts.py` has found the pins the same and
+  every obstruction inside revision A's.
+* **Revision B's flat timing** passes: `func` +17.3 ps setup at SS, +1.4 ps
+  hold at FF with 10 ps uncertainty; `shift` +752.7 ps and +1.4 ps.
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -128,20 +125,20 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Core clock, tile | 1.176 ns, hold at FF | +6.2 ps setup at SS, +2.8 ps hold at FF (sign-off, recorded) | tile `route-12` with its port hold stage | met |
 | Core clock, top | 1.176 ns, hold at FF | +10.8 ps setup at SS, +14.8 ps hold at FF (sign-off, recorded) | top `route-6` | met |
 | Flat timing across the levels, revision A | 1.176 ns, hold at FF | `func` +10.8 ps setup at SS, +5.4 ps hold at FF; `shift` +743.5 ps and +5.4 ps | `make LEVEL=pungwe_nne flat-timing` on `route-6`, `route-12`, `route-8` | met |
-| Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | `func` +7.7 ps setup at SS, +1.8 ps hold at FF; `shift` +752.7 ps and +1.8 ps | `make LEVEL=pungwe_nne flat-timing-revb` on `revb-5`, `revb-6`, `revb-3` | met |
+| Flat timing across the levels, revision B | 1.176 ns, hold at FF with 10 ps uncertainty | `func` +17.3 ps setup at SS, +1.4 ps hold at FF; `shift` +752.7 ps and +1.4 ps | `make LEVEL=pungwe_nne flat-timing-revb` on the top's `revb-6`, the tile's `revb-6`, `revb-3` | met |
 | Revision B, transform | hold at SS and FF with 10 ps uncertainty, 110 ps transition, setup no worse than revision A, at most 3% of cells moved | +15.6 ps setup, +5.1 ps hold, 0.12% moved (sign-off, recorded) | transform `revb-3` on `route-8` | met |
 | Revision B, tile | as above | +8.7 ps setup at SS (goal +6.2 ps), +4.7 ps hold at FF, no pin over 110 ps, 0.07% moved (sign-off, recorded) | tile `revb-6` on `route-12` | met |
-| Revision B, top | as above | 21 pins over 110 ps at SS, up to 151.3 ps; +7.7 ps setup at SS against revision A's +10.8 ps; +6.4 ps hold at FF; the tile's abstract differs from its revision B LEF (sign-off) | top `revb-5` on `route-6` | missed |
+| Revision B, top | as above | +19.0 ps setup at SS (goal +10.8 ps), +6.6 ps hold at FF, no pin over 110 ps (worst 102.6 ps), 0.98% moved (sign-off, recorded) | top `revb-6` on `route-6` | met |
 | Top clock tree | sign-off's clock checks, 80 ps clock slew | sign-off's clock checks pass (at most 60 ps at TT on every clock pin); 60.5 ps at SS, 53.1 ps at FF | top `route-6`, `check-clock-slew` | met |
 | Utilization at the final layout | tiles 52%, transform 55% | tile 51.70% (revision B 51.87%), transform 54.49% (revision B 54.67%) | tile `route-12`, `revb-6`, transform `route-8`, `revb-3` | met |
 | Outline (die area) | tile 17,935, transform 12,150, top 116,461 um2 | tile 17,935, transform 12,149 (`route-8`), top 116,460 um2 (the L's bounding box, `route-6`) | floorplans | met |
 | Channels between partitions | at most 12 um | 10.80 um, 7 facing pairs (`route-6`) | top `check-targets` | met |
-| SLVT share | at most 35% of cells | tile 0.60% (`route-12`; revision B 0.79%), transform 0.25% (revision B 0.37%), top 1.08% (`route-6`) | `check-targets` | met |
-| Hold buffers | under 8% of cell area | tile 4.84% (`route-12`; revision B 4.95%), transform 0.86% (revision B 0.96%), top 2.17% (`route-6`) | `check-targets` | met |
-| Clock-net slew | 80 ps at SS on the final layout | tile 62.1 ps at SS, 56.8 ps at FF (`route-12`; revision B 61.0 and 55.7 ps); transform 48.2 and 34.0 ps (revision B 48.2 and 34.1 ps); top 60.5 and 53.1 ps (`route-6`) | `check-clock-slew` | met |
-| Slew limit (150 ps; 110 ps in revision B) | every pin | met in both revisions of the partitions and in the top's revision A; the top's revision B has 21 pins over, up to 151.3 ps | sign-off | missed at the top's revision B |
-| Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`), top 1.02% of VDD, 0.90% of VSS (`route-6`) | sign-off | met |
-| Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s; revision B 123 s), transform 2 chains (81 s; revision B 79 s), top 12 chains (`route-6`, 394 s) | `scan-shift` | met |
+| SLVT share | at most 35% of cells | tile 0.60% (`route-12`; revision B 0.79%), transform 0.25% (revision B 0.37%), top 1.08% (`route-6`; revision B 1.96%) | `check-targets` | met |
+| Hold buffers | under 8% of cell area | tile 4.84% (`route-12`; revision B 4.95%), transform 0.86% (revision B 0.96%), top 2.17% (`route-6`; revision B 2.22%) | `check-targets` | met |
+| Clock-net slew | 80 ps at SS on the final layout | tile 62.1 ps at SS, 56.8 ps at FF (`route-12`; revision B 61.0 and 55.7 ps); transform 48.2 and 34.0 ps (revision B 48.2 and 34.1 ps); top 60.5 and 53.1 ps (`route-6`; revision B 61.7 and 54.0 ps) | `check-clock-slew` | met |
+| Slew limit (150 ps; 110 ps in revision B) | every pin | met in both revisions of every level (the top's revision B at most 102.6 ps at SS) | sign-off | met |
+| Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`), top 1.02% of VDD, 0.90% of VSS (`route-6`; revision B 1.03% and 0.90%) | sign-off | met |
+| Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s; revision B 123 s), transform 2 chains (81 s; revision B 79 s), top 12 chains (`route-6`, 394 s; revision B passes) | `scan-shift` | met |
 | Four-state check | no unknown control output after reset | passes on the changed RTL | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`), top 100% and 100% (`route-6`) | sign-off | met |
 | Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`), top 100%, control 75% (`route-6`) | sign-off | met |
@@ -190,7 +187,8 @@ Closed:
   (`revb-6`), each with GDS, views, project checks and SIGNOFF PASS with its
   figures recorded.
 * The top's revision A (`route-6`) on the changed RTL and the partitions'
-  new views: GDS, views, project checks and SIGNOFF PASS with its figures
+  new views, and its revision B (`revb-6`) on the partitions' revision B
+  views: GDS, views, project checks and SIGNOFF PASS with their figures
   recorded, with `equiv` and `rtl` against the changed RTL.
 * Flat timing of both revisions across the levels, and `make signoff` with a
   revision B step of it.
@@ -199,13 +197,6 @@ Closed:
 
 Open (rows in `signoff/pending`):
 
-* The top's revision B (`revb-5`): sign-off fails on transition (21 pins
-  over 110 ps in the crowded hub beside tile 3), on setup against revision A
-  (+7.7 against +10.8 ps), on the tile's abstract, which the top's ECO
-  keeps from revision A while the tile's revision B LEF moves 11
-  obstructions' lower edge, and on `levels` for the transform's rewritten
-  GDS (row `revision_b`). Its `check-targets`,
-  `check-clock-slew` (61.7 ps at SS) and `scan-shift` (12 chains) pass.
 * The segment goal over draws of the workload: 35 of 200 draws take 35,000
   cycles or more, the largest 36,320 in RTL (row `segment_cycles`).
 * `make signoff` from a clean checkout and the release. No `make signoff`
@@ -213,8 +204,9 @@ Open (rows in `signoff/pending`):
   one is that of commit `f223b33`, 16,113 s, `runs/make_signoff.rst`); this
   pass ran its steps one by one in place.
 * The top's crowded hub: beside tile 3, 1,035 cells stand over a 10 x 17 um
-  patch, where routes detour; the top's slew stage mends what it meets there
-  in revision A, and the top's placement was not changed.
+  patch, where routes detour; the top's slew stage (revision A) and the
+  round on the routed extraction (revision B) mend what they meet there, and
+  the top's placement was not changed.
 * The top's clock tree stage: its global routes took 25 to 35 minutes each on
   `route-6`, with the router disabling the clock's non-default rule on
   `fabric_clk` and two clock nets for congestion; the cause was not looked
@@ -226,7 +218,9 @@ Open (rows in `signoff/pending`):
 * The partitions' stages pick the register that port budgets count from
   before parasitics are read, so their hold reading on inputs can differ
   from sign-off's by several picoseconds (12.6 ps on `route-12`); the tile's
-  port hold stage mends it after the fact, the transform needed nothing.
+  port hold stage mends it after the fact, the transform needed nothing. At
+  the top's revision B the flow now computes sign-off's pick at SS and
+  repairs setup from the ports against it.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
