@@ -468,9 +468,10 @@ sign-off failure mended (commits ``a54cb23`` and ``736bc48``, 8 threads):
   its own, swaps the instances to it (same place, checked) and destroys
   revision A's master. Its first GDS stream stopped on the LEF copies, which
   stood in the DEF's folder, where the stream reads every LEF; the copies
-  moved to a folder of their own, and the database, whose content does not
-  depend on where the copies stand, was kept (its date was set forward
-  rather than rebuilt; DEF and netlist were byte for byte the first form's).
+  moved to a folder of their own, and the database was kept with its date
+  set forward. A rebuild of the round and the abstracts step from
+  ``5_repair.odb`` in a scratch folder with the committed scripts (8
+  threads) gave the same database, DEF and netlist byte for byte.
 
 The second round read, on its extraction::
 
