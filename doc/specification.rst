@@ -326,11 +326,13 @@ Each extra leaf costs the pops that reach an entry inside the radius, the
 descends below that entry, and the leaf.
 
 The reference model counts slots with exactly these rules
-(``python3 model/throughput.py``). On the throughput workload a query costs
-15.06 slots on average, and the busiest tile (tile 3, 2,069 queries) averages
-15.73, within the budget of 16 at four lanes. A first count, with a single
-lower-bound register in place of ``below``, gave 16.41 and led to the present
-stack entry. With two lanes the workload costs 17.94 slots a query.
+(``python3 model/throughput.py``). On the workload case, one draw of the
+throughput workload (Throughput), a query costs 15.06 slots on average, and
+the busiest tile (tile 3, 2,069 queries) averages 15.73, within the budget of
+16 at four lanes on that draw; over draws of the workload the busiest tile
+reaches up to 16.9 (Throughput). With a single lower-bound register in place of
+``below`` the same draw costs 16.41 slots a query, which is why a stack entry
+carries ``below``. With two lanes that draw costs 17.94 slots a query.
 
 Tile
 ----
@@ -464,7 +466,7 @@ Throughput
 
 A tile completes one operation a cycle, and the block has 32 contexts, so one
 query every four cycles needs an average of 16 slots per query or fewer,
-counted on the busiest tile. The goal holds for this workload: one 128-point
+counted on the busiest tile. The goal is set for this workload: one 128-point
 segment against a map of a 22 x 18 m room around the map origin (a floor,
 walls 3.5 m high, four boxes, four pillars and a ramp) sampled on a 0.5 m
 voxel grid, each tile holding its quadrant extended by 2 m, at most 1,024
@@ -479,11 +481,12 @@ cycles.
 The router sends in order, so a tile that falls behind holds the queries of
 the other tiles behind its own. Each group's four points go to four tiles,
 and each tile gets the 64 hypotheses of one point, which cost about the same.
-The query queue must therefore let the faster tiles run well ahead. The
-model's cycle-by-cycle estimate of the workload segment is 35,774 cycles with
-a queue of 8 queries, 34,470 with 16 and 33,487 with 32, so ``QUEUE_DEPTH`` is
-32, which leaves 4% of margin on that one draw of the scan and the
-hypotheses. The busiest tile's own 32,545 slots set the floor. The
+The query queue must therefore let the faster tiles run well ahead. On the
+workload case, one draw of the scan and the hypotheses, the model's
+cycle-by-cycle estimate of the segment is 35,774 cycles with a queue of 8
+queries, 34,470 with 16 and 33,487 with 32, so ``QUEUE_DEPTH`` is 32, which
+leaves 4% of margin on that draw, whose busiest tile's own 32,545 slots set
+the floor. The
 one-quadrant worst case takes an estimated 122,526 cycles.
 
 The goal does not hold for the workload as a whole. Over 200 draws of it (100

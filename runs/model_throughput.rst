@@ -90,3 +90,7 @@ own tile.
 The simulation is the model's own estimate and has not been compared with the
 RTL. No context waited on a full result register in any run, so that stall is
 unexercised here.
+
+Every figure here is of one draw of the workload, the workload case. Over
+200 draws the segment goal is missed (``throughput_draws.rst``, runs
+``draws-1`` and ``draws-2``).

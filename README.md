@@ -29,92 +29,56 @@ runs.
 
 ## Status
 
-This pass makes one change, laid out again at every level it touches
-(`runs/fabric_reset_and_port_hold.rst`), and measures the throughput goal
-again:
-
-* **The AHB slave in a fabric reset** (commit `df2812a`, an RTL change after
-  the freeze, listed in the specification's RTL changes): `ahb_hreadyout` is
-  high with OKAY from the first `fabric_clk` edge after `fabric_rst_n` falls,
-  whatever access was under way and from any power-on state. The slave kept
-  a transfer taken in the last two cycles through its clear, which is meant
-  for the release but also held the reset off at its assertion; it now does
-  so only while the pin is high again. The top-level bench checks the
-  response after every fabric edge of a fabric reset in every run and sweeps
-  the fall over a waiting register access; on the RTL before the change its
-  `register_reset` run failed with 52 errors.
-* **The partitions' input hold budget** (commit `f020a3b`): the scan inputs,
-  the transform's points and, in `shift`, the reset come straight from the
-  top's pins, so their minimum input delay is 0 instead of 25 ps; 25 ps stays
-  for the inputs that the top's registers drive.
-* **Revision B's flat timing** (commit `79ca4db`): `make signoff` runs flat
-  timing on revision B's netlists, parasitics and SDCs as well.
-* **Throughput over draws of the workload** (`runs/throughput_draws.rst`):
-  the segment goal was marked met on one draw of the workload; over 200
-  draws it is missed (below).
-
 Every level passes sign-off in both revisions, each in a run of its own with
-its figures recorded, and the project's checks and both revisions' flat
-timing pass. The design is **not released**: no `make signoff` from a clean
-checkout has run to its end on this flow, and the segment goal is missed over
-draws of the workload (below). Where each level stands (the figures come from
-builds of this checkout's `build/` and are recorded in `runs/signoff.csv`:
-the transform's at commit `f020a3b`, its revision B rebuilt byte for byte at
-`a96fcad`; the tile's `route-12` at `29acbd9` and `revb-6` at `a96fcad`; the
-top's `route-6` at `0356366` and `revb-6` at `736bc48`; the throughput draws
-at `74f87d7`):
+its figures recorded in `runs/signoff.csv`, and the project's checks and both
+revisions' flat timing pass. The design is **not released**: no `make
+signoff` from a clean checkout has run to its end on this flow, and the
+segment goal is missed over draws of the workload; these are the two rows of
+`signoff/pending`. The figures come from builds of this checkout's `build/`:
+the transform's `route-8` at commit `f020a3b` and its `revb-3` (rebuilt byte
+for byte at `a96fcad`), the tile's `route-12` at `29acbd9` and `revb-6` at
+`a96fcad`, the top's `route-6` at `0356366` and `revb-6` at `736bc48`, and the
+throughput draws at `74f87d7`.
 
-* The **transform**, both revisions, built again from synthesis on the new
-  budget: `route-8` passes sign-off with `--record` (**SIGNOFF PASS**, 28
-  passed: +10.0 ps setup at SS, +7.0 ps hold at FF, 9.23 mW) and its project
-  checks; `revb-3` passes with `--record` (**SIGNOFF PASS**, 29 passed:
-  +15.6 ps setup, +5.1 ps hold at FF with 10 ps uncertainty, 0.12% of cells
-  moved) and its checks. On the pins' inputs, hold at FF reads +18.6 ps
-  (`point_*`) and +27.0 ps (`scan_in*`) in `route-8`, +13.0 and +22.0 ps in
-  `revb-3`.
-* The **tile**, built again from synthesis on the new budget (`route-12`),
-  missed hold on one input in its first sign-off (`scan_in[0]` to
-  `fill_addr_q[10]`, -6.9 ps at FF), which the flow had read as +5.7 ps. A
-  stage after the hold mend (`flow/port_hold.tcl`) reads each mode's
-  constraints on the extracted layout and swaps buffers on such a path to
-  slower flavours of the same footprint. `route-12` with it passes sign-off
-  with `--record` (**SIGNOFF PASS**, 28 passed: +6.2 ps setup at SS, +2.8 ps
-  hold at FF, 26.08 mW) and its checks. Its revision B `revb-6` passes with
-  `--record` (**SIGNOFF PASS**, 29 passed: +8.7 ps setup at SS, +4.7 ps hold
-  at FF with 10 ps uncertainty, 0.07% of cells moved) and its checks
-  (utilization 51.87%, clock slew 61.0 ps at SS, 2 scan chains). Its mend
-  takes out a delay cell of the ECO that setup cannot carry where both modes
-  keep 5 ps of hold without it, and routes a net that the ECO had left open
-  (the earlier `revb-5` failed sign-off on it).
-* The **top**, laid out again from synthesis on the changed RTL and the
-  partitions' new views (`route-6`), passes sign-off with `--record`
-  (**SIGNOFF PASS**, 29 passed: +10.8 ps setup at SS, +14.8 ps hold at FF,
-  124.5 mW), with `equiv` and `rtl` against the changed RTL and `crossings`
-  with the entry for `fabric_rst_n` into the slave's registers, and its
-  checks (`check-targets`, `check-clock-slew` 60.5 ps at SS, `scan-shift` 12
-  chains) and revision A's flat timing (`func` +10.8 ps setup at SS, +5.4 ps
-  hold at FF). Its slew stage now swaps flavours on setup paths under 5 ps,
-  buffers a flop's slow net and routes a clock net with a slow pin again
-  across M1 to M6: the hub beside tile 3 is crowded (1,035 cells over a 10 x
-  17 um patch), and the first sign-off of the layout failed on -5.2 ps of
-  setup, six data pins up to 230.8 ps and one clock pin at 95.7 ps at TT.
-* The top's **revision B** (`revb-6`, on `route-6` and the partitions'
-  `revb-3` and `revb-6` views) passes sign-off with `--record` (**SIGNOFF
-  PASS**, 30 passed: +19.0 ps setup at SS against revision A's +10.8 ps,
-  +6.6 ps hold at FF with 10 ps uncertainty, no pin over 110 ps, 0.98% of
-  cells moved, 124.7 mW), with `equiv`, `rtl` and `crossings` against the
-  changed RTL, and its checks (`check-targets`, `check-clock-slew` 61.7 ps at
-  SS, `scan-shift` 12 chains). Three mends took it there from `revb-5`, which
-  failed on 21 pins over 110 ps, on +7.7 ps of setup and on the tile's
-  abstract: a round on the routed extraction (`eco/revb_slew.tcl`) mends the
-  slow nets that the crowded hub beside tile 3 gives (worst pin from 151.3 to
-  102.6 ps); the setup swaps count the later reference register that sign-off
-  picks for the port budgets at SS alone (8.3 ps later than the flow's
-  two-corner pick); and the partitions' instances take their revision B
-  abstracts once `scripts/check_abstracts.py` has found the pins the same and
-  every obstruction inside revision A's.
-* **Revision B's flat timing** passes: `func` +17.3 ps setup at SS, +1.4 ps
-  hold at FF with 10 ps uncertainty; `shift` +752.7 ps and +1.4 ps.
+* **Transform.** `route-8`: **SIGNOFF PASS** with `--record`, 28 passed:
+  +10.0 ps setup at SS, +7.0 ps hold at FF, 9.23 mW; hold at FF on the pins'
+  inputs +18.6 ps (`point_*`) and +27.0 ps (`scan_in*`). `revb-3`: **SIGNOFF
+  PASS** with `--record`, 29 passed: +15.6 ps setup, +5.1 ps hold at FF with
+  10 ps uncertainty, 0.12% of cells moved; on the pins' inputs +13.0 and
+  +22.0 ps. The project's checks pass on both.
+* **Tile.** `route-12`, with its port hold stage (`flow/port_hold.tcl`, which
+  reads each mode's constraints on the extracted layout and swaps buffers on
+  an input's path to slower flavours of the same footprint where sign-off's
+  reference register reads a hold miss): **SIGNOFF PASS** with `--record`, 28
+  passed: +6.2 ps setup at SS, +2.8 ps hold at FF, 26.08 mW. `revb-6`:
+  **SIGNOFF PASS** with `--record`, 29 passed: +8.7 ps setup at SS, +4.7 ps
+  hold at FF with 10 ps uncertainty, 0.07% of cells moved. The project's
+  checks pass on both (revision B: utilization 51.87%, clock slew 61.0 ps at
+  SS, 2 scan chains).
+* **Top.** `route-6`, on the partitions' revision A views: **SIGNOFF PASS**
+  with `--record`, 29 passed: +10.8 ps setup at SS, +14.8 ps hold at FF,
+  124.5 mW, with `equiv`, `rtl` and `crossings` (with the entry for
+  `fabric_rst_n` into the AHB slave's registers); `check-targets`,
+  `check-clock-slew` (60.5 ps at SS) and `scan-shift` (12 chains) pass.
+  `revb-6`, on `route-6` and the partitions' `revb-3` and `revb-6` views:
+  **SIGNOFF PASS** with `--record`, 30 passed: +19.0 ps setup at SS against
+  revision A's +10.8 ps, +6.6 ps hold at FF with 10 ps uncertainty, no pin
+  over 110 ps (worst 102.6 ps), 0.98% of cells moved, 124.7 mW, with
+  `equiv`, `rtl` and `crossings`; `check-targets`, `check-clock-slew`
+  (61.7 ps at SS) and `scan-shift` (12 chains) pass. Its ECO ends with a
+  round on the routed extraction (`eco/revb_slew.tcl`), repairs setup from
+  the ports against the reference register that sign-off picks at SS, and
+  gives the partitions' instances their revision B abstracts once
+  `scripts/check_abstracts.py` finds the pins the same and every obstruction
+  inside revision A's.
+* **Flat timing across the levels.** Revision A: `func` +10.8 ps setup at
+  SS, +5.4 ps hold at FF; `shift` +743.5 ps and +5.4 ps. Revision B: `func`
+  +17.3 ps setup at SS, +1.4 ps hold at FF with 10 ps uncertainty; `shift`
+  +752.7 ps and +1.4 ps.
+* **Segment goal.** Missed over draws of the workload: 31,917 to 36,307
+  cycles in the model over 200 draws, 35 of them at 35,000 or more, and
+  36,320 cycles in RTL on the largest (`runs/throughput_draws.rst`). The
+  workload case, one draw, takes 33,500 cycles in sign-off's bench.
 
 Slacks that involve an SRAM rest on typical-only views and are estimates.
 
@@ -139,7 +103,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Slew limit (150 ps; 110 ps in revision B) | every pin | met in both revisions of every level (the top's revision B at most 102.6 ps at SS) | sign-off | met |
 | Static IR drop | top 2%, partitions 1% | tile 0.70% (`route-12`), transform 0.66% (`route-8`), top 1.02% of VDD, 0.90% of VSS (`route-6`; revision B 1.03% and 0.90%) | sign-off | met |
 | Scan shift | every chain flushed | tile 2 chains (`route-12`, 135 s; revision B 123 s), transform 2 chains (81 s; revision B 79 s), top 12 chains (`route-6`, 394 s; revision B passes) | `scan-shift` | met |
-| Four-state check | no unknown control output after reset | passes on the changed RTL | Icarus, `tests/four_state` | met |
+| Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`), top 100% and 100% (`route-6`) | sign-off | met |
 | Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`), top 100%, control 75% (`route-6`) | sign-off | met |
 | CI time | about 20 minutes | 586 s wall clock (`ci: 20 passed, 0 failed in 586 s`) in a clean clone of `757decd` | `.ci/run` | met |
@@ -181,32 +145,35 @@ Closed:
 * The flow's clock trees, routing, ECO, hold mend and slew stages, and
   revision B's ECO, as described in `runs/` and used by every level.
 * The transform: revision A (`route-8`) and revision B (`revb-3`), each with
-  GDS, views, project checks and SIGNOFF PASS with its figures recorded, on
-  the new input hold budget.
+  GDS, views, project checks and SIGNOFF PASS with its figures recorded.
 * The tile: revision A (`route-12`, with its port hold stage) and revision B
   (`revb-6`), each with GDS, views, project checks and SIGNOFF PASS with its
   figures recorded.
-* The top's revision A (`route-6`) on the changed RTL and the partitions'
-  new views, and its revision B (`revb-6`) on the partitions' revision B
-  views: GDS, views, project checks and SIGNOFF PASS with their figures
-  recorded, with `equiv` and `rtl` against the changed RTL.
+* The top's revision A (`route-6`) on the partitions' revision A views, and
+  its revision B (`revb-6`) on the partitions' revision B views: GDS, views,
+  project checks and SIGNOFF PASS with their figures recorded, with `equiv`
+  and `rtl` against the RTL.
 * Flat timing of both revisions across the levels, and `make signoff` with a
   revision B step of it.
 * Proofs that no port shows the surviving mutants 2, 16, 97, 99, 105, 107
   and 110.
 
-Open (rows in `signoff/pending`):
+Open, the rows of `signoff/pending`:
 
 * The segment goal over draws of the workload: 35 of 200 draws take 35,000
   cycles or more, the largest 36,320 in RTL (row `segment_cycles`).
-* `make signoff` from a clean checkout and the release. No `make signoff`
-  from a clean checkout has run to its end on this flow (the last complete
-  one is that of commit `f223b33`, 16,113 s, `runs/make_signoff.rst`); this
-  pass ran its steps one by one in place.
+* `make signoff` from a clean checkout and the release (row `make_signoff`).
+  No `make signoff` from a clean checkout has run to its end on this flow
+  (the last complete one is that of commit `f223b33`, 16,113 s,
+  `runs/make_signoff.rst`); the figures above come from its steps run one by
+  one in `build/`.
+
+Open weaknesses, listed, which sign-off does not fail on:
+
 * The top's crowded hub: beside tile 3, 1,035 cells stand over a 10 x 17 um
   patch, where routes detour; the top's slew stage (revision A) and the
-  round on the routed extraction (revision B) mend what they meet there, and
-  the top's placement was not changed.
+  round on the routed extraction (revision B) mend what they meet there; the
+  top's placement does not spread the hub.
 * The top's clock tree stage: its global routes took 25 to 35 minutes each on
   `route-6`, with the router disabling the clock's non-default rule on
   `fabric_clk` and two clock nets for congestion; the cause was not looked
@@ -218,9 +185,9 @@ Open (rows in `signoff/pending`):
 * The partitions' stages pick the register that port budgets count from
   before parasitics are read, so their hold reading on inputs can differ
   from sign-off's by several picoseconds (12.6 ps on `route-12`); the tile's
-  port hold stage mends it after the fact, the transform needed nothing. At
-  the top's revision B the flow now computes sign-off's pick at SS and
-  repairs setup from the ports against it.
+  port hold stage mends it after the fact, and the transform passes without
+  it. The top's revision B computes sign-off's pick at SS and repairs setup
+  from the ports against it.
 * Mutants 90 and 103, which change only the timing of a port.
 
 ## Tools
