@@ -106,7 +106,7 @@ Slacks that involve an SRAM rest on typical-only views and are estimates.
 | Four-state check | no unknown control output after reset | passes | Icarus, `tests/four_state` | met |
 | Coverage | 90% of lines and branches | tile 100% and 99.4% (`route-12`), transform 100% and 98.2% (`route-8`), top 100% and 100% (`route-6`) | sign-off | met |
 | Mutants | 85% caught, control 70% | tile 93.3%, control 90.0% (`route-12`), transform 100%, control 95% (`route-8`), top 100%, control 75% (`route-6`) | sign-off | met |
-| CI time | about 20 minutes | 586 s wall clock (`ci: 20 passed, 0 failed in 586 s`) in a clean clone of `757decd` | `.ci/run` | met |
+| CI time | about 20 minutes | 790 s wall clock (`ci: 20 passed, 0 failed in 790 s`) in a clean clone of `82c3ca3` | `.ci/run` | met |
 
 The project's own checks (`make signoff`): `check-targets` (utilization,
 channels, SLVT share, hold-buffer area, and each revision's hold uncertainty
@@ -205,7 +205,7 @@ The test command, which CI runs through `.ci/run`:
     bash scripts/ci.sh
 
 It ends with a line `ci: N passed, M failed in S s`. On this 15-core machine
-it took 586 s (20 passed, 0 failed) in a clean clone of commit `757decd`. It runs the model check, the unit
+it took 790 s (20 passed, 0 failed) in a clean clone of commit `82c3ca3`. It runs the model check, the unit
 tests of the tile, transform and top, the four-state check, the abstract check on good and bad abstracts, sign-off's lock,
 design, bench, coverage and mutants, the tile's flow through placement with
 its floorplan check, and the early sign-off of every level.
